@@ -1,0 +1,18 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+export TMPDIR := /tmp
+
+CONFIG := signoff/tile_prefetch.toml
+
+include $(wildcard tests/units/units.mk tb/bench.mk model/model.mk flow/flow.mk)
+
+.PHONY: test check-rtl signoff
+
+# the test command of the README, run by CI on every landing
+test: check-rtl
+
+check-rtl:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/rtl
+
+signoff:
+	signoff run $(CONFIG) --out build/signoff/full

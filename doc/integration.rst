@@ -1,0 +1,80 @@
+Integration notes
+=================
+
+``tile_prefetch`` is delivered as a flat hard block, one per GPU core.
+The top level receives, for the frozen design and again after the kit-update ECO, the GDS, the LEF abstract, a Liberty timing view for each corner, the final netlist, the SPEF and the constraints of both modes.
+``make views`` writes them under ``build/tile_prefetch/views/``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Requirement at the top
+   * - ``gpu_clk``
+     - north
+     - 850 MHz; the block's port budgets count from the mean arrival at its registers
+   * - ``fabric_clk``
+     - south
+     - 600 MHz, asynchronous to ``gpu_clk``
+   * - ``gpu_rst_n``
+     - north
+     - active low, synchronous to ``gpu_clk``; may be one cycle long
+   * - ``fabric_rst_n``
+     - south
+     - active low, synchronous to ``fabric_clk``; may be one cycle long
+
+Each reset may be asserted alone; the block carries it into the other domain.
+Both clocks must run while either reset is asserted.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Input delay
+     - Output delay
+     - Driver and load
+   * - command stream (``cmd_``)
+     - north
+     - 590 ps
+     - 590 ps
+     - BUFx4, 6 fF
+   * - loader port (``ld_``)
+     - east
+     - 410 ps
+     - 410 ps
+     - BUFx4, 3 fF
+   * - AXI read master (``axi_``)
+     - south
+     - 750 ps
+     - 750 ps
+     - BUFx4, 4 fF
+   * - scan (``scan_``)
+     - west
+     - 4.0 ns at 10 ns in shift
+     - 4.0 ns at 10 ns in shift
+     - BUFx4, 4 fF
+
+Every output is driven from a register, so the top can count the block's output delay from the clock arrival alone.
+``axi_arvalid`` and ``axi_rready`` are the exception: each passes an AND gate with ``fabric_rst_n`` after its register, so they fall in the first cycle of a fabric reset.
+
+Routing and power
+-----------------
+
+The block uses M1 to M7 for signals and keeps off every third M7 track, which the top level uses for the cross-core routes, and the LEF abstract leaves those tracks free.
+M8 and M9 carry power, with the block's VDD and VSS pins on M9.
+The static drop budget of the block is 3% of 0.63 V; the top's own drop adds to it.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced within one flip-flop.
+The chain order and the inversion of each element are written with the netlist, since the kit's scan flip-flop has only an inverting output.
+In shift mode both clocks run at 100 MHz and are timed together.

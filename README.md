@@ -1,0 +1,45 @@
+# tile_prefetch
+
+`tile_prefetch` is the tile-metadata prefetcher of a mobile GPU's resolve and load unit, one per GPU core.
+Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
+It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
+
+**Status: not signed off.** The specification, the interface specification and the review table are written; the RTL is partly written and does not elaborate yet, so no synthesis, placement or layout exists. There is no layout picture yet.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| gpu_clk setup, WNS | 0 ps at SS, 35 ps uncertainty | not run | none |
+| fabric_clk setup, WNS | 0 ps at SS, 50 ps uncertainty | not run | none |
+| hold | 0 ps at SS and FF, 8 ps uncertainty | not run | none |
+| fill bandwidth (`bench_fill_mbytes_per_s`) | at least 6,800 MB/s | not run | none |
+| hit latency (`bench_max_hit_latency_cycles`) | at most 6 cycles | not run | none |
+| hit burst rate (`bench_min_hit_burst_rate_pct`) | 100% | not run | none |
+| utilization | 52%, portrait 3:2 | not run | none |
+| SLVT share | at most 35% of cells | not run | none |
+| static IR drop | at most 3% per rail | not run | none |
+| instances | about 50,000 (ceiling 100,000) | not run | none |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface specification, design review, integration notes (reStructuredText) |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `models/` | simulation models of the five SRAM macro types |
+| `model/` | Murphi models of the line protocol and the lookup pipeline |
+| `tb/` | testbench and reference model |
+| `signoff/` | sign-off configuration, locked limits, open items (`pending`) |
+| `runs/` | run table and run records |
+
+## Tools
+
+The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Debian's `rumur` for `make model`, and the `signoff` command, which is the project's sign-off: only its verdict SIGNOFF PASS counts as signed off.
+
+## Test
+
+    make test
+
+This runs `signoff run signoff/tile_prefetch.toml --only lock,design,bench`.
+Its verdict is open while the RTL and the testbench are incomplete; every miss stands in `signoff/pending` with its reason.
