@@ -51,6 +51,7 @@ package tile_model_pkg;
   typedef struct {
     logic [39:0] plist;
     bit plist_done;
+    realtime plist_time;
     int open_items;
   } tile_t;
 
@@ -291,8 +292,9 @@ package tile_model_pkg;
     y = packet[23:12];
     tile.plist = plist_address(settings, x, y);
     tile.plist_done = 0;
+    tile.plist_time = 0.0;
     tile.open_items = 0;
-    flags = plist_flags(tile.plist, generation);
+    flags = memory_beat(tile.plist, generation)[4:0];
     plist_error = read_errs(tile.plist);
     for (int s = 0; s < 5; s++) begin
       if (settings.bind_mask[s]) begin
@@ -369,18 +371,9 @@ package tile_model_pkg;
       return;
     end
     if (!line_open.exists(line)) return;
-    serial = -1;
-    skip = 0;
-    foreach (line_open[line][k]) begin
-      int candidate;
-      candidate = line_open[line][k];
-      if (open_status[candidate] == STATUS_NO_LOAD) begin
-        skip = 1;
-        break;
-      end
-      serial = candidate;
-      break;
-    end
+    if (line_open[line].size() == 0) return;
+    serial = line_open[line][0];
+    skip = open_status[serial] == STATUS_NO_LOAD;
     if (last_no_load.exists(line) && (!last_fill_done.exists(line) || last_no_load[line] > last_fill_done[line]))
       skip = 1;
     if (!skip && serial >= 0) pin_serial[line] = serial;
@@ -390,10 +383,13 @@ package tile_model_pkg;
     if (!old_epoch) last_fill_done[line] = $realtime;
   endfunction
 
+  // beats of a completed read can still sit in the return buffer when fabric_clk resets
   function automatic void fabric_reset_seen();
     pin_serial.delete();
     suspect_time.delete();
     plist_restart = 1;
+    foreach (tiles[t])
+      if (tiles[t].plist_done && $realtime - tiles[t].plist_time < 1000.0) tiles[t].plist_done = 0;
   endfunction
 
   function automatic int oldest_open_tile();
@@ -402,7 +398,7 @@ package tile_model_pkg;
     return tiles.size();
   endfunction
 
-  function automatic int plist_read(logic [39:0] address);
+  function automatic int plist_read(logic [39:0] address, bit old_epoch);
     int tile;
     tile = -1;
     if (plist_restart) begin
@@ -415,6 +411,7 @@ package tile_model_pkg;
     end else if (plist_next < tiles.size() && tiles[plist_next].plist == address) begin
       tile = plist_next;
     end
+    if (tile < 0 && old_epoch) return -1;
     if (tile < 0) begin
       fail($sformatf("primitive-list read %h out of tile order (next tile %0d of %0d)",
                      address, plist_next, tiles.size()));
@@ -425,7 +422,10 @@ package tile_model_pkg;
   endfunction
 
   function automatic void plist_filled(int tile);
-    if (tile >= 0 && tile < tiles.size()) tiles[tile].plist_done = 1;
+    if (tile >= 0 && tile < tiles.size()) begin
+      tiles[tile].plist_done = 1;
+      tiles[tile].plist_time = $realtime;
+    end
   endfunction
 
   function automatic int unanswered();

@@ -1,0 +1,136 @@
+module line_state
+  import tile_prefetch_pkg::*;
+(
+  input  logic         gpu_clk,
+  input  logic         gpu_rst_n,
+
+  input  logic [5:0]   read_set,
+  output logic [3:0]   read_present,
+  output logic [3:0]   read_valid,
+  output logic [3:0]   read_free,
+  output logic [2:0]   read_lru,
+
+  input  logic         reference_valid,
+  input  logic [7:0]   reference_location,
+  input  logic         reference_new,
+
+  input  logic         consume_valid,
+  input  logic [7:0]   consume_location,
+  input  logic         cancel_valid,
+  input  logic [7:0]   cancel_location,
+
+  input  logic         release_valid,
+  input  logic [7:0]   release_location,
+  input  logic         release_error,
+
+  input  logic         invalidate,
+
+  output logic [255:0] filling,
+  output logic [255:0] error,
+  output logic         free_lines_ok
+);
+
+  logic [6:0]   count [LINES];
+  logic [6:0]   count_next [LINES];
+  logic [255:0] valid;
+  logic [255:0] valid_next;
+  logic [255:0] filling_next;
+  logic [255:0] error_next;
+  logic [255:0] free;
+  logic [255:0] free_next;
+  logic [2:0]   lru [64];
+
+  // set view for the lookup
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      read_valid[way] = valid[{read_set, 2'(way)}];
+      read_present[way] = valid[{read_set, 2'(way)}] | filling[{read_set, 2'(way)}];
+      read_free[way] = free[{read_set, 2'(way)}];
+    end
+    read_lru = lru[read_set];
+  end
+
+  // reference count and state update
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      logic increment;
+      logic consume;
+      logic cancel;
+      logic fresh;
+      logic filled;
+      increment = reference_valid && reference_location == 8'(line);
+      consume = consume_valid && consume_location == 8'(line);
+      cancel = cancel_valid && cancel_location == 8'(line);
+      fresh = increment && reference_new;
+      filled = release_valid && release_location == 8'(line);
+      count_next[line] = count[line] + 7'(increment) - 7'(consume) - 7'(cancel);
+      filling_next[line] = fresh | (filling[line] & !filled);
+      error_next[line] = fresh ? 1'b0 : filled ? release_error : error[line];
+      valid_next[line] = !invalidate && !fresh && (valid[line] || filled);
+      // an errored line is dropped once nothing refers to it
+      if (error_next[line] && count_next[line] == 7'd0 && !filling_next[line])
+        valid_next[line] = 1'b0;
+      free_next[line] = count_next[line] == 7'd0 && !filling_next[line];
+    end
+  end
+
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n) begin
+      for (int line = 0; line < LINES; line++)
+        count[line] <= '0;
+      valid <= '0;
+      filling <= '0;
+      free <= '1;
+    end else begin
+      for (int line = 0; line < LINES; line++)
+        count[line] <= count_next[line];
+      valid <= valid_next;
+      filling <= filling_next;
+      free <= free_next;
+    end
+    error <= error_next;
+  end
+
+  // pseudo-lru, pointing at the next victim
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n) begin
+      for (int set = 0; set < 64; set++)
+        lru[set] <= '0;
+    end else if (reference_valid) begin
+      if (reference_location[1]) begin
+        lru[reference_location[7:2]][0] <= 1'b0;
+        lru[reference_location[7:2]][2] <= !reference_location[0];
+      end else begin
+        lru[reference_location[7:2]][0] <= 1'b1;
+        lru[reference_location[7:2]][1] <= !reference_location[0];
+      end
+    end
+  end
+
+  // free-line count, three stages behind
+  logic [4:0] group_count [16];
+  logic [6:0] quarter_count [4];
+
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n) begin
+      for (int group = 0; group < 16; group++)
+        group_count[group] <= '0;
+      for (int quarter = 0; quarter < 4; quarter++)
+        quarter_count[quarter] <= '0;
+      free_lines_ok <= 1'b0;
+    end else begin
+      for (int group = 0; group < 16; group++) begin
+        logic [4:0] sum;
+        sum = '0;
+        for (int bit_index = 0; bit_index < 16; bit_index++)
+          sum = sum + 5'(free[group * 16 + bit_index]);
+        group_count[group] <= sum;
+      end
+      for (int quarter = 0; quarter < 4; quarter++)
+        quarter_count[quarter] <= 7'(group_count[quarter * 4]) + 7'(group_count[quarter * 4 + 1])
+                                + 7'(group_count[quarter * 4 + 2]) + 7'(group_count[quarter * 4 + 3]);
+      free_lines_ok <= 9'(quarter_count[0]) + 9'(quarter_count[1]) + 9'(quarter_count[2]) + 9'(quarter_count[3]) >= 9'd5;
+    end
+  end
+
+endmodule

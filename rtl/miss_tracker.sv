@@ -1,0 +1,252 @@
+module miss_tracker
+  import tile_prefetch_pkg::*;
+(
+  input  logic                        gpu_clk,
+  input  logic                        gpu_rst_n,
+  input  logic                        scan_en,
+  input  logic                        gpu_xing_run,
+  input  logic                        gpu_fabric_flush,
+
+  input  logic [33:0]                 lookup_line,
+  output logic                        match,
+  output logic [7:0]                  match_location,
+  output logic                        entry_free,
+  input  logic                        allocate,
+  input  logic [36:0]                 allocate_clear,
+  input  logic [7:0]                  allocate_location,
+
+  input  logic                        plist_valid,
+  input  logic [39:0]                 plist_address,
+  output logic                        plist_taken,
+
+  output logic                        ar_valid,
+  input  logic                        ar_ready,
+  output ar_req_t                     ar_req,
+
+  input  logic [ENTRY_BITS-1:0]       beat_entry,
+  output logic [7:0]                  beat_location,
+  output logic [1:0]                  beat_index,
+  output logic                        beat_clear_high,
+  input  logic                        beat_done,
+  input  logic                        beat_is_clear,
+  input  logic                        beat_error,
+
+  input  logic [3:0]                  bank_written,
+  input  logic [3:0][ENTRY_BITS-1:0]  bank_entry,
+  input  logic                        clear_written,
+  input  logic [ENTRY_BITS-1:0]       clear_entry,
+
+  output logic                        release_valid,
+  output logic [7:0]                  release_location,
+  output logic                        release_error,
+  output logic                        empty
+);
+
+  localparam int ENTRIES = TRACKER_ENTRIES;
+
+  logic [ENTRIES-1:0] valid;
+  logic [33:0]        line [ENTRIES];
+  logic [36:0]        clear [ENTRIES];
+  logic [7:0]         location [ENTRIES];
+  logic [1:0]         line_read [ENTRIES];
+  logic [1:0]         clear_read [ENTRIES];
+  logic [1:0]         beats [ENTRIES];
+  logic [4:0]         written [ENTRIES];
+  logic [ENTRIES-1:0] line_error;
+  logic [ENTRIES-1:0] clear_error;
+
+  // match of the new line against every entry
+  logic [ENTRIES-1:0] hit;
+
+  always_comb begin
+    match_location = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      hit[entry] = valid[entry] && line[entry] == lookup_line;
+      match_location = match_location | ({8{hit[entry]}} & location[entry]);
+    end
+    match = |hit;
+  end
+
+  // free entry
+  logic [ENTRY_BITS-1:0] free_entry;
+
+  always_comb begin
+    free_entry = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--)
+      if (!valid[entry])
+        free_entry = ENTRY_BITS'(entry);
+    entry_free = !(&valid);
+  end
+
+  // entry payload, written only at allocation
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_payload
+    logic payload_clk;
+    logic payload_write;
+
+    assign payload_write = allocate && free_entry == ENTRY_BITS'(entry);
+
+    clock_gate u_gate (
+      .clk         (gpu_clk),
+      .enable      (payload_write),
+      .test_enable (scan_en),
+      .gated_clk   (payload_clk)
+    );
+
+    always_ff @(posedge payload_clk) begin
+      line[entry] <= lookup_line;
+      clear[entry] <= allocate_clear;
+      location[entry] <= allocate_location;
+    end
+  end
+
+  // read request selection, header line before fast-clear word
+  logic [ENTRIES-1:0]    wants_line;
+  logic [ENTRIES-1:0]    wants_clear;
+  logic                  request_any;
+  logic [ENTRY_BITS-1:0] request_entry;
+  logic                  request_is_line;
+
+  always_comb begin
+    request_entry = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      wants_line[entry] = valid[entry] && line_read[entry] == READ_PENDING;
+      wants_clear[entry] = valid[entry] && clear_read[entry] == READ_PENDING && line_read[entry] != READ_PENDING;
+    end
+    for (int entry = ENTRIES - 1; entry >= 0; entry--)
+      if (wants_line[entry] || wants_clear[entry])
+        request_entry = ENTRY_BITS'(entry);
+    request_any = |(wants_line | wants_clear);
+    request_is_line = wants_line[request_entry];
+  end
+
+  // read request register at the crossing
+  logic ar_loaded;
+  logic ar_free;
+  logic take_entry;
+
+  assign ar_valid = ar_loaded && gpu_xing_run;
+  assign ar_free = !ar_loaded || ar_ready && gpu_xing_run;
+  assign plist_taken = ar_free && plist_valid && !gpu_fabric_flush;
+  assign take_entry = ar_free && !plist_valid && request_any && !gpu_fabric_flush;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n || gpu_fabric_flush)
+      ar_loaded <= 1'b0;
+    else if (ar_free)
+      ar_loaded <= plist_taken || take_entry;
+  end
+
+  always_ff @(posedge gpu_clk) begin
+    if (plist_taken) begin
+      ar_req.addr <= plist_address;
+      ar_req.id <= {KIND_PLIST, 6'd0};
+      ar_req.len <= 8'd1;
+      ar_req.size <= 3'd4;
+    end else if (take_entry && request_is_line) begin
+      ar_req.addr <= {line[request_entry], 6'd0};
+      ar_req.id <= {KIND_LINE, 6'(request_entry)};
+      ar_req.len <= 8'd3;
+      ar_req.size <= 3'd4;
+    end else if (take_entry) begin
+      ar_req.addr <= {clear[request_entry], 3'd0};
+      ar_req.id <= {KIND_CLEAR, 6'(request_entry)};
+      ar_req.len <= 8'd0;
+      ar_req.size <= 3'd3;
+    end
+  end
+
+  // returned beats
+  assign beat_location = location[beat_entry];
+  assign beat_index = beats[beat_entry];
+  assign beat_clear_high = clear[beat_entry][0];
+
+  // release, one entry per cycle
+  logic [ENTRIES-1:0]    complete;
+  logic                  release_any;
+  logic [ENTRY_BITS-1:0] release_entry;
+
+  always_comb begin
+    release_entry = '0;
+    for (int entry = 0; entry < ENTRIES; entry++)
+      complete[entry] = valid[entry] && line_read[entry] == READ_DONE && clear_read[entry] == READ_DONE && &written[entry];
+    for (int entry = ENTRIES - 1; entry >= 0; entry--)
+      if (complete[entry])
+        release_entry = ENTRY_BITS'(entry);
+    release_any = |complete;
+  end
+
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n)
+      release_valid <= 1'b0;
+    else
+      release_valid <= release_any;
+    release_location <= location[release_entry];
+    release_error <= line_error[release_entry] || clear_error[release_entry];
+  end
+
+  assign empty = !(|valid) && !release_valid;
+
+  // entry state
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n) begin
+      valid <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        logic taken;
+        logic beat_here;
+        taken = take_entry && request_entry == ENTRY_BITS'(entry);
+        beat_here = beat_done && beat_entry == ENTRY_BITS'(entry);
+
+        if (allocate && free_entry == ENTRY_BITS'(entry)) begin
+          valid[entry] <= 1'b1;
+          line_read[entry] <= READ_PENDING;
+          clear_read[entry] <= READ_PENDING;
+          beats[entry] <= '0;
+          written[entry] <= '0;
+          line_error[entry] <= 1'b0;
+          clear_error[entry] <= 1'b0;
+        end else if (release_any && release_entry == ENTRY_BITS'(entry)) begin
+          valid[entry] <= 1'b0;
+        end
+
+        // a fabric reset ended every outstanding read, so it is issued again
+        if (gpu_fabric_flush && valid[entry]) begin
+          if (line_read[entry] == READ_OUTSTANDING) begin
+            line_read[entry] <= READ_PENDING;
+            beats[entry] <= '0;
+            written[entry][3:0] <= '0;
+            line_error[entry] <= 1'b0;
+          end
+          if (clear_read[entry] == READ_OUTSTANDING) begin
+            clear_read[entry] <= READ_PENDING;
+            written[entry][4] <= 1'b0;
+            clear_error[entry] <= 1'b0;
+          end
+        end
+
+        if (taken && request_is_line)
+          line_read[entry] <= READ_OUTSTANDING;
+        if (taken && !request_is_line)
+          clear_read[entry] <= READ_OUTSTANDING;
+
+        if (beat_here && beat_is_clear) begin
+          clear_read[entry] <= READ_DONE;
+          clear_error[entry] <= clear_error[entry] || beat_error;
+        end
+        if (beat_here && !beat_is_clear) begin
+          beats[entry] <= beats[entry] + 2'd1;
+          line_error[entry] <= line_error[entry] || beat_error;
+          if (beats[entry] == 2'd3)
+            line_read[entry] <= READ_DONE;
+        end
+
+        for (int bank = 0; bank < 4; bank++)
+          if (bank_written[bank] && bank_entry[bank] == ENTRY_BITS'(entry))
+            written[entry][bank] <= 1'b1;
+        if (clear_written && clear_entry == ENTRY_BITS'(entry))
+          written[entry][4] <= 1'b1;
+      end
+    end
+  end
+
+endmodule
