@@ -42,7 +42,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.stamp
 	rm -rf $(ORFS_WORK)
 	/usr/bin/time -f '%e s synth' -o $(FLOW_BUILD)/synth.time $(ORFS_MAKE) synth
-	cp $(ORFS_RESULTS)/1_synth.v $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_RESULTS)/1_synth.sdc $(FLOW_BUILD)/1_synth.sdc 2>/dev/null || true
 	$(STAGE_OPENROAD) flow/cell_count.tcl | tee $(FLOW_BUILD)/synth_cells.txt
 
