@@ -26,24 +26,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "gpu_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "fabric_clk", "period_ns": 1.666, "target_ns": 1.666}
+    {
+      "port": "gpu_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 1.666,
+      "target_ns": 1.666
+    }
   ],
-  "reset": {"port": "gpu_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "gpu_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "tile_prefetch_tb",
-    "files": ["tb/tile_prefetch_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/reference_model.sv",
+      "tb/axi_fabric_model.sv",
+      "tb/loader_model.sv",
+      "tb/tile_prefetch_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hit_burst",
+      "+test=gpu_reset",
+      "+test=fabric_reset",
+      "+test=errors",
+      "+test=set_conflict",
+      "+test=overwrite",
+      "+test=port_rule",
+      "+test=config",
+      "+test=stall_replay",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_64x28", "fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
