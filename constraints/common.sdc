@@ -25,9 +25,9 @@ proc scan_ports_on {clock} {
   set ports {}
   foreach port [get_ports {scan_in[*] scan_out[*]}] {
     if {[get_property $port direction] eq "input"} {
-      set ends [all_fanout -from $port -flat -endpoints_only]
+      set ends [get_fanout -from $port -flat -endpoints_only]
     } else {
-      set ends [all_fanin -to $port -flat -startpoints_only]
+      set ends [get_fanin -to $port -flat -startpoints_only]
     }
     set owner gpu_clk
     foreach pin $ends {

@@ -73,7 +73,7 @@ foreach {launch capture} {gpu_clk fabric_clk fabric_clk gpu_clk} {
     dict set captured [get_full_name $pin] $pin
   }
   set crossing_ends {}
-  foreach pin [all_fanout -from [all_registers -clock $launch -output_pins] -flat -endpoints_only] {
+  foreach pin [get_fanout -from [all_registers -clock $launch -output_pins] -flat -endpoints_only] {
     if {[dict exists $captured [get_full_name $pin]]} { lappend crossing_ends $pin }
   }
   if {![llength $crossing_ends]} continue

@@ -25,3 +25,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # The stock full-adder map gives slow carry chains at this clock, so adders
 # are left to ABC.
 export ADDER_MAP_FILE :=
+
+# The slot ring, the tracker and the return side information are flop arrays
+# by design, and yosys sees each as a memory of up to a few thousand bits.
+export SYNTH_MEMORY_MAX_BITS = 65536

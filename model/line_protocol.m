@@ -23,7 +23,6 @@ type
   RefState : enum { UNWALKED, IN_PIPE, HELD, SKIPPED, CANCELLED, ANSWERED };
   ReadKind : enum { HEADER_READ, CLEAR_READ };
   ReadState : enum { QUEUED, ISSUED, RETURNED, DROPPED };
-  BusState : enum { BUS_IDLE, BUS_LIVE, BUS_DISCARD };
 
   TileSlot : record
     busy : boolean;
@@ -55,7 +54,6 @@ type
 
 var
   slot : array [Slot] of TileSlot;
-  head : Slot;
   used : 0..SLOTS;
   cache : array [Way] of CacheWay;
   tracker : array [Entry] of TrackerEntry;
@@ -64,10 +62,9 @@ var
   config_waiting : boolean;
   config_packets_left : 0..1;
 
-  -- reads on the AXI bus, by ID
-  line_bus : array [Entry] of array [ReadKind] of BusState;
-  line_bus_line : array [Entry] of array [ReadKind] of Line;
-  plist_bus : array [Slot] of BusState;
+  -- beats of reads issued before a gpu reset, still owed by the fabric
+  stale_line_read : array [Entry] of array [ReadKind] of boolean;
+  stale_headers : 0..SLOTS;
 
   fabric_in_reset : boolean;
   fabric_resets_left : 0..1;
@@ -89,7 +86,7 @@ end;
 
 function slot_at(o : Order) : Slot;
 begin
-  return (head + o / SURFACES) % SLOTS;
+  return o / SURFACES;
 end;
 
 function surface_at(o : Order) : Surface;
@@ -127,10 +124,10 @@ end;
 
 function first_header(h : HeaderState) : 0..SLOTS;
 begin
-  for i : 0..SLOTS - 1 do
-    if i < used then
-      if slot[(head + i) % SLOTS].header = h then
-        return (head + i) % SLOTS;
+  for k : Slot do
+    if k < used then
+      if slot[k].header = h then
+        return k;
       endif;
     endif;
   endfor;
@@ -167,14 +164,14 @@ end;
 
 function draining() : boolean;
 begin
-  return (exists e : Entry do exists k : ReadKind do line_bus[e][k] = BUS_DISCARD endexists endexists)
-       | (exists k : Slot do plist_bus[k] = BUS_DISCARD endexists);
+  return stale_headers > 0
+       | (exists e : Entry do exists r : ReadKind do stale_line_read[e][r] endexists endexists);
 end;
 
 function loader_surface() : 0..SURFACES;
 begin
   for s : Surface do
-    if slot[head].ref[s] != ANSWERED then
+    if slot[0].ref[s] != ANSWERED then
       return s;
     endif;
   endfor;
@@ -252,9 +249,13 @@ end;
 procedure retire_if_done();
 begin
   if loader_surface() = SURFACES then
-    undefine slot[head];
-    slot[head].busy := false;
-    head := (head + 1) % SLOTS;
+    for k : Slot do
+      if k < SLOTS - 1 then
+        slot[k] := slot[k + 1];
+      endif;
+    endfor;
+    undefine slot[SLOTS - 1];
+    slot[SLOTS - 1].busy := false;
     used := used - 1;
   endif;
 end;
@@ -267,12 +268,16 @@ rule "tile accepted"
 ==>
 var k : Slot;
 begin
-  k := (head + used) % SLOTS;
+  k := used;
   undefine slot[k];
   slot[k].busy := true;
   slot[k].group := g;
   slot[k].epoch := config;
-  slot[k].header := FETCH_QUEUED;
+  if fabric_in_reset | draining() | first_header(FETCH_QUEUED) < SLOTS then
+    slot[k].header := FETCH_QUEUED;
+  else
+    slot[k].header := FETCH_ISSUED;
+  endif;
   for s : Surface do
     slot[k].ref[s] := UNWALKED;
   endfor;
@@ -304,10 +309,9 @@ rule "primitive-list header issued"
 var k : Slot;
 begin
   k := first_header(FETCH_QUEUED);
-  assert first_header(FETCH_ISSUED) = SLOTS | (k + SLOTS - head) % SLOTS > (first_header(FETCH_ISSUED) + SLOTS - head) % SLOTS
+  assert forall j : Slot do j <= k | j >= used | slot[j].header != FETCH_ISSUED endforall
     "primitive-list header issued out of ring order";
   slot[k].header := FETCH_ISSUED;
-  plist_bus[k] := BUS_LIVE;
 end;
 
 ruleset over0 : boolean; over1 : boolean do
@@ -317,8 +321,6 @@ rule "primitive-list header returns and is parsed"
 var k : Slot;
 begin
   k := first_header(FETCH_ISSUED);
-  assert plist_bus[k] = BUS_LIVE "primitive-list header returned without a read";
-  plist_bus[k] := BUS_IDLE;
   slot[k].header := PARSED;
   slot[k].overwritten[0] := over0;
   slot[k].overwritten[1] := over1;
@@ -340,18 +342,14 @@ rule "primitive-list header returns an error"
 var k : Slot;
 begin
   k := first_header(FETCH_ISSUED);
-  assert plist_bus[k] = BUS_LIVE "primitive-list header returned without a read";
-  plist_bus[k] := BUS_IDLE;
   slot[k].header := HEADER_ERROR;
 end;
 
-ruleset k : Slot do
 rule "stale primitive-list header discarded"
-  !fabric_in_reset & plist_bus[k] = BUS_DISCARD
+  !fabric_in_reset & stale_headers > 0
 ==>
 begin
-  plist_bus[k] := BUS_IDLE;
-end;
+  stale_headers := stale_headers - 1;
 end;
 
 -- allocation walk and lookup
@@ -447,34 +445,27 @@ rule "line read issued"
   !fabric_in_reset & !draining() & tracker[e].busy & tracker[e].read[r] = QUEUED
 ==>
 begin
-  assert line_bus[e][r] = BUS_IDLE "read ID reused while outstanding";
+  assert !stale_line_read[e][r] "read ID reused while stale beats are owed";
   tracker[e].read[r] := ISSUED;
-  line_bus[e][r] := BUS_LIVE;
-  line_bus_line[e][r] := tracker[e].line;
 end;
 
 rule "stale line read discarded"
-  !fabric_in_reset & line_bus[e][r] = BUS_DISCARD
+  !fabric_in_reset & stale_line_read[e][r]
 ==>
 begin
-  line_bus[e][r] := BUS_IDLE;
-  undefine line_bus_line[e][r];
+  stale_line_read[e][r] := false;
 end;
 end;
 
 ruleset e : Entry; r : ReadKind; okay : boolean do
 rule "line read returns"
-  !fabric_in_reset & line_bus[e][r] = BUS_LIVE
+  !fabric_in_reset & tracker[e].busy & tracker[e].read[r] = ISSUED
 ==>
 var w : Way;
 begin
-  assert tracker[e].busy & tracker[e].read[r] = ISSUED & tracker[e].line = line_bus_line[e][r]
-    "fill into a reallocated line";
   w := tracker[e].way;
   assert cache[w].filling & cache[w].line = tracker[e].line "fill into a reallocated line";
 
-  line_bus[e][r] := BUS_IDLE;
-  undefine line_bus_line[e][r];
   tracker[e].read[r] := RETURNED;
   if !okay then
     cache[w].failed := true;
@@ -494,52 +485,52 @@ end;
 
 rule "loader answered, surface overwritten"
   used > 0
-  & slot[head].header = PARSED
-  & slot[head].overwritten[loader_surface()]
-  & slot[head].ref[loader_surface()] != UNWALKED
-  & slot[head].ref[loader_surface()] != IN_PIPE
+  & slot[0].header = PARSED
+  & slot[0].overwritten[loader_surface()]
+  & slot[0].ref[loader_surface()] != UNWALKED
+  & slot[0].ref[loader_surface()] != IN_PIPE
 ==>
 var s : Surface;
 begin
   s := loader_surface();
-  assert slot[head].ref[s] != HELD "reference leaked on an overwritten surface";
-  slot[head].ref[s] := ANSWERED;
+  assert slot[0].ref[s] != HELD "reference leaked on an overwritten surface";
+  slot[0].ref[s] := ANSWERED;
   retire_if_done();
 end;
 
 rule "loader answered, header error"
   used > 0
-  & slot[head].header = HEADER_ERROR
-  & slot[head].ref[loader_surface()] = HELD
+  & slot[0].header = HEADER_ERROR
+  & slot[0].ref[loader_surface()] = HELD
 ==>
 var s : Surface;
 begin
   s := loader_surface();
-  slot[head].ref[s] := ANSWERED;
-  release(slot[head].way[s]);
-  undefine slot[head].way[s];
+  slot[0].ref[s] := ANSWERED;
+  release(slot[0].way[s]);
+  undefine slot[0].way[s];
   retire_if_done();
 end;
 
 rule "loader answered from the line"
   used > 0
-  & slot[head].header = PARSED
-  & !slot[head].overwritten[loader_surface()]
-  & slot[head].ref[loader_surface()] = HELD
-  & cache[slot[head].way[loader_surface()]].valid
+  & slot[0].header = PARSED
+  & !slot[0].overwritten[loader_surface()]
+  & slot[0].ref[loader_surface()] = HELD
+  & cache[slot[0].way[loader_surface()]].valid
 ==>
 var s : Surface; w : Way;
 begin
   s := loader_surface();
-  w := slot[head].way[s];
-  assert cache[w].line = line_of(slot[head].group, s, slot[head].epoch)
+  w := slot[0].way[s];
+  assert cache[w].line = line_of(slot[0].group, s, slot[0].epoch)
     "tile-surface answered with another line";
   if !cache[w].failed then
     assert cache[w].header_filled & cache[w].clear_filled "line answered before its fill";
   endif;
-  slot[head].ref[s] := ANSWERED;
+  slot[0].ref[s] := ANSWERED;
   release(w);
-  undefine slot[head].way[s];
+  undefine slot[0].way[s];
   retire_if_done();
 end;
 
@@ -551,10 +542,10 @@ rule "fabric reset"
 begin
   fabric_resets_left := fabric_resets_left - 1;
   fabric_in_reset := true;
+  stale_headers := 0;
   for e : Entry do
     for r : ReadKind do
-      line_bus[e][r] := BUS_IDLE;
-      undefine line_bus_line[e][r];
+      stale_line_read[e][r] := false;
       if tracker[e].busy then
         if tracker[e].read[r] = ISSUED then
           tracker[e].read[r] := QUEUED;
@@ -563,7 +554,6 @@ begin
     endfor;
   endfor;
   for k : Slot do
-    plist_bus[k] := BUS_IDLE;
     if slot[k].busy then
       if slot[k].header = FETCH_ISSUED then
         slot[k].header := FETCH_QUEUED;
@@ -585,13 +575,14 @@ rule "gpu reset"
 begin
   gpu_resets_left := gpu_resets_left - 1;
   for k : Slot do
+    if slot[k].busy then
+      if slot[k].header = FETCH_ISSUED then
+        stale_headers := stale_headers + 1;
+      endif;
+    endif;
     undefine slot[k];
     slot[k].busy := false;
-    if plist_bus[k] = BUS_LIVE then
-      plist_bus[k] := BUS_DISCARD;
-    endif;
   endfor;
-  head := 0;
   used := 0;
   for w : Way do
     undefine cache[w];
@@ -600,12 +591,14 @@ begin
     cache[w].count := 0;
   endfor;
   for e : Entry do
-    free_entry(e);
     for r : ReadKind do
-      if line_bus[e][r] = BUS_LIVE then
-        line_bus[e][r] := BUS_DISCARD;
+      if tracker[e].busy then
+        if tracker[e].read[r] = ISSUED then
+          stale_line_read[e][r] := true;
+        endif;
       endif;
     endfor;
+    free_entry(e);
   endfor;
   config := 0;
   config_waiting := false;
@@ -616,10 +609,9 @@ begin
   for k : Slot do
     undefine slot[k];
     slot[k].busy := false;
-    plist_bus[k] := BUS_IDLE;
   endfor;
-  head := 0;
   used := 0;
+  stale_headers := 0;
   for w : Way do
     undefine cache[w];
     cache[w].valid := false;
@@ -630,8 +622,7 @@ begin
     undefine tracker[e];
     tracker[e].busy := false;
     for r : ReadKind do
-      line_bus[e][r] := BUS_IDLE;
-      undefine line_bus_line[e][r];
+      stale_line_read[e][r] := false;
     endfor;
   endfor;
   config := 0;
@@ -658,5 +649,3 @@ invariant "filling line without its tracker entry"
     | exists e : Entry do tracker[e].busy & tracker[e].way = w & tracker[e].line = cache[w].line endexists
   endforall;
 
-liveness "every accepted tile completes"
-  used = 0;

@@ -7,14 +7,14 @@ module fakeram7_64x256 (
   output logic [255:0] rd_out
 );
 
-  logic [255:0] memory [0:63];
+  logic [255:0] array [0:63];
 
   // read data is left unknown after any cycle that was not a read
   always_ff @(posedge clk) begin
     if (ce_in && we_in)
-      memory[addr_in] <= wd_in;
+      array[addr_in] <= wd_in;
     if (ce_in && !we_in)
-      rd_out <= memory[addr_in];
+      rd_out <= array[addr_in];
     else
       rd_out <= 'x;
   end

@@ -7,14 +7,14 @@ module fakeram_256x128 (
   output logic [127:0] rd_out
 );
 
-  logic [127:0] memory [0:255];
+  logic [127:0] array [0:255];
 
   // read data is left unknown after any cycle that was not a read
   always_ff @(posedge clk) begin
     if (ce_in && we_in)
-      memory[addr_in] <= wd_in;
+      array[addr_in] <= wd_in;
     if (ce_in && !we_in)
-      rd_out <= memory[addr_in];
+      rd_out <= array[addr_in];
     else
       rd_out <= 'x;
   end

@@ -10,17 +10,17 @@ module fakeregfile_64x64 (
   output logic [63:0] rdata_out
 );
 
-  logic [63:0] memory [0:63];
+  logic [63:0] array [0:63];
 
   // a mask bit at one lets its data bit through
   always_ff @(posedge wclk) begin
     if (wen_in)
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      array[waddr_in] <= (array[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
   always_ff @(posedge rclk) begin
     if (ren_in)
-      rdata_out <= memory[raddr_in];
+      rdata_out <= array[raddr_in];
     else
       rdata_out <= 'x;
   end

@@ -65,8 +65,8 @@ module return_crossing (
   // The free count lags the gpu side by the synchronizer and one register, so
   // full and almost_full are conservative.
   assign used = write_binary - read_binary_synced;
-  assign full = used[6];
-  assign almost_full = used[6] || (&used[5:1]);
+  assign full = used >= 7'd64;
+  assign almost_full = used >= 7'd62;
   assign push_ready = fab_xing_run && !full;
   assign push = push_valid && push_ready;
   assign write_binary_next = write_binary + 7'd1;

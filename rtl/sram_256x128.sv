@@ -7,7 +7,7 @@ module sram_256x128 (
   output logic [127:0] rdata
 );
 
-  fakeram_256x128 memory (
+  fakeram_256x128 macro (
     .clk     (clk),
     .ce_in   (ce),
     .we_in   (we),

@@ -7,7 +7,7 @@ module sram_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 memory (
+  fakeram_256x64 macro (
     .clk     (clk),
     .ce_in   (ce),
     .we_in   (we),

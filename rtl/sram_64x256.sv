@@ -7,7 +7,7 @@ module sram_64x256 (
   output logic [255:0] rdata
 );
 
-  fakeram7_64x256 memory (
+  fakeram7_64x256 macro (
     .clk     (clk),
     .ce_in   (ce),
     .we_in   (we),

@@ -7,7 +7,7 @@ module sram_64x28 (
   output logic [27:0] rdata
 );
 
-  fakeram7_64x28 memory (
+  fakeram7_64x28 macro (
     .clk     (clk),
     .ce_in   (ce),
     .we_in   (we),

@@ -9,7 +9,7 @@ module sram_64x64_2clk (
   output logic [63:0] rdata
 );
 
-  fakeregfile_64x64 memory (
+  fakeregfile_64x64 macro (
     .wclk      (wclk),
     .wen_in    (we),
     .waddr_in  (waddr),

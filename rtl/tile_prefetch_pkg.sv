@@ -40,7 +40,7 @@ package tile_prefetch_pkg;
 
   // what the loader port sees of one slot; line holds {set, way} per surface
   typedef struct packed {
-    logic [4:0]      bind;
+    logic [4:0]      bind_mask;
     logic [1:0]      column;
     logic            parsed;
     logic            error;

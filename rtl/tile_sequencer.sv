@@ -275,14 +275,14 @@ module tile_sequencer
   assign view_next_present = loader_pointer != tail && loader_next != tail;
 
   always_comb begin
-    view_now.bind = slot_bind[loader_pointer[5:0]];
+    view_now.bind_mask = slot_bind[loader_pointer[5:0]];
     view_now.column = slot_x[loader_pointer[5:0]][1:0];
     view_now.parsed = slot_parsed[loader_pointer[5:0]];
     view_now.error = slot_error[loader_pointer[5:0]];
     view_now.overwritten = slot_overwritten[loader_pointer[5:0]];
     view_now.resolved = slot_resolved[loader_pointer[5:0]];
     view_now.line = slot_location[loader_pointer[5:0]];
-    view_next.bind = slot_bind[loader_next[5:0]];
+    view_next.bind_mask = slot_bind[loader_next[5:0]];
     view_next.column = slot_x[loader_next[5:0]][1:0];
     view_next.parsed = slot_parsed[loader_next[5:0]];
     view_next.error = slot_error[loader_next[5:0]];

@@ -1,0 +1,123 @@
+module cmd_decode
+  import tile_prefetch_pkg::*;
+(
+  input  logic             gpu_clk,
+  input  logic             gpu_rst_n,
+  input  logic             scan_en,
+
+  input  logic             cmd_valid,
+  input  logic [63:0]      cmd_data,
+  output logic             cmd_ready,
+
+  output logic             tile_valid,
+  output logic [11:0]      tile_x,
+  output logic [11:0]      tile_y,
+  output logic [4:0]       tile_bind,
+  input  logic             tile_ready,
+
+  input  logic             config_idle,
+  input  logic             invalidate_idle,
+  output logic             invalidate,
+
+  output logic [4:0][33:0] header_base,
+  output logic [4:0][36:0] clear_base,
+  output logic [4:0][9:0]  pitch,
+  output logic [34:0]      plist_base,
+  output logic [11:0]      plist_pitch
+);
+
+  localparam logic [3:0] PACKET_TILE = 4'h1;
+  localparam logic [3:0] PACKET_CONFIG = 4'h2;
+  localparam logic [3:0] PACKET_INVALIDATE = 4'h3;
+
+  // packet register
+  logic        pending;
+  logic [63:0] packet;
+  logic        accept;
+  logic        done;
+  logic [3:0]  packet_type;
+
+  assign accept = cmd_valid && cmd_ready;
+  assign packet_type = packet[63:60];
+
+  always_comb begin
+    case (packet_type)
+      PACKET_TILE:       done = tile_ready;
+      PACKET_CONFIG:     done = config_idle;
+      PACKET_INVALIDATE: done = invalidate_idle;
+      default:           done = 1'b1;
+    endcase
+  end
+
+  // ready is registered, so the register takes one packet every other cycle
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n) begin
+      pending <= 1'b0;
+      cmd_ready <= 1'b0;
+    end else begin
+      pending <= accept || pending && !done;
+      cmd_ready <= !(accept || pending && !done);
+    end
+    if (accept)
+      packet <= cmd_data;
+  end
+
+  assign tile_valid = pending && packet_type == PACKET_TILE;
+  assign tile_x = packet[11:0];
+  assign tile_y = packet[23:12];
+  assign tile_bind = bind_mask;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n)
+      invalidate <= 1'b0;
+    else
+      invalidate <= pending && packet_type == PACKET_INVALIDATE && invalidate_idle;
+  end
+
+  // configuration registers
+  logic       config_write;
+  logic       config_clk;
+  logic [3:0] register_number;
+  logic [2:0] surface;
+  logic [39:0] value;
+  logic [4:0] bind_mask;
+
+  assign config_write = pending && packet_type == PACKET_CONFIG && config_idle;
+  assign register_number = packet[59:56];
+  assign surface = packet[54:52];
+  assign value = packet[39:0];
+
+  clock_gate u_config_gate (
+    .clk         (gpu_clk),
+    .enable      (config_write || !gpu_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (!gpu_rst_n) begin
+      header_base <= '0;
+      clear_base <= '0;
+      pitch <= '0;
+      plist_base <= '0;
+      plist_pitch <= '0;
+      bind_mask <= '0;
+    end else begin
+      for (int index = 0; index < SURFACES; index++) begin
+        if (surface == 3'(index) && register_number == 4'd0)
+          header_base[index] <= value[39:6];
+        if (surface == 3'(index) && register_number == 4'd1)
+          clear_base[index] <= value[39:3];
+        if (surface == 3'(index) && register_number == 4'd2)
+          pitch[index] <= value[11:2];
+      end
+      if (register_number == 4'd3)
+        plist_base <= value[39:5];
+      if (register_number == 4'd4)
+        plist_pitch <= value[11:0];
+      if (register_number == 4'd5)
+        bind_mask <= value[4:0];
+    end
+  end
+
+endmodule
