@@ -4,7 +4,7 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status: not signed off.** The specification, the interface specification and the review table are written; the RTL is partly written and does not elaborate yet, so no synthesis, placement or layout exists. There is no layout picture yet.
+**Status: not signed off.** The specification, the interface specification and the review table are written; every RTL unit and the top are written and pass the sign-off design check, but the testbench does not build yet and no synthesis, placement or layout of the design exists. There is no layout picture yet.
 
 ## Targets and results
 
@@ -42,4 +42,4 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
     make test
 
 This runs `signoff run signoff/tile_prefetch.toml --only lock,design,bench`.
-Its verdict is open while the RTL and the testbench are incomplete; every miss stands in `signoff/pending` with its reason.
+Its verdict is open while the testbench is incomplete; every miss stands in `signoff/pending` with its reason.
