@@ -416,3 +416,27 @@ SLVT is kept under 35% of cells.
 The SRAM clock pins are taken off the macro tree and hung on the register tree after clock tree synthesis, with an arrival about 50 ps ahead of the flip-flops' mean.
 Their inputs need 50 ps of hold, which a flip-flop's clock-to-output at the fast corner does not give, while their read paths have several hundred picoseconds to spare.
 Early SRAM clocks save about two hold buffers on each of the 1,190 macro inputs.
+
+Implementation choices
+----------------------
+
+These choices were made in the RTL where the plan is silent.
+None of them has been checked by the testbench yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Choice
+   * - ``cmd_decode``
+     - One packet register with a registered ready, so at most one packet is accepted every second cycle. A CONFIG packet also waits until every primitive-list header has returned, so that headers issued again after a fabric reset keep the old base and pitch.
+   * - ``loader_port``
+     - Every answer, REQUEST_ERROR included, waits until the tile is present and its header is parsed; a tile with no bound surface is passed over. The consume is registered, so the count falls one cycle after the answer. The sector is selected ahead of the L3 register, so 192 bits cross rather than all four banks; a hit still answers in cycle n + 5.
+   * - ``line_state``
+     - A line with a read error stays present and hits; requests get READ_ERROR until its count reaches zero and it is invalidated. The free-line count is pipelined and lags by three cycles, so the walk can pass the five-line throttle by a few allocations, which then hold in A2.
+   * - ``cache_lookup``
+     - An allocation found overwritten in A2 takes no victim and no tracker entry. The victim is the lowest invalid free way, else the pseudo-LRU choice among free ways. A four-entry replay queue restarts issue from the oldest uncommitted access after a hold.
+   * - ``miss_tracker``
+     - Reads go out primitive-list headers first, then tracker entries lowest first, the header line of an entry ahead of its fast-clear word. Entries are released one per cycle through a register.
+   * - ``fill_unit``
+     - A primitive-list header is marked in error if either of its beats returned an error.

@@ -36,6 +36,7 @@ module cmd_decode
   logic        accept;
   logic        done;
   logic [3:0]  packet_type;
+  logic [4:0]  bind_mask;
 
   assign accept = cmd_valid && cmd_ready;
   assign packet_type = packet[63:60];
@@ -80,7 +81,6 @@ module cmd_decode
   logic [3:0] register_number;
   logic [2:0] surface;
   logic [39:0] value;
-  logic [4:0] bind_mask;
 
   assign config_write = pending && packet_type == PACKET_CONFIG && config_idle;
   assign register_number = packet[59:56];
