@@ -421,7 +421,6 @@ Implementation choices
 ----------------------
 
 These choices were made in the RTL where the plan is silent.
-None of them has been checked by the testbench yet.
 
 .. list-table::
    :header-rows: 1
@@ -429,14 +428,44 @@ None of them has been checked by the testbench yet.
    * - Unit
      - Choice
    * - ``cmd_decode``
-     - One packet register with a registered ready, so at most one packet is accepted every second cycle. A CONFIG packet also waits until every primitive-list header has returned, so that headers issued again after a fabric reset keep the old base and pitch.
+     - One packet register with a registered ready, so at most one packet is accepted every second cycle. A CONFIG or INVALIDATE packet is taken into the register by the port handshake at once and waits there for its condition, so the conditions under CONFIG and INVALIDATE hold for the effect of the packet and not for the handshake. A CONFIG packet also waits until every primitive-list header has returned, so that headers issued again after a fabric reset keep the old base and pitch. Only the named fields of a packet are registered.
+   * - ``tile_sequencer``
+     - A slot leaves the ring only when the walk, the parser and the loader port have passed it and every bound surface is resolved, that is skipped by the walk or recorded by A3. The loader port can answer NO_LOAD for a surface whose allocation is still in the address pipeline, so the resolved mask, not the loader, keeps the slot until the allocation has left A3.
    * - ``loader_port``
      - Every answer, REQUEST_ERROR included, waits until the tile is present and its header is parsed; a tile with no bound surface is passed over. The consume is registered, so the count falls one cycle after the answer. The sector is selected ahead of the L3 register, so 192 bits cross rather than all four banks; a hit still answers in cycle n + 5.
    * - ``line_state``
-     - A line with a read error stays present and hits; requests get READ_ERROR until its count reaches zero and it is invalidated. The free-line count is pipelined and lags by three cycles, so the walk can pass the five-line throttle by a few allocations, which then hold in A2.
+     - A line with a read error stays present and hits; requests get READ_ERROR until its count reaches zero and it is invalidated. The invalidation waits while an access of the line's set is in A1 or A2, because a hit found there is counted only in A3. The free-line count is pipelined and shows an allocation four cycles after its A3 record. The walk subtracts every allocation that it has issued and that the count does not show yet, so it never passes the five-line throttle.
    * - ``cache_lookup``
-     - An allocation found overwritten in A2 takes no victim and no tracker entry. The victim is the lowest invalid free way, else the pseudo-LRU choice among free ways. A four-entry replay queue restarts issue from the oldest uncommitted access after a hold.
+     - The reference of an A2 decision is counted in A3, one cycle later, and the victim choice in A2 leaves out the ways that the two accesses ahead have just referenced. An allocation found overwritten in A2 takes no victim and no tracker entry. The victim is the lowest invalid free way, else the pseudo-LRU choice among free ways. A four-entry replay queue restarts issue from the oldest uncommitted access after a hold, the held access included.
    * - ``miss_tracker``
-     - Reads go out primitive-list headers first, then tracker entries lowest first, the header line of an entry ahead of its fast-clear word. Entries are released one per cycle through a register.
+     - Reads go out primitive-list headers first, then tracker entries lowest first, the header line of an entry ahead of its fast-clear word. Entries are released one per cycle through a register. A match returns only the way of the entry, since the set is that of the access.
    * - ``fill_unit``
-     - A primitive-list header is marked in error if either of its beats returned an error.
+     - A primitive-list header is marked in error if either of its beats returned an error. In the cycle of a fabric reset, a bank holding register that holds a beat of a header-line read which the reset ends is emptied without a write, so that the entry counts its banks again from the beats of the reissued read.
+
+The RTL carries concurrent assertions of the invariants that the review cases rest on. Each one stops a simulation that breaks it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Invariant
+   * - ``record_in_ring``
+     - an A3 record lands on a bound, unresolved surface of a slot that the walk has reached
+   * - ``one_way_per_line``
+     - at most one present way of a set matches the tag in A1
+   * - ``single_entry_per_line``
+     - at most one tracker entry holds a line
+   * - ``beat_for_outstanding_read``
+     - a returned beat belongs to a read that its entry has outstanding
+   * - ``beat_last_agrees``
+     - the R channel's last flag agrees with the beat count of the read
+   * - ``reference_count_in_range``
+     - no reference count wraps in either direction
+   * - ``hit_on_present_line``
+     - a counted hit refers to a line that is valid or filling
+   * - ``no_read_while_stopped``
+     - no read is taken for the AR channel during a reset handshake or a drain
+   * - ``gpu_runs_when_quiet``, ``fabric_runs_when_quiet``
+     - a crossing half runs only when its side of the reset handshake is idle and its halves are not being cleared
+
+Verilator (5.046) checks them in every bench run without further options. Synthesis reads the RTL with ``--ignore-assertions``, because the Yosys front end does not support concurrent assertions.

@@ -25,6 +25,8 @@ module cache_lookup
   output logic             reference_valid,
   output logic [7:0]       reference_location,
   output logic             reference_new,
+  output logic [1:0]       lookup_busy,
+  output logic [1:0][5:0]  lookup_set,
 
   output logic [5:0]       flag_slot,
   output logic [2:0]       flag_surface,
@@ -40,7 +42,7 @@ module cache_lookup
 
   output logic [33:0]      match_line,
   input  logic             match,
-  input  logic [7:0]       match_location,
+  input  logic [1:0]       match_way,
   input  logic             entry_free,
   output logic             allocate,
   output logic [36:0]      allocate_clear,
@@ -249,7 +251,7 @@ module cache_lookup
     if (hit)
       way = a2_hit_way;
     else if (match)
-      way = match_location[1:0];
+      way = match_way;
     else
       way = victim_way;
   end
@@ -284,6 +286,9 @@ module cache_lookup
     a4_way <= a3_way;
   end
 
+  assign lookup_busy = {a2_valid, a1_valid};
+  assign lookup_set = {a2_set, a1_set};
+
   assign reference_valid = a3_reference;
   assign reference_location = {a3_set, a3_way};
   assign reference_new = a3_new;
@@ -295,5 +300,9 @@ module cache_lookup
   assign record_skip = a3_skip;
 
   assign empty = write_pointer == commit_pointer && !a3_valid;
+
+  // no two present ways of a set hold the same tag
+  one_way_per_line: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
+    a1_valid |-> $onehot0(a1_way_hit));
 
 endmodule

@@ -30,16 +30,17 @@ module cmd_decode
   localparam logic [3:0] PACKET_CONFIG = 4'h2;
   localparam logic [3:0] PACKET_INVALIDATE = 4'h3;
 
-  // packet register
+  // packet register, the named fields only
   logic        pending;
-  logic [63:0] packet;
+  logic [3:0]  packet_type;
+  logic [3:0]  register_number;
+  logic [2:0]  surface;
+  logic [39:0] value;
   logic        accept;
   logic        done;
-  logic [3:0]  packet_type;
   logic [4:0]  bind_mask;
 
   assign accept = cmd_valid && cmd_ready;
-  assign packet_type = packet[63:60];
 
   always_comb begin
     case (packet_type)
@@ -59,13 +60,17 @@ module cmd_decode
       pending <= accept || pending && !done;
       cmd_ready <= !(accept || pending && !done);
     end
-    if (accept)
-      packet <= cmd_data;
+    if (accept) begin
+      packet_type <= cmd_data[63:60];
+      register_number <= cmd_data[59:56];
+      surface <= cmd_data[54:52];
+      value <= cmd_data[39:0];
+    end
   end
 
   assign tile_valid = pending && packet_type == PACKET_TILE;
-  assign tile_x = packet[11:0];
-  assign tile_y = packet[23:12];
+  assign tile_x = value[11:0];
+  assign tile_y = value[23:12];
   assign tile_bind = bind_mask;
 
   always_ff @(posedge gpu_clk) begin
@@ -76,16 +81,10 @@ module cmd_decode
   end
 
   // configuration registers
-  logic       config_write;
-  logic       config_clk;
-  logic [3:0] register_number;
-  logic [2:0] surface;
-  logic [39:0] value;
+  logic config_write;
+  logic config_clk;
 
   assign config_write = pending && packet_type == PACKET_CONFIG && config_idle;
-  assign register_number = packet[59:56];
-  assign surface = packet[54:52];
-  assign value = packet[39:0];
 
   clock_gate u_config_gate (
     .clk         (gpu_clk),

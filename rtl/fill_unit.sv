@@ -20,6 +20,7 @@ module fill_unit
   output logic [3:0][ENTRY_BITS-1:0]   bank_entry,
   output logic                         clear_written,
   output logic [ENTRY_BITS-1:0]        clear_entry,
+  input  logic [3:0]                   bank_reissue,
 
   input  logic [5:0]                   header_slot,
   output logic                         header_written,
@@ -52,13 +53,17 @@ module fill_unit
   logic [3:0][127:0]          hold_data;
   logic [3:0][ENTRY_BITS-1:0] hold_entry;
   logic [3:0]                 hold_drain;
+  logic [3:0]                 hold_drop;
   logic                       clear_hold_valid;
   logic [7:0]                 clear_hold_location;
   logic [63:0]                clear_hold_data;
   logic [ENTRY_BITS-1:0]      clear_hold_entry;
   logic                       clear_drain;
 
-  assign hold_drain = hold_valid & ~bank_read;
+  // A fabric reset drops held beats of the reads that it ends; their entries
+  // count the banks written again from zero.
+  assign hold_drop = gpu_fabric_flush ? hold_valid & bank_reissue : 4'b0000;
+  assign hold_drain = hold_valid & ~bank_read & ~hold_drop;
   assign clear_drain = clear_hold_valid && !clear_read;
 
   // beat decode
@@ -90,7 +95,7 @@ module fill_unit
       clear_hold_valid <= 1'b0;
     end else begin
       for (int bank = 0; bank < 4; bank++)
-        hold_valid[bank] <= take && line_beat && beat_index == 2'(bank) || hold_valid[bank] && !hold_drain[bank];
+        hold_valid[bank] <= take && line_beat && beat_index == 2'(bank) || hold_valid[bank] && !hold_drain[bank] && !hold_drop[bank];
       clear_hold_valid <= take && clear_beat || clear_hold_valid && !clear_drain;
     end
     for (int bank = 0; bank < 4; bank++) begin
@@ -151,5 +156,9 @@ module fill_unit
   assign lookahead_we = header_written;
   assign lookahead_addr = header_written ? header_slot : read_slot;
   assign lookahead_wdata = {pop_beat.data, first_data};
+
+  // the last flag agrees with the beat count of the read
+  beat_last_agrees: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
+    take |-> pop_beat.last == (clear_beat || line_beat && beat_index == 2'd3 || plist_beat && first_valid));
 
 endmodule

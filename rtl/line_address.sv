@@ -7,7 +7,7 @@ module line_address
   input  logic             walk_valid,
   input  logic [5:0]       walk_slot,
   input  logic [2:0]       walk_surface,
-  input  logic [11:0]      walk_x,
+  input  logic [9:0]       walk_column,
   input  logic [11:0]      walk_y,
   output logic             walk_ready,
 
@@ -30,11 +30,10 @@ module line_address
   logic [3:0]  valid;
   logic [5:0]  slot [4];
   logic [2:0]  surface [4];
-  logic [11:0] x;
   logic [11:0] y;
   logic [16:0] product_low;
   logic [16:0] product_high;
-  logic [9:0]  column;
+  logic [9:0]  column [2];
   logic [22:0] line_offset;
 
   assign stall = valid[3] && !push_ready;
@@ -51,7 +50,7 @@ module line_address
     if (!stall) begin
       slot[0] <= walk_slot;
       surface[0] <= walk_surface;
-      x <= walk_x;
+      column[0] <= walk_column;
       y <= walk_y;
       for (int stage = 1; stage < 4; stage++) begin
         slot[stage] <= slot[stage - 1];
@@ -60,9 +59,9 @@ module line_address
 
       product_low <= y * pitch[surface[0]][4:0];
       product_high <= y * pitch[surface[0]][9:5];
-      column <= x[11:2];
+      column[1] <= column[0];
 
-      line_offset <= 23'(product_low) + {1'b0, product_high, 5'd0} + 23'(column);
+      line_offset <= 23'(product_low) + {1'b0, product_high, 5'd0} + 23'(column[1]);
 
       push_line <= header_base[surface[2]] + 34'(line_offset);
       push_clear <= clear_base[surface[2]] + 37'(line_offset);

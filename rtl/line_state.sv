@@ -13,6 +13,8 @@ module line_state
   input  logic         reference_valid,
   input  logic [7:0]   reference_location,
   input  logic         reference_new,
+  input  logic [1:0]   lookup_busy,
+  input  logic [1:0][5:0] lookup_set,
 
   input  logic         consume_valid,
   input  logic [7:0]   consume_location,
@@ -27,7 +29,7 @@ module line_state
 
   output logic [255:0] filling,
   output logic [255:0] error,
-  output logic         free_lines_ok
+  output logic [8:0]   free_lines
 );
 
   logic [6:0]   count [LINES];
@@ -50,6 +52,16 @@ module line_state
     read_lru = lru[read_set];
   end
 
+  // sets with an access in A1 or A2, whose hit is counted only in A3
+  logic [63:0] set_busy;
+
+  always_comb begin
+    set_busy = '0;
+    for (int stage = 0; stage < 2; stage++)
+      if (lookup_busy[stage])
+        set_busy[lookup_set[stage]] = 1'b1;
+  end
+
   // reference count and state update
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
@@ -67,8 +79,9 @@ module line_state
       filling_next[line] = fresh | (filling[line] & !filled);
       error_next[line] = fresh ? 1'b0 : filled ? release_error : error[line];
       valid_next[line] = !invalidate && !fresh && (valid[line] || filled);
-      // an errored line is dropped once nothing refers to it
-      if (error_next[line] && count_next[line] == 7'd0 && !filling_next[line])
+      // An errored line is dropped once nothing refers to it, but not while an
+      // access of its set is in A1 or A2, since that access may have hit it.
+      if (error_next[line] && count_next[line] == 7'd0 && !filling_next[line] && !set_busy[line / WAYS])
         valid_next[line] = 1'b0;
       free_next[line] = count_next[line] == 7'd0 && !filling_next[line];
     end
@@ -107,6 +120,26 @@ module line_state
     end
   end
 
+  // counts never wrap, and a hit refers to a line still in the cache
+  logic [LINES-1:0] count_wraps;
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      logic [7:0] wide_next;
+      wide_next = 8'(count[line])
+                + 8'(reference_valid && reference_location == 8'(line))
+                - 8'(consume_valid && consume_location == 8'(line))
+                - 8'(cancel_valid && cancel_location == 8'(line));
+      count_wraps[line] = wide_next > 8'd127;
+    end
+  end
+
+  reference_count_in_range: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
+    count_wraps == '0);
+
+  hit_on_present_line: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
+    reference_valid && !reference_new |-> valid[reference_location] || filling[reference_location]);
+
   // free-line count, three stages behind
   logic [4:0] group_count [16];
   logic [6:0] quarter_count [4];
@@ -117,7 +150,7 @@ module line_state
         group_count[group] <= '0;
       for (int quarter = 0; quarter < 4; quarter++)
         quarter_count[quarter] <= '0;
-      free_lines_ok <= 1'b0;
+      free_lines <= '0;
     end else begin
       for (int group = 0; group < 16; group++) begin
         logic [4:0] sum;
@@ -129,7 +162,7 @@ module line_state
       for (int quarter = 0; quarter < 4; quarter++)
         quarter_count[quarter] <= 7'(group_count[quarter * 4]) + 7'(group_count[quarter * 4 + 1])
                                 + 7'(group_count[quarter * 4 + 2]) + 7'(group_count[quarter * 4 + 3]);
-      free_lines_ok <= 9'(quarter_count[0]) + 9'(quarter_count[1]) + 9'(quarter_count[2]) + 9'(quarter_count[3]) >= 9'd5;
+      free_lines <= 9'(quarter_count[0]) + 9'(quarter_count[1]) + 9'(quarter_count[2]) + 9'(quarter_count[3]);
     end
   end
 

@@ -9,7 +9,7 @@ module miss_tracker
 
   input  logic [33:0]                 lookup_line,
   output logic                        match,
-  output logic [7:0]                  match_location,
+  output logic [1:0]                  match_way,
   output logic                        entry_free,
   input  logic                        allocate,
   input  logic [36:0]                 allocate_clear,
@@ -35,6 +35,7 @@ module miss_tracker
   input  logic [3:0][ENTRY_BITS-1:0]  bank_entry,
   input  logic                        clear_written,
   input  logic [ENTRY_BITS-1:0]       clear_entry,
+  output logic [3:0]                  bank_reissue,
 
   output logic                        release_valid,
   output logic [7:0]                  release_location,
@@ -59,10 +60,10 @@ module miss_tracker
   logic [ENTRIES-1:0] hit;
 
   always_comb begin
-    match_location = '0;
+    match_way = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       hit[entry] = valid[entry] && line[entry] == lookup_line;
-      match_location = match_location | ({8{hit[entry]}} & location[entry]);
+      match_way = match_way | ({2{hit[entry]}} & location[entry][1:0]);
     end
     match = |hit;
   end
@@ -80,8 +81,11 @@ module miss_tracker
 
   // entry payload, written only at allocation
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_payload
-    logic payload_clk;
-    logic payload_write;
+    logic        payload_clk;
+    logic        payload_write;
+    logic [33:0] line_address;
+    logic [36:0] clear_address;
+    logic [7:0]  line_location;
 
     assign payload_write = allocate && free_entry == ENTRY_BITS'(entry);
 
@@ -93,10 +97,14 @@ module miss_tracker
     );
 
     always_ff @(posedge payload_clk) begin
-      line[entry] <= lookup_line;
-      clear[entry] <= allocate_clear;
-      location[entry] <= allocate_location;
+      line_address <= lookup_line;
+      clear_address <= allocate_clear;
+      line_location <= allocate_location;
     end
+
+    assign line[entry] = line_address;
+    assign clear[entry] = clear_address;
+    assign location[entry] = line_location;
   end
 
   // read request selection, header line before fast-clear word
@@ -159,6 +167,11 @@ module miss_tracker
   assign beat_location = location[beat_entry];
   assign beat_index = beats[beat_entry];
   assign beat_clear_high = clear[beat_entry][0];
+
+  // held bank beats of reads that a fabric reset ends are dropped by the fill unit
+  for (genvar bank = 0; bank < 4; bank++) begin : g_reissue
+    assign bank_reissue[bank] = line_read[bank_entry[bank]] == READ_OUTSTANDING;
+  end
 
   // release, one entry per cycle
   logic [ENTRIES-1:0]    complete;
@@ -248,5 +261,13 @@ module miss_tracker
       end
     end
   end
+
+  // one entry per line, and beats only for reads in flight
+  single_entry_per_line: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
+    $onehot0(hit));
+
+  beat_for_outstanding_read: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
+    beat_done |-> valid[beat_entry]
+                  && (beat_is_clear ? clear_read[beat_entry] : line_read[beat_entry]) == READ_OUTSTANDING);
 
 endmodule

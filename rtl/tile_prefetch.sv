@@ -190,11 +190,11 @@ module tile_prefetch
   logic [4:0][7:0] parse_location;
   logic            parse_write;
   logic [4:0]      parse_flags;
-  logic            free_lines_ok;
+  logic [8:0]      free_lines;
   logic            walk_valid;
   logic [5:0]      walk_slot;
   logic [2:0]      walk_surface;
-  logic [11:0]     walk_x;
+  logic [9:0]      walk_column;
   logic [11:0]     walk_y;
   logic            walk_ready;
   logic [5:0]      flag_slot;
@@ -207,9 +207,7 @@ module tile_prefetch
   logic            record_skip;
   logic [6:0]      loader_pointer;
   slot_view_t      view_now;
-  slot_view_t      view_next;
   logic            view_now_present;
-  logic            view_next_present;
   logic            walk_done;
   logic            headers_done;
   logic            ring_empty;
@@ -239,11 +237,11 @@ module tile_prefetch
     .parse_location    (parse_location),
     .parse_write       (parse_write),
     .parse_flags       (parse_flags),
-    .free_lines_ok     (free_lines_ok),
+    .free_lines        (free_lines),
     .walk_valid        (walk_valid),
     .walk_slot         (walk_slot),
     .walk_surface      (walk_surface),
-    .walk_x            (walk_x),
+    .walk_column       (walk_column),
     .walk_y            (walk_y),
     .walk_ready        (walk_ready),
     .flag_slot         (flag_slot),
@@ -256,9 +254,7 @@ module tile_prefetch
     .record_skip       (record_skip),
     .loader_pointer    (loader_pointer),
     .view_now          (view_now),
-    .view_next         (view_next),
     .view_now_present  (view_now_present),
-    .view_next_present (view_next_present),
     .walk_done         (walk_done),
     .headers_done      (headers_done),
     .ring_empty        (ring_empty)
@@ -318,7 +314,7 @@ module tile_prefetch
     .walk_valid   (walk_valid),
     .walk_slot    (walk_slot),
     .walk_surface (walk_surface),
-    .walk_x       (walk_x),
+    .walk_column  (walk_column),
     .walk_y       (walk_y),
     .walk_ready   (walk_ready),
     .header_base  (header_base),
@@ -346,9 +342,11 @@ module tile_prefetch
   logic             reference_valid;
   logic [7:0]       reference_location;
   logic             reference_new;
+  logic [1:0]       lookup_busy;
+  logic [1:0][5:0]  lookup_set;
   logic [33:0]      match_line;
   logic             match;
-  logic [7:0]       match_location;
+  logic [1:0]       match_way;
   logic             entry_free;
   logic             allocate;
   logic [36:0]      allocate_clear;
@@ -376,6 +374,8 @@ module tile_prefetch
     .reference_valid    (reference_valid),
     .reference_location (reference_location),
     .reference_new      (reference_new),
+    .lookup_busy        (lookup_busy),
+    .lookup_set         (lookup_set),
     .flag_slot          (flag_slot),
     .flag_surface       (flag_surface),
     .flag_overwritten   (flag_overwritten),
@@ -389,7 +389,7 @@ module tile_prefetch
     .record_skip        (record_skip),
     .match_line         (match_line),
     .match              (match),
-    .match_location     (match_location),
+    .match_way          (match_way),
     .entry_free         (entry_free),
     .allocate           (allocate),
     .allocate_clear     (allocate_clear),
@@ -454,6 +454,8 @@ module tile_prefetch
     .reference_valid    (reference_valid),
     .reference_location (reference_location),
     .reference_new      (reference_new),
+    .lookup_busy        (lookup_busy),
+    .lookup_set         (lookup_set),
     .consume_valid      (consume_valid),
     .consume_location   (consume_location),
     .cancel_valid       (cancel_valid),
@@ -464,7 +466,7 @@ module tile_prefetch
     .invalidate         (invalidate),
     .filling            (filling),
     .error              (line_error),
-    .free_lines_ok      (free_lines_ok)
+    .free_lines         (free_lines)
   );
 
   logic [ENTRY_BITS-1:0]      beat_entry;
@@ -478,6 +480,7 @@ module tile_prefetch
   logic [3:0][ENTRY_BITS-1:0] bank_entry;
   logic                       clear_written;
   logic [ENTRY_BITS-1:0]      clear_entry;
+  logic [3:0]                 bank_reissue;
 
   miss_tracker u_miss_tracker (
     .gpu_clk           (gpu_clk),
@@ -487,7 +490,7 @@ module tile_prefetch
     .gpu_fabric_flush  (gpu_fabric_flush),
     .lookup_line       (match_line),
     .match             (match),
-    .match_location    (match_location),
+    .match_way         (match_way),
     .entry_free        (entry_free),
     .allocate          (allocate),
     .allocate_clear    (allocate_clear),
@@ -509,6 +512,7 @@ module tile_prefetch
     .bank_entry        (bank_entry),
     .clear_written     (clear_written),
     .clear_entry       (clear_entry),
+    .bank_reissue      (bank_reissue),
     .release_valid     (release_valid),
     .release_location  (release_location),
     .release_error     (release_error),
@@ -548,6 +552,7 @@ module tile_prefetch
     .bank_entry       (bank_entry),
     .clear_written    (clear_written),
     .clear_entry      (clear_entry),
+    .bank_reissue     (bank_reissue),
     .header_slot      (header_slot),
     .header_written   (header_written),
     .header_error     (header_error),

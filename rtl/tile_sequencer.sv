@@ -30,11 +30,11 @@ module tile_sequencer
   input  logic            parse_write,
   input  logic [4:0]      parse_flags,
 
-  input  logic            free_lines_ok,
+  input  logic [8:0]      free_lines,
   output logic            walk_valid,
   output logic [5:0]      walk_slot,
   output logic [2:0]      walk_surface,
-  output logic [11:0]     walk_x,
+  output logic [9:0]      walk_column,
   output logic [11:0]     walk_y,
   input  logic            walk_ready,
 
@@ -49,9 +49,7 @@ module tile_sequencer
 
   input  logic [6:0]      loader_pointer,
   output slot_view_t      view_now,
-  output slot_view_t      view_next,
   output logic            view_now_present,
-  output logic            view_next_present,
 
   output logic            walk_done,
   output logic            headers_done,
@@ -75,6 +73,7 @@ module tile_sequencer
   logic [4:0]      slot_overwritten [SLOTS];
   logic [4:0]      slot_resolved [SLOTS];
   logic [4:0][7:0] slot_location [SLOTS];
+  logic [SLOTS-1:0] slot_settled;
 
   logic       tile_enter;
   logic       walk_skip;
@@ -83,13 +82,24 @@ module tile_sequencer
   assign tile_ready = !(tail[6] != head[6] && tail[5:0] == head[5:0]);
   assign tile_enter = tile_valid && tile_ready;
 
+  // Each slot has one clock gate for the fields written at entry, one per
+  // surface location and one for its state, so no field needs a hold mux.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic enter;
-    logic header;
-    logic parse;
-    logic skip;
-    logic record;
-    logic slot_clk;
+    logic            enter;
+    logic            header;
+    logic            parse;
+    logic            skip;
+    logic            record;
+    logic            entry_clk;
+    logic            state_clk;
+    logic [11:0]     x;
+    logic [11:0]     y;
+    logic [4:0]      bind_mask;
+    logic            parsed;
+    logic            error;
+    logic [4:0]      overwritten;
+    logic [4:0]      resolved;
+    logic [4:0][7:0] location;
 
     assign enter = tile_enter && tail[5:0] == 6'(slot);
     assign header = header_written && returned[5:0] == 6'(slot);
@@ -97,39 +107,88 @@ module tile_sequencer
     assign skip = walk_skip && walk[5:0] == 6'(slot);
     assign record = record_valid && record_slot == 6'(slot);
 
-    clock_gate u_gate (
+    clock_gate u_entry_gate (
+      .clk         (gpu_clk),
+      .enable      (enter),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      x <= tile_x;
+      y <= tile_y;
+      bind_mask <= tile_bind;
+    end
+
+    clock_gate u_state_gate (
       .clk         (gpu_clk),
       .enable      (enter || header || parse || skip || record),
       .test_enable (scan_en),
-      .gated_clk   (slot_clk)
+      .gated_clk   (state_clk)
     );
 
-    always_ff @(posedge slot_clk) begin
+    always_ff @(posedge state_clk) begin
       if (enter) begin
-        slot_x[slot] <= tile_x;
-        slot_y[slot] <= tile_y;
-        slot_bind[slot] <= tile_bind;
-        slot_error[slot] <= 1'b0;
-        slot_parsed[slot] <= 1'b0;
-        slot_overwritten[slot] <= '0;
-        slot_resolved[slot] <= '0;
+        error <= 1'b0;
+        parsed <= 1'b0;
+        overwritten <= '0;
+        resolved <= '0;
       end else begin
         if (header)
-          slot_error[slot] <= header_error;
+          error <= header_error;
         if (parse) begin
-          slot_parsed[slot] <= 1'b1;
-          slot_overwritten[slot] <= parse_flags;
+          parsed <= 1'b1;
+          overwritten <= parse_flags;
         end
-        slot_resolved[slot] <= slot_resolved[slot]
-                             | (skip ? walk_pick : 5'd0)
-                             | (record ? 5'b00001 << record_surface : 5'd0);
+        resolved <= resolved
+                  | (skip ? walk_pick : 5'd0)
+                  | (record ? 5'b00001 << record_surface : 5'd0);
       end
-      if (record)
-        slot_location[slot][record_surface] <= record_location;
     end
+
+    for (genvar surface = 0; surface < SURFACES; surface++) begin : g_surface
+      logic       location_clk;
+      logic [7:0] line_location;
+
+      clock_gate u_location_gate (
+        .clk         (gpu_clk),
+        .enable      (record && record_surface == 3'(surface)),
+        .test_enable (scan_en),
+        .gated_clk   (location_clk)
+      );
+
+      always_ff @(posedge location_clk)
+        line_location <= record_location;
+
+      assign location[surface] = line_location;
+    end
+
+    assign slot_x[slot] = x;
+    assign slot_y[slot] = y;
+    assign slot_bind[slot] = bind_mask;
+    assign slot_parsed[slot] = parsed;
+    assign slot_error[slot] = error;
+    assign slot_overwritten[slot] = overwritten;
+    assign slot_resolved[slot] = resolved;
+    assign slot_location[slot] = location;
+    assign slot_settled[slot] = resolved == bind_mask;
   end
 
+  // Slot reads are one-hot AND-OR selects from decoded pointers, which map
+  // to far fewer cells than binary 64:1 multiplexers.
+  function automatic logic [SLOTS-1:0] one_hot(input logic [5:0] index);
+    one_hot = '0;
+    one_hot[index] = 1'b1;
+  endfunction
+
   // tile entry and ring release
+  // A slot is released only when every bound surface is resolved, so no
+  // allocation of it is still between the walk and A3. The loader can pass a
+  // NO_LOAD surface before its allocation leaves the pipeline.
+  logic release_slot;
+
+  assign release_slot = head != loader_pointer && head != walk && head != parsed_up_to && |(slot_settled & one_hot(head[5:0]));
+
   always_ff @(posedge gpu_clk) begin
     if (!gpu_rst_n) begin
       tail <= '0;
@@ -137,7 +196,7 @@ module tile_sequencer
     end else begin
       if (tile_enter)
         tail <= tail + 7'd1;
-      if (head != loader_pointer && head != walk && head != parsed_up_to)
+      if (release_slot)
         head <= head + 7'd1;
     end
   end
@@ -175,9 +234,24 @@ module tile_sequencer
     end
   end
 
+  logic [SLOTS-1:0] issue_hot;
+  logic [11:0]      issue_slot_x;
+  logic [11:0]      issue_slot_y;
+
+  assign issue_hot = one_hot(issue[5:0]);
+
+  always_comb begin
+    issue_slot_x = '0;
+    issue_slot_y = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      issue_slot_x |= {12{issue_hot[slot]}} & slot_x[slot];
+      issue_slot_y |= {12{issue_hot[slot]}} & slot_y[slot];
+    end
+  end
+
   always_ff @(posedge gpu_clk) begin
-    issue_x <= slot_x[issue[5:0]];
-    issue_y <= slot_y[issue[5:0]];
+    issue_x <= issue_slot_x;
+    issue_y <= issue_slot_y;
     product_low <= issue_y * plist_pitch[5:0];
     product_high <= issue_y * plist_pitch[11:6];
     stage2_x <= issue_x;
@@ -214,17 +288,46 @@ module tile_sequencer
 
   assign parse_pending = parsed_up_to != returned;
   assign parse_slot = parsed_up_to[5:0];
-  assign parse_error = slot_error[parse_slot];
 
   // the lookup record written in this cycle counts as made
+  logic [SLOTS-1:0] parse_hot;
+
+  assign parse_hot = one_hot(parse_slot);
+
   always_comb begin
-    parse_resolved = slot_resolved[parse_slot];
-    parse_location = slot_location[parse_slot];
+    parse_error = 1'b0;
+    parse_resolved = '0;
+    parse_location = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      parse_error |= parse_hot[slot] & slot_error[slot];
+      parse_resolved |= {5{parse_hot[slot]}} & slot_resolved[slot];
+      parse_location |= {40{parse_hot[slot]}} & slot_location[slot];
+    end
     if (record_valid && record_slot == parse_slot && !record_skip) begin
       parse_resolved[record_surface] = 1'b1;
       parse_location[record_surface] = record_location;
     end
   end
+
+  // free-line throttle
+  // The free-line count shows an allocation four cycles after its A3 record,
+  // so the walk subtracts every allocation that it has issued and that the
+  // count does not show yet. A hit is subtracted too until it shows.
+  logic [2:0] record_delay;
+  logic [4:0] unseen;
+  logic       throttle_open;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n) begin
+      record_delay <= '0;
+      unseen <= '0;
+    end else begin
+      record_delay <= {record_delay[1:0], record_valid};
+      unseen <= unseen + 5'(walk_valid && walk_ready) - 5'(record_delay[2]);
+    end
+  end
+
+  assign throttle_open = free_lines >= 9'd5 + 9'(unseen);
 
   // allocation walk, in tile order and surface order
   logic       walk_present;
@@ -233,15 +336,35 @@ module tile_sequencer
   logic       walk_step;
   logic [4:0] walk_mask;
 
+  logic [SLOTS-1:0] walk_hot;
+  logic [4:0]       walk_bind;
+  logic             walk_parsed;
+  logic [4:0]       walk_overwritten;
+
   assign walk_present = walk != tail;
   assign walk_slot = walk[5:0];
-  assign walk_x = slot_x[walk_slot];
-  assign walk_y = slot_y[walk_slot];
-  assign walk_remaining = walk_present ? slot_bind[walk_slot] & ~walk_mask : 5'd0;
+  assign walk_hot = one_hot(walk_slot);
+
+  always_comb begin
+    walk_column = '0;
+    walk_y = '0;
+    walk_bind = '0;
+    walk_parsed = 1'b0;
+    walk_overwritten = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      walk_column |= {10{walk_hot[slot]}} & slot_x[slot][11:2];
+      walk_y |= {12{walk_hot[slot]}} & slot_y[slot];
+      walk_bind |= {5{walk_hot[slot]}} & slot_bind[slot];
+      walk_parsed |= walk_hot[slot] & slot_parsed[slot];
+      walk_overwritten |= {5{walk_hot[slot]}} & slot_overwritten[slot];
+    end
+  end
+
+  assign walk_remaining = walk_present ? walk_bind & ~walk_mask : 5'd0;
   assign walk_pick = lowest_bit(walk_remaining);
   assign walk_last = (walk_remaining & ~walk_pick) == 5'd0;
-  assign walk_skip = slot_parsed[walk_slot] && |(slot_overwritten[walk_slot] & walk_pick);
-  assign walk_valid = |walk_remaining && !walk_skip && free_lines_ok;
+  assign walk_skip = walk_parsed && |(walk_overwritten & walk_pick);
+  assign walk_valid = |walk_remaining && !walk_skip && throttle_open;
   assign walk_step = walk_skip || walk_valid && walk_ready;
 
   always_comb begin
@@ -265,30 +388,44 @@ module tile_sequencer
 
   assign walk_done = walk == tail;
 
-  assign flag_overwritten = slot_overwritten[flag_slot][flag_surface];
+  // overwritten flag for A1
+  logic [SLOTS-1:0] flag_hot;
+  logic [4:0]       flag_flags;
 
-  // loader port views of its tile and the next
-  logic [6:0] loader_next;
-
-  assign loader_next = loader_pointer + 7'd1;
-  assign view_now_present = loader_pointer != tail;
-  assign view_next_present = loader_pointer != tail && loader_next != tail;
+  assign flag_hot = one_hot(flag_slot);
 
   always_comb begin
-    view_now.bind_mask = slot_bind[loader_pointer[5:0]];
-    view_now.column = slot_x[loader_pointer[5:0]][1:0];
-    view_now.parsed = slot_parsed[loader_pointer[5:0]];
-    view_now.error = slot_error[loader_pointer[5:0]];
-    view_now.overwritten = slot_overwritten[loader_pointer[5:0]];
-    view_now.resolved = slot_resolved[loader_pointer[5:0]];
-    view_now.line = slot_location[loader_pointer[5:0]];
-    view_next.bind_mask = slot_bind[loader_next[5:0]];
-    view_next.column = slot_x[loader_next[5:0]][1:0];
-    view_next.parsed = slot_parsed[loader_next[5:0]];
-    view_next.error = slot_error[loader_next[5:0]];
-    view_next.overwritten = slot_overwritten[loader_next[5:0]];
-    view_next.resolved = slot_resolved[loader_next[5:0]];
-    view_next.line = slot_location[loader_next[5:0]];
+    flag_flags = '0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      flag_flags |= {5{flag_hot[slot]}} & slot_overwritten[slot];
   end
+
+  assign flag_overwritten = flag_flags[flag_surface];
+
+  // loader port view of its tile
+  logic [SLOTS-1:0] view_hot;
+
+  assign view_now_present = loader_pointer != tail;
+  assign view_hot = one_hot(loader_pointer[5:0]);
+
+  always_comb begin
+    view_now = '0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      view_now |= {$bits(slot_view_t){view_hot[slot]}}
+                & {slot_bind[slot], slot_x[slot][1:0], slot_parsed[slot], slot_error[slot],
+                   slot_overwritten[slot], slot_resolved[slot], slot_location[slot]};
+  end
+
+  // every record lands on a walked, bound and unresolved surface of a slot in the ring
+  logic [5:0] record_offset;
+  logic [6:0] walked;
+
+  assign record_offset = record_slot - head[5:0];
+  assign walked = walk - head;
+
+  record_in_ring: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
+    record_valid |-> 7'(record_offset) <= walked
+                     && slot_bind[record_slot][record_surface]
+                     && !slot_resolved[record_slot][record_surface]);
 
 endmodule

@@ -13,8 +13,9 @@ package tile_model_pkg;
   localparam logic [1:0] KIND_CLEAR = 2'd1;
   localparam logic [1:0] KIND_PLIST = 2'd2;
 
-  // memory regions of the bench; the primitive-list region carries the overwritten flags
+  // bench memory map: primitive-list headers live in region E, fast-clear words above 0x80_0000_0000
   localparam logic [3:0] PLIST_REGION = 4'hE;
+  localparam logic [39:0] PLIST_BASE = 40'hE0_0000_0000;
   localparam logic [39:0] CLEAR_OFFSET = 40'h80_0000_0000;
 
   typedef struct {
@@ -35,31 +36,35 @@ package tile_model_pkg;
     logic [1:0] status;
     logic [143:0] data;
     logic [39:0] line;
+    logic [39:0] clear;
   } item_t;
 
   typedef struct {
     logic [2:0] surface;
     longint cycle;
-    int burst;
-    logic [1:0] status;
-    logic [143:0] data;
+    bit hit;
     int serial;
     int tile;
+    logic [1:0] status;
+    logic [143:0] data;
     logic [39:0] line;
   } request_t;
 
   typedef struct {
     logic [39:0] plist;
-    bit plist_done;
-    realtime plist_time;
+    logic [11:0] x;
+    logic [11:0] y;
+    bit header_done;
+    realtime header_time;
     int open_items;
   } tile_t;
 
   bit failed;
   longint cycle;
+  bit inject_check_fault;
 
   function automatic void fail(string reason);
-    if (!failed) $display("BENCH FAIL %0.3f ns: %s", $realtime, reason);
+    if (!failed) $display("BENCH FAIL at %0.3f ns: %s", $realtime, reason);
     failed = 1;
     $finish;
   endfunction
@@ -67,23 +72,23 @@ package tile_model_pkg;
   // memory content
 
   int unsigned generation;
-  int unsigned overwrite_percent;
-  bit [4:0] flag_override [logic [39:0]];
+  int overwrite_percent;
+  logic [4:0] flag_override [logic [39:0]];
   logic [1:0] error_resp [logic [39:0]];
   logic [3:0] error_beats [logic [39:0]];
 
   function automatic logic [63:0] mix(logic [63:0] value);
     logic [63:0] h;
-    h = value ^ (value >> 33);
-    h = h * 64'hFF51AFD7ED558CCD;
-    h = h ^ (h >> 33);
-    h = h * 64'hC4CEB9FE1A85EC53;
-    h = h ^ (h >> 33);
+    h = value ^ (value >> 31);
+    h = h * 64'hBF58476D1CE4E5B9;
+    h = h ^ (h >> 27);
+    h = h * 64'h94D049BB133111EB;
+    h = h ^ (h >> 31);
     return h;
   endfunction
 
   function automatic logic [63:0] memory_word(logic [39:0] address, int unsigned gen);
-    return mix({address[39:3], 27'd0} ^ {32'd0, gen} ^ 64'h5DEECE66D);
+    return mix({24'd0, address[39:3], 3'd0} ^ {gen[19:0], 44'd0} ^ 64'h5DEE_CE66_D000_0000);
   endfunction
 
   function automatic logic [4:0] plist_flags(logic [39:0] address, int unsigned gen);
@@ -91,7 +96,7 @@ package tile_model_pkg;
     logic [4:0] flags;
     if (flag_override.exists(address)) return flag_override[address];
     if (overwrite_percent == 0) return 5'd0;
-    h = mix({address, 24'hA5A5A5} ^ {32'd0, gen});
+    h = mix({24'd0, address} ^ 64'hA5A5_0000_0000_0000 ^ {gen[19:0], 44'd0});
     for (int s = 0; s < 5; s++) flags[s] = (h[12*s +: 12] % 100) < overwrite_percent;
     return flags;
   endfunction
@@ -120,11 +125,6 @@ package tile_model_pkg;
     error_beats[address] = beats;
   endfunction
 
-  function automatic void clear_error(logic [39:0] address);
-    error_resp.delete(address);
-    error_beats.delete(address);
-  endfunction
-
   // configuration and addresses
 
   config_t settings;
@@ -134,15 +134,11 @@ package tile_model_pkg;
   endfunction
 
   function automatic logic [39:0] line_address(config_t c, logic [11:0] x, logic [11:0] y, int s);
-    logic [39:0] offset;
-    offset = (40'(y) * 40'(c.pitch[s]) + 40'({x[11:2], 2'b00})) * 40'd16;
-    return c.hdr_base[s] + offset;
+    return c.hdr_base[s] + (40'(y) * 40'(c.pitch[s]) + 40'({x[11:2], 2'b00})) * 40'd16;
   endfunction
 
   function automatic logic [39:0] clear_address(config_t c, logic [11:0] x, logic [11:0] y, int s);
-    logic [39:0] offset;
-    offset = (40'(y) * 40'(c.pitch[s]) + 40'({x[11:2], 2'b00})) * 40'd2;
-    return c.clr_base[s] + offset;
+    return c.clr_base[s] + (40'(y) * 40'(c.pitch[s]) + 40'({x[11:2], 2'b00})) * 40'd2;
   endfunction
 
   function automatic logic [39:0] plist_address(config_t c, logic [11:0] x, logic [11:0] y);
@@ -150,13 +146,11 @@ package tile_model_pkg;
   endfunction
 
   function automatic logic [5:0] set_index(logic [39:0] line);
-    logic [33:0] number;
-    logic [35:0] padded;
+    logic [35:0] number;
     logic [5:0] index;
-    number = line[39:6];
-    padded = {2'b00, number};
+    number = {2'b00, line[39:6]};
     index = 6'd0;
-    for (int g = 0; g < 6; g++) index ^= padded[6*g +: 6];
+    for (int g = 0; g < 6; g++) index ^= number[6*g +: 6];
     return index;
   endfunction
 
@@ -188,75 +182,78 @@ package tile_model_pkg;
   int requests_seen;
   int responses_seen;
   int status_count [4];
+  int hit_latency_max;
+  int hit_responses;
+  bit fault_injected;
 
-  // lines and words that accepted tiles may read, by epoch of gpu_clk reset
+  // lines, words and headers that the accepted tiles of this reset epoch may read
   bit line_needed [logic [39:0]];
   bit clear_needed [logic [39:0]];
   bit old_line_needed [logic [39:0]];
   bit old_clear_needed [logic [39:0]];
-  logic [39:0] old_plists [$];
-  int plist_next;
-  bit plist_restart;
+  bit old_plist_needed [logic [39:0]];
 
-  // a line stays cached while a reference that was surely allocated before its read waits
-  int line_open [logic [39:0]][$];
-  logic [1:0] open_status [int];
-  int open_tile [int];
-  int pin_serial [logic [39:0]];
-  realtime suspect_time [logic [39:0]];
-  realtime last_fill_done [logic [39:0]];
-  realtime last_no_load [logic [39:0]];
+  // unanswered items per header line, oldest first, and the item that surely holds the line
+  int line_items [logic [39:0]][$];
+  logic [1:0] item_status [int];
+  bit line_no_load_answered [logic [39:0]];
+  int line_pin [logic [39:0]];
+  int line_reads [logic [39:0]];
+  int line_reads_total;
 
-  function automatic void reset_model();
+  // possible next tiles of the primitive-list read order
+  int plist_chain[$];
+  int plist_burst_tiles [int][$];
+  int plist_burst_serial;
+  int last_answered_tile;
+
+  function automatic void reset_epoch();
     settings = '{default: '0};
     expected_items.delete();
     waiting_requests.delete();
     pending_responses.delete();
     old_line_needed = line_needed;
     old_clear_needed = clear_needed;
-    old_plists.delete();
-    foreach (tiles[t]) old_plists.push_back(tiles[t].plist);
+    old_plist_needed.delete();
+    foreach (tiles[t]) old_plist_needed[tiles[t].plist] = 1;
     line_needed.delete();
     clear_needed.delete();
     tiles.delete();
-    plist_next = 0;
-    plist_restart = 0;
-    line_open.delete();
-    open_status.delete();
-    open_tile.delete();
-    pin_serial.delete();
-    suspect_time.delete();
-    last_fill_done.delete();
-    last_no_load.delete();
+    line_items.delete();
+    item_status.delete();
+    line_no_load_answered.delete();
+    line_pin.delete();
+    plist_chain.delete();
+    plist_chain.push_back(0);
+    plist_burst_tiles.delete();
+    last_answered_tile = -1;
+    generation++;
   endfunction
 
   function automatic item_t make_item(int tile, logic [11:0] x, logic [11:0] y, int s, logic [4:0] flags,
                                       bit plist_error);
     item_t item;
-    logic [39:0] clear;
     logic [127:0] header;
     logic [127:0] clear_beat;
-    logic [63:0] clear_lane;
-    item.serial = item_serial;
+    logic [63:0] clear_word;
+    item.serial = item_serial++;
     item.tile = tile;
     item.x = x;
     item.y = y;
     item.surface = 3'(s);
     item.line = line_address(settings, x, y, s);
-    clear = clear_address(settings, x, y, s);
+    item.clear = clear_address(settings, x, y, s);
     item.data = '0;
     if (plist_error) item.status = STATUS_READ_ERROR;
     else if (flags[s]) item.status = STATUS_NO_LOAD;
-    else if (read_errs(item.line) || read_errs(clear)) item.status = STATUS_READ_ERROR;
+    else if (read_errs({item.line[39:6], 6'd0}) || read_errs({item.clear[39:3], 3'd0})) item.status = STATUS_READ_ERROR;
     else item.status = STATUS_DATA;
     if (item.status == STATUS_DATA) begin
       header = memory_beat(item.line + 40'(x[1:0]) * 40'd16, generation);
-      clear_beat = memory_beat(clear, generation);
-      clear_lane = clear[3] ? clear_beat[127:64] : clear_beat[63:0];
-      item.data = {clear_lane[16*x[1:0] +: 16], header};
+      clear_beat = memory_beat(item.clear, generation);
+      clear_word = item.clear[3] ? clear_beat[127:64] : clear_beat[63:0];
+      item.data = {clear_word[16*x[1:0] +: 16], header};
     end
-    line_needed[item.line] = 1;
-    clear_needed[clear] = 1;
     return item;
   endfunction
 
@@ -264,19 +261,18 @@ package tile_model_pkg;
     while (waiting_requests.size() > 0 && expected_items.size() > 0) begin
       request_t request;
       request = waiting_requests.pop_front();
+      request.tile = expected_items[0].tile;
       if (request.surface == expected_items[0].surface) begin
         item_t item;
         item = expected_items.pop_front();
         request.status = item.status;
         request.data = item.data;
         request.serial = item.serial;
-        request.tile = item.tile;
         request.line = item.line;
       end else begin
         request.status = STATUS_REQUEST_ERROR;
         request.data = '0;
         request.serial = -1;
-        request.tile = -1;
       end
       pending_responses.push_back(request);
     end
@@ -290,9 +286,11 @@ package tile_model_pkg;
     bit plist_error;
     x = packet[11:0];
     y = packet[23:12];
+    tile.x = x;
+    tile.y = y;
     tile.plist = plist_address(settings, x, y);
-    tile.plist_done = 0;
-    tile.plist_time = 0.0;
+    tile.header_done = 0;
+    tile.header_time = 0.0;
     tile.open_items = 0;
     flags = memory_beat(tile.plist, generation)[4:0];
     plist_error = read_errs(tile.plist);
@@ -301,10 +299,10 @@ package tile_model_pkg;
         item_t item;
         item = make_item(tiles.size(), x, y, s, flags, plist_error);
         expected_items.push_back(item);
-        line_open[item.line].push_back(item.serial);
-        open_status[item.serial] = item.status;
-        open_tile[item.serial] = item.tile;
-        item_serial++;
+        line_items[item.line].push_back(item.serial);
+        item_status[item.serial] = item.status;
+        line_needed[item.line] = 1;
+        clear_needed[{item.clear[39:3], 3'd0}] = 1;
         tile.open_items++;
       end
     end
@@ -312,15 +310,16 @@ package tile_model_pkg;
     resolve();
   endfunction
 
-  function automatic void accept_request(logic [2:0] surface, int burst);
+  function automatic void accept_request(logic [2:0] surface, bit hit);
     request_t request;
     request.surface = surface;
     request.cycle = cycle;
-    request.burst = burst;
+    request.hit = hit;
     request.serial = -1;
     request.tile = -1;
     request.status = STATUS_REQUEST_ERROR;
     request.data = '0;
+    request.line = '0;
     waiting_requests.push_back(request);
     requests_seen++;
     resolve();
@@ -328,17 +327,33 @@ package tile_model_pkg;
 
   function automatic request_t take_response(logic [1:0] status, logic [143:0] data);
     request_t request;
+    logic [143:0] expected_data;
     if (pending_responses.size() == 0) begin
-      if (waiting_requests.size() > 0) fail("response to a request that no tile matches yet");
+      if (waiting_requests.size() > 0) fail("response to a request that no accepted tile matches yet");
       else fail("response without a request");
       return request;
     end
     request = pending_responses.pop_front();
-    if (status !== request.status || data !== request.data)
-      fail($sformatf("tile %0d surface %0d: expected status %0d data %h, got status %0d data %h",
-                     request.tile, request.surface, request.status, request.data, status, data));
+    expected_data = request.data;
+    if (inject_check_fault && !fault_injected && request.status == STATUS_DATA) begin
+      expected_data[0] = !expected_data[0];
+      fault_injected = 1;
+      $display("check fault injected: expected data of tile %0d surface %0d altered", request.tile, request.surface);
+    end
+    if (!tiles[request.tile].header_done)
+      fail($sformatf("tile %0d surface %0d answered before its primitive-list header returned", request.tile, request.surface));
+    if (status !== request.status || data !== expected_data)
+      fail($sformatf("tile %0d (x %0d, y %0d) surface %0d: expected status %0d data %h, got status %0d data %h",
+                     request.tile, tiles[request.tile].x, tiles[request.tile].y, request.surface,
+                     request.status, expected_data, status, data));
     responses_seen++;
     status_count[status]++;
+    if ($test$plusargs("trace")) $display("RSP %0t tile %0d s %0d status %0d", $realtime, request.tile, request.surface, status);
+    if (request.hit) begin
+      hit_responses++;
+      if (int'(cycle - request.cycle) > hit_latency_max) hit_latency_max = int'(cycle - request.cycle);
+    end
+    if (request.tile > last_answered_tile) last_answered_tile = request.tile;
     if (request.serial >= 0) close_item(request);
     return request;
   endfunction
@@ -346,86 +361,97 @@ package tile_model_pkg;
   function automatic void close_item(request_t request);
     logic [39:0] line;
     line = request.line;
-    if (line_open.exists(line) && line_open[line].size() > 0 && line_open[line][0] == request.serial)
-      void'(line_open[line].pop_front());
-    open_status.delete(request.serial);
-    open_tile.delete(request.serial);
-    if (request.status == STATUS_NO_LOAD) last_no_load[line] = $realtime;
-    if (pin_serial.exists(line) && pin_serial[line] == request.serial) begin
-      if (suspect_time.exists(line) && $realtime - suspect_time[line] > 10.0)
-        fail($sformatf("line %h read again while tile %0d still referred to it", line, request.tile));
-      pin_serial.delete(line);
-      suspect_time.delete(line);
+    foreach (line_items[line][k]) begin
+      if (line_items[line][k] == request.serial) begin
+        line_items[line].delete(k);
+        break;
+      end
     end
+    item_status.delete(request.serial);
+    if (request.status == STATUS_NO_LOAD) line_no_load_answered[line] = 1;
+    if (line_pin.exists(line) && line_pin[line] == request.serial) line_pin.delete(line);
     tiles[request.tile].open_items--;
   endfunction
 
-  // read checks, called by the fabric model
+  // read checks, called by the fabric model at the AR handshake
 
-  function automatic void line_read(logic [39:0] line, bit old_epoch);
+  // A header line is pinned by the oldest item that waits for it when its read is issued. That item was
+  // allocated no later than the read's cause and holds a reference until it is answered, so a second read
+  // of the line before then is a duplicate. An overwritten item may have been the cause and been cancelled,
+  // so lines that have had one answered are never pinned.
+  function automatic void line_read(logic [39:0] line);
     int serial;
-    bit skip;
-    if (old_epoch) return;
-    if (pin_serial.exists(line)) begin
-      if (!suspect_time.exists(line)) suspect_time[line] = $realtime;
-      return;
+    if (!line_needed.exists(line)) fail($sformatf("header line %h is needed by no accepted tile", line));
+    if (line_pin.exists(line))
+      fail($sformatf("header line %h read again while the item %0d that holds it is unanswered", line, line_pin[line]));
+    line_reads[line] = line_reads.exists(line) ? line_reads[line] + 1 : 1;
+    line_reads_total++;
+    if (!line_items.exists(line) || line_items[line].size() == 0) return;
+    serial = line_items[line][0];
+    if (item_status[serial] != STATUS_NO_LOAD && !line_no_load_answered.exists(line)) line_pin[line] = serial;
+  endfunction
+
+  // the epoch rolls over a cycle after the reset, so a read in that window may belong to either
+  function automatic bit needed_before_reset(logic [1:0] kind, logic [39:0] address);
+    case (kind)
+      KIND_LINE: return old_line_needed.exists(address) || line_needed.exists(address);
+      KIND_CLEAR: return old_clear_needed.exists(address) || clear_needed.exists(address);
+      default: begin
+        if (old_plist_needed.exists(address)) return 1;
+        foreach (tiles[t]) if (tiles[t].plist == address) return 1;
+        return 0;
+      end
+    endcase
+  endfunction
+
+  function automatic void clear_read(logic [39:0] address);
+    if (!clear_needed.exists(address)) fail($sformatf("fast-clear word %h is needed by no accepted tile", address));
+  endfunction
+
+  function automatic int plist_read(logic [39:0] address);
+    int next_chain[$];
+    int key;
+    key = plist_burst_serial++;
+    plist_burst_tiles[key] = {};
+    foreach (plist_chain[k]) begin
+      int t;
+      t = plist_chain[k];
+      if (t < tiles.size() && tiles[t].plist == address) begin
+        plist_burst_tiles[key].push_back(t);
+        next_chain.push_back(t + 1);
+      end
     end
-    if (!line_open.exists(line)) return;
-    if (line_open[line].size() == 0) return;
-    serial = line_open[line][0];
-    skip = open_status[serial] == STATUS_NO_LOAD;
-    if (last_no_load.exists(line) && (!last_fill_done.exists(line) || last_no_load[line] > last_fill_done[line]))
-      skip = 1;
-    if (!skip && serial >= 0) pin_serial[line] = serial;
+    if (next_chain.size() == 0) begin
+      fail($sformatf("primitive-list read %h is not the next in ring order (expected tile %0d of %0d)",
+                     address, plist_chain.size() > 0 ? plist_chain[0] : -1, tiles.size()));
+      return key;
+    end
+    plist_chain = next_chain;
+    return key;
   endfunction
 
-  function automatic void line_filled(logic [39:0] line, bit old_epoch);
-    if (!old_epoch) last_fill_done[line] = $realtime;
+  function automatic void plist_returned(int key);
+    if (!plist_burst_tiles.exists(key)) return;
+    foreach (plist_burst_tiles[key][k]) begin
+      int t;
+      t = plist_burst_tiles[key][k];
+      if (t < tiles.size() && !tiles[t].header_done) begin
+        tiles[t].header_done = 1;
+        tiles[t].header_time = $realtime;
+      end
+    end
+    plist_burst_tiles.delete(key);
   endfunction
 
-  // beats of a completed read can still sit in the return buffer when fabric_clk resets
+  // a fabric reset ends every read; headers restart at a tile whose header has not been answered from
   function automatic void fabric_reset_seen();
-    pin_serial.delete();
-    suspect_time.delete();
-    plist_restart = 1;
-    foreach (tiles[t])
-      if (tiles[t].plist_done && $realtime - tiles[t].plist_time < 1000.0) tiles[t].plist_done = 0;
-  endfunction
-
-  function automatic int oldest_open_tile();
-    for (int t = 0; t < tiles.size(); t++)
-      if (!tiles[t].plist_done || tiles[t].open_items > 0) return t;
-    return tiles.size();
-  endfunction
-
-  function automatic int plist_read(logic [39:0] address, bit old_epoch);
-    int tile;
-    tile = -1;
-    if (plist_restart) begin
-      for (int t = oldest_open_tile(); t <= plist_next && t < tiles.size(); t++)
-        if (tiles[t].plist == address) begin
-          tile = t;
-          break;
-        end
-      plist_restart = 0;
-    end else if (plist_next < tiles.size() && tiles[plist_next].plist == address) begin
-      tile = plist_next;
-    end
-    if (tile < 0 && old_epoch) return -1;
-    if (tile < 0) begin
-      fail($sformatf("primitive-list read %h out of tile order (next tile %0d of %0d)",
-                     address, plist_next, tiles.size()));
-      return -1;
-    end
-    plist_next = tile + 1;
-    return tile;
-  endfunction
-
-  function automatic void plist_filled(int tile);
-    if (tile >= 0 && tile < tiles.size()) begin
-      tiles[tile].plist_done = 1;
-      tiles[tile].plist_time = $realtime;
-    end
+    int highest;
+    highest = 0;
+    foreach (plist_chain[k]) if (plist_chain[k] > highest) highest = plist_chain[k];
+    plist_chain.delete();
+    for (int t = last_answered_tile + 1; t <= highest; t++) plist_chain.push_back(t);
+    plist_burst_tiles.delete();
+    line_pin.delete();
   endfunction
 
   function automatic int unanswered();

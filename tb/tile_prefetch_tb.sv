@@ -39,42 +39,46 @@ module tile_prefetch_tb;
   tile_prefetch dut (.*);
 
   axi_fabric_model fabric (
-    .fabric_clk, .fabric_rst_n,
+    .fabric_clk, .fabric_rst_n, .gpu_rst_n,
     .axi_arvalid, .axi_arready, .axi_araddr, .axi_arid, .axi_arlen, .axi_arsize,
     .axi_arburst, .axi_arcache, .axi_arprot,
     .axi_rvalid, .axi_rready, .axi_rdata, .axi_rid, .axi_rresp, .axi_rlast
   );
 
   loader_model loader (
-    .gpu_clk, .gpu_rst_n,
+    .gpu_clk, .gpu_rst_n, .fabric_rst_n,
     .ld_req_valid, .ld_req_ready, .ld_req_surface,
     .ld_rsp_valid, .ld_rsp_data, .ld_rsp_status
   );
 
   // clocks
-  real gpu_half_ns;
   real period_ns;
+  real fabric_phase_ns = 0.377;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
-    gpu_half_ns = period_ns / 2.0;
     gpu_clk = 1'b0;
-    forever #(gpu_half_ns) gpu_clk = ~gpu_clk;
+    forever #(period_ns / 2.0) gpu_clk = ~gpu_clk;
   end
 
   initial begin
     fabric_clk = 1'b0;
-    #0.377;
+    #(fabric_phase_ns);
     forever #0.833 fabric_clk = ~fabric_clk;
   end
 
-  // command driver
+  always @(negedge gpu_clk) cycle++;
+
+  // command stream
   logic [63:0] command_queue[$];
   int command_percent = 100;
+  bit command_hold;
   longint commands_accepted;
-  bit command_started;
-  int command_reset_cycles;
   logic [4:0] plan_bind;
+  bit invalidate_waiting;
+  bit started;
+  bit gpu_reset_sampled;
+  longint first_access_cycle = -1;
 
   function automatic logic [63:0] config_packet(int register, int surface, logic [39:0] value);
     return {4'h2, 4'(register), 1'b0, 3'(surface), 12'd0, value};
@@ -92,22 +96,28 @@ module tile_prefetch_tb;
         if (plan_bind[s]) loader.plan.push_back(3'(s));
   endfunction
 
+  // the cache is empty once the packet behind an INVALIDATE is taken, so memory may change then
   function automatic void command_accepted(logic [63:0] packet);
     commands_accepted++;
+    if (invalidate_waiting) begin
+      if (expected_items.size() > 0)
+        fail($sformatf("packet behind an INVALIDATE taken with %0d tile-surfaces unanswered", expected_items.size()));
+      foreach (fabric.bursts[b])
+        if (fabric.bursts[b].kind != KIND_PLIST && !fabric.bursts[b].old)
+          fail($sformatf("packet behind an INVALIDATE taken while the read of %h is outstanding", fabric.bursts[b].address));
+      generation++;
+      invalidate_waiting = 0;
+    end
     case (packet[63:60])
       PACKET_TILE: accept_tile(packet);
       PACKET_CONFIG: apply_config(packet);
-      PACKET_INVALIDATE: begin
-        if (expected_items.size() > 0)
-          fail($sformatf("INVALIDATE accepted with %0d tile-surfaces unanswered", expected_items.size()));
-        generation++;
-      end
+      PACKET_INVALIDATE: invalidate_waiting = 1;
       default: ;
     endcase
   endfunction
 
   function automatic void drive_command();
-    if (command_queue.size() > 0 && $urandom_range(99) < command_percent) begin
+    if (!command_hold && command_queue.size() > 0 && $urandom_range(99) < command_percent) begin
       cmd_valid <= 1'b1;
       cmd_data <= command_queue[0];
     end else begin
@@ -117,19 +127,23 @@ module tile_prefetch_tb;
   endfunction
 
   always @(posedge gpu_clk) begin
-    if (!gpu_rst_n) begin
-      command_reset_cycles++;
-      if ((command_started || command_reset_cycles > 2) && cmd_ready !== 1'b0)
-        fail("cmd_ready high while gpu_rst_n is low");
-      if (command_reset_cycles > 2) command_started = 1;
-      if (command_started) drive_command();
-      else cmd_valid <= 1'b0;
-    end else if (command_started) begin
-      command_reset_cycles = 0;
+    if (gpu_rst_n === 1'b0) started = 1;
+    if (started) begin
+      if (gpu_reset_sampled && (cmd_ready !== 1'b0 || ld_req_ready !== 1'b0 || ld_rsp_valid !== 1'b0))
+        fail($sformatf("cmd_ready %b ld_req_ready %b ld_rsp_valid %b while gpu_clk is in reset",
+                       cmd_ready, ld_req_ready, ld_rsp_valid));
+      gpu_reset_sampled = gpu_rst_n === 1'b0;
+      if (scan_out !== 16'd0) fail($sformatf("scan_out %h is not zero", scan_out));
+      if (cmd_ready !== 1'b0 && cmd_ready !== 1'b1) fail("cmd_ready unknown");
       if (cmd_valid && cmd_ready === 1'b1) begin
         command_accepted(command_queue.pop_front());
+        if (first_access_cycle >= 0) begin
+          $display("first packet after the gpu_clk reset taken %0d cycles after it was presented", cycle - first_access_cycle);
+          if (cycle - first_access_cycle > 3) fail("the first packet after a gpu_clk reset was not taken at once");
+          first_access_cycle = -1;
+        end
         drive_command();
-      end else if (!cmd_valid) begin
+      end else if (!cmd_valid || command_hold) begin
         drive_command();
       end
     end
@@ -142,21 +156,31 @@ module tile_prefetch_tb;
     scan_in = 16'd0;
   end
 
-  // fill bandwidth window
-  longint window_start_beats = -1;
-  longint window_end_beats = -1;
+  // fill bandwidth window, in header-line beats
+  longint window_first_beat = -1;
+  longint window_last_beat = -1;
   realtime window_start_ns;
   realtime window_end_ns;
+  longint window_start_beats;
+  longint window_end_beats;
   bit window_open;
   bit window_closed;
+  longint window_fabric_cycles;
+  longint window_beats;
+  longint window_rready_low;
 
   always @(posedge fabric_clk) begin
-    if (window_start_beats >= 0 && !window_open && fabric.line_beats >= window_start_beats) begin
+    if (window_first_beat >= 0 && !window_open && fabric.line_beats >= window_first_beat) begin
       window_open = 1;
       window_start_ns = fabric.last_line_beat_ns;
       window_start_beats = fabric.line_beats;
     end
-    if (window_open && !window_closed && fabric.line_beats >= window_end_beats) begin
+    if (window_open && !window_closed) begin
+      window_fabric_cycles++;
+      if (axi_rvalid && axi_rready) window_beats++;
+      if (!axi_rready) window_rready_low++;
+    end
+    if (window_open && !window_closed && fabric.line_beats >= window_last_beat) begin
       window_closed = 1;
       window_end_ns = fabric.last_line_beat_ns;
       window_end_beats = fabric.line_beats;
@@ -164,229 +188,486 @@ module tile_prefetch_tb;
   end
 
   // watchdog
-  longint cycle_budget = 200000;
-  int stall_limit = 20000;
+  longint cycle_budget = 120000;
+  int stall_limit = 6000;
   longint last_progress_cycle;
   longint last_progress_count;
-  longint gpu_cycles;
 
   always @(posedge gpu_clk) begin
-    gpu_cycles++;
-    if (responses_seen + commands_accepted + fabric.line_beats != last_progress_count) begin
-      last_progress_count = responses_seen + commands_accepted + fabric.line_beats;
-      last_progress_cycle = gpu_cycles;
+    longint progress;
+    progress = responses_seen + commands_accepted + fabric.beats_returned + fabric.ar_count;
+    if (progress != last_progress_count) begin
+      last_progress_count = progress;
+      last_progress_cycle = cycle;
     end
-    if (gpu_cycles > cycle_budget)
+    if (cycle > cycle_budget)
       fail($sformatf("cycle budget %0d spent with %0d tile-surfaces unanswered", cycle_budget, unanswered()));
-    if (gpu_cycles - last_progress_cycle > stall_limit)
-      fail($sformatf("no progress for %0d cycles: %0d commands queued, %0d requests planned, %0d unanswered",
-                     stall_limit, command_queue.size(), loader.plan.size(), unanswered()));
+    if (cycle - last_progress_cycle > stall_limit)
+      fail($sformatf("no progress for %0d cycles: %0d commands queued, %0d requests planned, %0d unanswered, %0d reads outstanding",
+                     stall_limit, command_queue.size(), loader.plan.size(), unanswered(), fabric.bursts.size()));
   end
 
   // resets
-  task automatic gpu_reset(int cycles);
+
+  // Stimulus from tasks changes 0.1 ns after a clock edge, so that no edge samples it half applied. The bench
+  // drops its requests with the reset, as the front end and loader reset with gpu_clk. Responses sampled in the
+  // first reset cycle still count, because the block first sees the reset at that edge.
+  task automatic gpu_reset(int cycles, logic [63:0] first_packets[$]);
     @(posedge gpu_clk);
-    gpu_rst_n <= 1'b0;
-    #0.05;
-    reset_model();
+    #0.1;
+    gpu_rst_n = 1'b0;
+    command_hold = 1;
+    loader.hold = 1;
+    cmd_valid = 1'b0;
+    cmd_data = 64'd0;
+    loader.ld_req_valid = 1'b0;
     command_queue.delete();
     loader.clear_plan();
     plan_bind = 5'd0;
-    fabric.gpu_reset_seen($realtime + 2000.0);
     repeat (cycles) @(posedge gpu_clk);
-    gpu_rst_n <= 1'b1;
+    #0.1;
+    gpu_rst_n = 1'b1;
+    command_hold = 0;
+    loader.hold = 0;
+    foreach (first_packets[k]) send(first_packets[k]);
+    if (command_queue.size() > 0) begin
+      cmd_valid = 1'b1;
+      cmd_data = command_queue[0];
+      first_access_cycle = cycle;
+    end
+    if (loader.plan.size() > 0 && loader.enabled) begin
+      loader.ld_req_valid = 1'b1;
+      loader.ld_req_surface = loader.plan[0];
+      loader.wrong_now = 0;
+      loader.hit_now = 0;
+    end
+    if (cycles == 1) begin
+      @(posedge gpu_clk);
+      #0.1;
+    end
+    reset_epoch();
   endtask
 
   task automatic fabric_reset(int cycles);
     @(posedge fabric_clk);
-    fabric_rst_n <= 1'b0;
+    #0.1;
+    fabric_rst_n = 1'b0;
     repeat (cycles) @(posedge fabric_clk);
-    fabric_rst_n <= 1'b1;
+    #0.1;
+    fabric_rst_n = 1'b1;
   endtask
 
   task automatic start_resets();
     gpu_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
-    reset_model();
+    reset_epoch();
     repeat (16) @(posedge fabric_clk);
-    @(posedge fabric_clk);
-    fabric_rst_n <= 1'b1;
+    #0.1;
+    fabric_rst_n = 1'b1;
     @(posedge gpu_clk);
-    gpu_rst_n <= 1'b1;
+    #0.1;
+    gpu_rst_n = 1'b1;
   endtask
 
   // configuration
-  function automatic void configure(logic [39:0] header_base [5], int pitch, logic [4:0] bind_mask);
+  logic [39:0] bases [5];
+
+  function automatic void configure(logic [39:0] header_base [5], int pitch, logic [4:0] bind_mask,
+                                    logic [39:0] plist_base = PLIST_BASE);
     for (int s = 0; s < 5; s++) begin
       send(config_packet(0, s, header_base[s]));
       send(config_packet(1, s, clear_base_for(header_base[s])));
       send(config_packet(2, s, 40'(pitch)));
     end
-    send(config_packet(3, 0, 40'hE0_0000_0000));
+    send(config_packet(3, 0, plist_base));
     send(config_packet(4, 0, 40'(pitch)));
     send(config_packet(5, 0, 40'(bind_mask)));
   endfunction
 
   function automatic void spread_bases(output logic [39:0] header_base [5], input int variant);
     for (int s = 0; s < 5; s++)
-      header_base[s] = 40'h01_0000_0000 * (s + 1) + 40'h10_0000_0000 * variant + 40'h1_1C40 * s;
+      header_base[s] = 40'h02_0000_0000 * 40'(variant) + 40'h0_4000_0000 * 40'(s + 1) + 40'h1_1C40 * 40'(s);
   endfunction
 
-  // a base whose line of tile (0, 0) lands in the given set
-  function automatic logic [39:0] base_in_set(logic [39:0] start, logic [5:0] set);
+  // a header base at or above start that puts the line of tile (x, y) in the given set
+  function automatic logic [39:0] base_in_set(logic [39:0] start, logic [5:0] set, int x = 0, int y = 0,
+                                              int pitch = 1024);
+    logic [39:0] offset;
+    offset = (40'(y) * 40'(pitch) + 40'(x & ~3)) * 40'd16;
     for (int k = 0; k < 4096; k++)
-      if (set_index(start + 40'(k) * 40'd64) == set) return start + 40'(k) * 40'd64;
+      if (set_index(start + 40'(k) * 40'd64 + offset) == set) return start + 40'(k) * 40'd64;
+    fail("no base found for the set");
     return start;
   endfunction
 
-  task automatic wait_done(int quiet_cycles = 300);
+  // a header base that puts tile (x_first, y) in one set and tile (x_second, y) in another
+  function automatic logic [39:0] base_for_pair(logic [39:0] start, int x_first, int x_second, int y,
+                                                logic [5:0] set_first, logic [5:0] set_second, int pitch = 1024);
+    logic [39:0] first;
+    logic [39:0] second;
+    first = (40'(y) * 40'(pitch) + 40'(x_first & ~3)) * 40'd16;
+    second = (40'(y) * 40'(pitch) + 40'(x_second & ~3)) * 40'd16;
+    for (int k = 0; k < 65536; k++)
+      if (set_index(start + 40'(k) * 40'd64 + first) == set_first && set_index(start + 40'(k) * 40'd64 + second) == set_second)
+        return start + 40'(k) * 40'd64;
+    fail("no base found for the pair of sets");
+    return start;
+  endfunction
+
+  function automatic void send_unique_tiles(int first, int count, int y0 = 0);
+    for (int i = first; i < first + count; i++)
+      send(tile_packet(4 * (i % 256), y0 + i / 256));
+  endfunction
+
+  task automatic wait_commands();
+    while (command_queue.size() > 0) @(posedge gpu_clk);
+  endtask
+
+  task automatic wait_done(int quiet_cycles = 200);
     while (command_queue.size() > 0 || loader.plan.size() > 0 || unanswered() > 0 || fabric.bursts.size() > 0)
       @(posedge gpu_clk);
     repeat (quiet_cycles) @(posedge gpu_clk);
-    if (unanswered() > 0) fail("requests left unanswered");
+    if (unanswered() > 0 || loader.plan.size() > 0) fail("requests left unanswered");
   endtask
 
-  task automatic wait_fabric_idle(int cycles);
-    while (command_queue.size() > 0 || fabric.idle_cycles < cycles) @(posedge gpu_clk);
+  // the first reads of newly sent tiles reach the port within about 20 cycles
+  task automatic wait_fabric_idle(int cycles, bit queue_empty = 1);
+    while (queue_empty && command_queue.size() > 0) @(posedge gpu_clk);
+    repeat (60) @(posedge gpu_clk);
+    while (fabric.idle_cycles < cycles) @(posedge gpu_clk);
   endtask
 
-  function automatic void send_unique_tiles(int first, int count, int row_tiles = 256);
-    for (int i = first; i < first + count; i++)
-      send(tile_packet(4 * (i % row_tiles), i / row_tiles));
+  function automatic int tile_index_of(logic [39:0] plist);
+    for (int t = tiles.size() - 1; t >= 0; t--) if (tiles[t].plist == plist) return t;
+    return 0;
+  endfunction
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge gpu_clk);
+  endtask
+
+  function automatic logic [39:0] plist_of(int x, int y, logic [39:0] plist_base = PLIST_BASE);
+    return plist_base + (40'(y) * 40'd1024 + 40'(x)) * 40'd32;
   endfunction
 
   // runs
   string test;
   int seed;
-  logic [39:0] bases [5];
 
   task automatic run_workload();
     int tiles;
-    tiles = 600;
-    spread_bases(bases, 0);
+    tiles = 480;
+
+    // bursts come whole and oldest first, as the throughput budget assumes; the IDs of successive bursts differ
+    fabric.interleave_percent = 0;
+    fabric.in_order = 1;
+    spread_bases(bases, 1);
     configure(bases, 1024, 5'h1F);
     send_unique_tiles(0, tiles);
-    window_start_beats = 1600;
-    window_end_beats = tiles * 20 - 800;
+    window_first_beat = 1200;
+    window_last_beat = tiles * 20 - 600;
     wait_done();
     if (!window_closed) fail("fill window never closed");
+    $display("fill window: %0d header-line beats in %0.1f ns, R beats in %0.1f%% and axi_rready low in %0.1f%% of %0d fabric cycles",
+             window_end_beats - window_start_beats, window_end_ns - window_start_ns,
+             100.0 * real'(window_beats) / real'(window_fabric_cycles), 100.0 * real'(window_rready_low) / real'(window_fabric_cycles),
+             window_fabric_cycles);
     $display("FIGURE fill_mbytes_per_s %0.1f",
              real'(window_end_beats - window_start_beats) * 16.0 / (window_end_ns - window_start_ns) * 1000.0);
   endtask
 
   task automatic run_hit_burst();
     int burst;
-    spread_bases(bases, 1);
+    longint beats;
+    longint rready_low;
+    spread_bases(bases, 2);
     configure(bases, 1024, 5'h1F);
     loader.enabled = 0;
-    for (int x = 0; x < 64; x++) send(tile_packet(x, 0));
-    wait_fabric_idle(400);
+    for (int x = 0; x < 32; x++) send(tile_packet(x, 0));
+    wait_fabric_idle(200);
     burst = loader.plan.size();
-    loader.flag_requests = burst;
+    beats = fabric.line_beats;
+    send_unique_tiles(0, 32, 2);
+    while (fabric.line_beats < beats + 48) @(posedge gpu_clk);
+    rready_low = fabric.rready_low_cycles;
+    loader.hit_requests = burst;
     loader.enabled = 1;
-    for (int i = 0; i < 200; i++) send(tile_packet(4 * (i % 256), 2 + i / 256));
+    while (loader.burst_responses < burst && !failed) @(posedge gpu_clk);
+    $display("axi_rready low for %0d fabric cycles during the hit burst", fabric.rready_low_cycles - rready_low);
     wait_done();
     if (loader.burst_responses != burst) fail($sformatf("%0d of %0d burst responses seen", loader.burst_responses, burst));
-    $display("FIGURE hit_latency_cycles %0d", loader.max_hit_latency);
+    if (loader.burst_ready_low > 0) $display("ld_req_ready low for %0d cycles within the burst", loader.burst_ready_low);
+    $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     $display("FIGURE hit_burst_rate_pct %0.1f",
              real'(loader.burst_responses) * 100.0 / real'(loader.burst_last - loader.burst_first + 1));
   endtask
 
+  // S5: a reset of gpu_clk alone with reads queued in the AR crossing
+  task automatic gpu_reset_with_queued_reads();
+    logic [63:0] after[$];
+    longint accepted;
+    bit waiting;
+    spread_bases(bases, 3);
+    configure(bases, 1024, 5'b00011);
+    wait_commands();
+    wait_cycles(20);
+    accepted = fabric.ar_count;
+    fabric.accept_limit = 1;
+    send(tile_packet(8, 0));
+    wait_cycles(250);
+    waiting = fabric.ar_waiting;
+    accepted = fabric.ar_count - accepted;
+    spread_bases(bases, 4);
+    after.push_back(tile_packet(5, 3));
+    after.push_back(config_packet(5, 0, 40'h1F));
+    for (int s = 0; s < 5; s++) begin
+      after.push_back(config_packet(0, s, bases[s]));
+      after.push_back(config_packet(1, s, clear_base_for(bases[s])));
+      after.push_back(config_packet(2, s, 40'd1024));
+    end
+    after.push_back(config_packet(3, 0, PLIST_BASE));
+    after.push_back(config_packet(4, 0, 40'd1024));
+    after.push_back(tile_packet(8, 0));
+    after.push_back(tile_packet(12, 0));
+    fork
+      gpu_reset(3, after);
+      begin
+        wait_cycles(40);
+        fabric.accept_limit = -1;
+      end
+    join
+    wait_done();
+    if (!waiting || accepted != 1)
+      fail($sformatf("S5 set-up: %0d reads accepted and %0d waiting at the reset, not 1 and 1", accepted, waiting));
+    $display("case S5 (gpu_clk reset with five reads issued, one accepted, one on the bus, three queued): checked");
+  endtask
+
   task automatic run_gpu_reset();
-    spread_bases(bases, 2);
+    logic [63:0] after[$];
+    gpu_reset_with_queued_reads();
+
+    // mid-traffic, then the same tiles again with memory changed under them
+    spread_bases(bases, 5);
     configure(bases, 1024, 5'h1F);
     send_unique_tiles(0, 120);
-    repeat (1500) @(posedge gpu_clk);
-    gpu_reset(6);
-    send(config_packet(5, 0, 40'h1F));
-    send(tile_packet(5, 3));
+    wait_cycles(1500);
+    after = {config_packet(5, 0, 40'h1F)};
+    gpu_reset(6, after);
     configure(bases, 1024, 5'h1F);
-    send_unique_tiles(200, 60);
-    repeat (900) @(posedge gpu_clk);
-    gpu_reset(1);
+    send_unique_tiles(0, 60);
+    wait_cycles(700);
+
+    // one-cycle reset, with a tile in the first cycle after it
+    after = {tile_packet(7, 9)};
+    gpu_reset(1, after);
     configure(bases, 1024, 5'h1F);
-    send_unique_tiles(300, 40);
+    send_unique_tiles(0, 40);
+    send_unique_tiles(300, 20);
     wait_done();
   endtask
 
   task automatic run_fabric_reset();
-    spread_bases(bases, 3);
+    int hits;
+    longint beats;
+    spread_bases(bases, 6);
     configure(bases, 1024, 5'h1F);
+    loader.enabled = 0;
     for (int x = 0; x < 32; x++) send(tile_packet(x, 0));
-    wait_fabric_idle(300);
-    loader.request_percent = 30;
-    for (int x = 0; x < 32; x++) send(tile_packet(x, 0));
-    send_unique_tiles(300, 100);
-    repeat (700) @(posedge gpu_clk);
-    fabric_reset(5);
-    repeat (900) @(posedge gpu_clk);
-    fabric_reset(1);
-    loader.request_percent = 100;
-    send_unique_tiles(500, 60);
+    wait_fabric_idle(200);
+    hits = loader.plan.size();
+    beats = fabric.line_beats;
+    send_unique_tiles(0, 24, 4);
+    while (fabric.line_beats < beats + 30) @(posedge gpu_clk);
+    loader.hit_requests = hits;
+    fork
+      fabric_reset(300);
+      begin
+        wait_cycles(20);
+        loader.enabled = 1;
+      end
+    join
+    send(tile_packet(40, 7));
+    if (loader.responses_in_fabric_reset < hits)
+      fail($sformatf("%0d of %0d loader hits answered while fabric_clk was in reset", loader.responses_in_fabric_reset, hits));
+    $display("loader hits answered during the fabric_clk reset: %0d", loader.responses_in_fabric_reset);
     wait_done();
+    $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+
+    loader.request_percent = 30;
+    send_unique_tiles(300, 100);
+    wait_cycles(700);
+    fabric_reset(1);
+    send(tile_packet(44, 7));
+    wait_cycles(500);
+    fabric_reset(5);
+    send(tile_packet(48, 7));
+    loader.request_percent = 100;
+    send_unique_tiles(500, 40);
+    wait_done();
+    $display("fabric_clk resets applied: %0d", fabric.fabric_resets);
   endtask
 
   task automatic run_errors();
-    spread_bases(bases, 4);
-    for (int i = 0; i < 40; i += 7)
-      set_error(plist_address_of(4 * i, 0), 2'b10, 4'b0001);
-    set_error(40'hE0_0000_0000 + 40'd32 * 40'd4 * 40'd9, 2'b11, 4'b0010);
-    for (int i = 3; i < 40; i += 9) set_error(bases[i % 5] + 40'd64 * 40'(i), 2'b10, 4'b0100);
-    for (int i = 5; i < 40; i += 11) set_error(clear_base_for(bases[i % 5]) + 40'd8 * 40'(i), 2'b11, 4'b0001);
+    spread_bases(bases, 7);
+    for (int i = 0; i < 60; i++) begin
+      logic [39:0] plist;
+      plist = plist_of(4 * i, 0);
+      if (i % 7 == 0) begin
+        set_error(plist, 2'b10, 4'b0001);
+        flag_override[plist] = 5'h1B;
+      end
+      if (i % 11 == 5) set_error(plist, 2'b11, 4'b0010);
+      if (i % 9 == 3) set_error(bases[i % 5] + 40'(i) * 40'd64, 2'b10, 4'(1 << (i % 4)));
+      if (i % 13 == 6) set_error(clear_base_for(bases[(i + 2) % 5]) + 40'(i) * 40'd8, 2'b11, 4'b0001);
+      if (i % 10 == 4) flag_override[plist] = 5'(i);
+    end
     configure(bases, 1024, 5'h1F);
-    send_unique_tiles(0, 40);
+    send_unique_tiles(0, 60);
     for (int x = 0; x < 24; x++) send(tile_packet(x, 0));
     wait_done();
+    send_unique_tiles(0, 20);
+    wait_done();
+    if (status_count[STATUS_READ_ERROR] == 0) fail("no READ_ERROR seen");
   endtask
 
-  function automatic logic [39:0] plist_address_of(int x, int y);
-    return 40'hE0_0000_0000 + (40'(y) * 40'd1024 + 40'(x)) * 40'd32;
-  endfunction
-
+  // R1, R2, R5 and R9: aligned bases, five surfaces in one set, and victims hit from behind
   task automatic run_set_conflict();
-    for (int s = 0; s < 5; s++) bases[s] = 40'h40000 * (s + 1) + 40'h20_0000_0000;
+    int distinct;
+    int reads;
+    int positions[$];
+    logic [5:0] set;
+
+    for (int s = 0; s < 5; s++) bases[s] = 40'h20_0000_0000 + 40'h40000 * 40'(s + 1);
     configure(bases, 1024, 5'h1F);
-    send_unique_tiles(0, 100);
+    reads = line_reads_total;
+    for (int y = 0; y < 2; y++)
+      for (int x = 0; x < 128; x++) send(tile_packet(x, y));
     wait_done();
-    for (int s = 0; s < 5; s++) bases[s] = base_in_set(40'h21_0000_0000 + 40'h1000_0000 * s, 6'd17);
-    configure(bases, 1024, 5'h1F);
-    send(tile_packet(0, 0));
-    send(tile_packet(1, 0));
-    send(tile_packet(0, 0));
-    for (int s = 0; s < 5; s++) bases[s] = base_in_set(40'h22_0000_0000 + 40'h1000_0000 * s, 6'd17);
-    configure(bases, 1024, 5'h1F);
-    send(tile_packet(0, 0));
-    send(tile_packet(2, 0));
-    for (int s = 0; s < 5; s++) bases[s] = base_in_set(40'h21_0000_0000 + 40'h1000_0000 * s, 6'd17);
-    configure(bases, 1024, 5'h1F);
-    send(tile_packet(3, 0));
-    send(tile_packet(0, 0));
+    distinct = 5 * 32 * 2;
+    reads = line_reads_total - reads;
+    $display("aligned bases: %0d header-line reads for %0d lines", reads, distinct);
+    if (reads > distinct) fail($sformatf("aligned bases: %0d header-line reads for %0d lines", reads, distinct));
+
+    for (int group = 0; group < 4; group++) begin
+      for (int s = 0; s < 5; s++)
+        bases[s] = base_in_set(40'h21_0000_0000 + 40'h1000_0000 * 40'(s) + 40'h10_0000 * 40'(group), 6'd17);
+      configure(bases, 1024, 5'h1F);
+      send(tile_packet(0, 0));
+      send(tile_packet(1, 0));
+      send(tile_packet(0, 0));
+      send(tile_packet(3, 0));
+    end
     wait_done();
+
+    bases[0] = 40'h24_0000_0000;
+    set = set_index(bases[0]);
+    for (int x = 0; positions.size() < 8; x += 4)
+      if (set_index(bases[0] + 40'(x / 4) * 40'd64) == set) positions.push_back(x);
+    configure(bases, 1024, 5'b00001);
+    for (int round = 0; round < 3; round++)
+      foreach (positions[k]) send(tile_packet(positions[k], 0));
+    wait_done();
+    for (int k = 0; k < 160; k++) begin
+      if (k % 20 == 0) loader.request_percent = 30 + $urandom_range(70);
+      send(tile_packet(positions[$urandom_range(5)] + $urandom_range(3), 0));
+    end
+    wait_done();
+    loader.request_percent = 100;
   endtask
 
   task automatic run_overwrite();
-    spread_bases(bases, 5);
-    for (int i = 0; i < 200; i += 3) flag_override[plist_address_of(4 * i, 0)] = 5'(i * 7);
+    logic [39:0] plist;
+    logic [39:0] line;
+    logic [39:0] clear;
+    logic [5:0] set_y;
+    logic [5:0] set_x;
+    logic [39:0] plist_t;
+    int reads;
+    int no_loads;
+
+    // R4: overwritten surfaces in sustained traffic
+    overwrite_percent = 30;
+    spread_bases(bases, 8);
     configure(bases, 1024, 5'h1F);
-    send_unique_tiles(0, 200);
+    send_unique_tiles(0, 160);
     wait_done();
-    spread_bases(bases, 6);
+    overwrite_percent = 0;
+
+    // R7: hits whose header arrives late and marks them overwritten
+    spread_bases(bases, 9);
     configure(bases, 1024, 5'h1F);
-    for (int x = 0; x < 16; x++) flag_override[plist_address_of(x, 1)] = (x % 2) ? 5'h15 : 5'h0A;
     for (int x = 0; x < 16; x++) send(tile_packet(x, 1));
     wait_done();
-    for (int x = 0; x < 16; x++) flag_override[plist_address_of(x, 2)] = 5'h1F;
-    flag_override[plist_address_of(1, 2)] = 5'h00;
+    configure(bases, 1024, 5'h1F, PLIST_BASE + 40'h100_0000);
+    for (int x = 0; x < 16; x++) begin
+      plist = plist_of(x, 1, PLIST_BASE + 40'h100_0000);
+      flag_override[plist] = (x % 2) ? 5'h15 : 5'h0A;
+      fabric.release_time[plist] = $realtime + 600.0;
+      send(tile_packet(x, 1));
+    end
+    wait_done();
+    fabric.release_time.delete();
+
+    // S1: the header cancels the only reference while the line's fast-clear read waits, and another tile hits the line
+    spread_bases(bases, 10);
+    configure(bases, 1024, 5'b00001);
+    wait_commands();
+    flag_override[plist_of(0, 5)] = 5'b00001;
+    line = line_address(settings, 12'd0, 12'd5, 0);
+    clear = clear_address(settings, 12'd0, 12'd5, 0);
+    no_loads = status_count[STATUS_NO_LOAD];
+    fabric.hold_clear_reads = 1;
+    send(tile_packet(0, 5));
+    send(tile_packet(1, 5));
+    while (status_count[STATUS_NO_LOAD] == no_loads || !fabric.ar_time.exists(line)) @(posedge gpu_clk);
+    wait_cycles(60);
+    if (fabric.ar_time.exists(clear) && fabric.ar_time[clear] > fabric.ar_time[line])
+      fail("S1 set-up: the fast-clear read was not held");
+    fabric.hold_clear_reads = 0;
+    wait_done();
+    if (!(fabric.ar_time[clear] > tiles[tile_index_of(plist_of(0, 5))].header_time
+          && tiles[tile_index_of(plist_of(0, 5))].header_time > fabric.ar_time[line]))
+      fail("S1 set-up: the header did not return between the header-line and fast-clear reads");
+    $display("case S1 (cancel of the only reference while the fast-clear read is queued, then a hit on the line): checked");
+
+    // S2: the header of T arrives at a different time around its allocation in each round
+    set_y = 6'd21;
+    set_x = set_y ^ 6'd1;
+    for (int s = 0; s < 5; s++)
+      bases[s] = base_for_pair(40'h2C_0000_0000 + 40'h0400_0000 * 40'(s), 0, 4, 6, set_y, set_x);
+    configure(bases, 1024, 5'h1F);
+    plist_t = plist_of(4, 6);
+    flag_override[plist_t] = 5'h1F;
+    for (int offset = -8; offset < 24; offset++) begin
+      loader.enabled = 0;
+      fabric.release_time[plist_t] = 1.0e9;
+      send(tile_packet(0, 6));
+      send(tile_packet(4, 6));
+      wait_commands();
+      wait_cycles(420);
+      @(posedge gpu_clk);
+      loader.enabled = 1;
+      fabric.release_time[plist_t] = $realtime + period_ns * real'(offset + 1);
+      wait_done(20);
+    end
+    fabric.release_time.delete();
+    for (int s = 0; s < 4; s++) bases[s] = base_in_set(40'h2E_0000_0000 + 40'h0400_0000 * 40'(s), set_x, 0, 7);
+    configure(bases, 1024, 5'b01111);
+    wait_commands();
     loader.enabled = 0;
-    for (int x = 0; x < 16; x++) send(tile_packet(x, 2));
-    for (int x = 0; x < 16; x++) send(tile_packet(x, 1));
+    reads = line_reads_total;
+    send(tile_packet(0, 7));
     wait_fabric_idle(300);
+    if (line_reads_total - reads != 4)
+      fail($sformatf("S2: %0d of 4 lines of set %0d read with the loader stopped; a way is held by a leaked reference",
+                     line_reads_total - reads, set_x));
     loader.enabled = 1;
     wait_done();
+    $display("case S2 (cancel while the allocation is in A0 to A2, header swept over 32 cycles, set %0d left free): checked", set_x);
   endtask
 
   task automatic run_port_rule();
-    spread_bases(bases, 7);
+    spread_bases(bases, 11);
     configure(bases, 1024, 5'h1F);
     loader.wrong_percent = 30;
     send_unique_tiles(0, 60);
@@ -395,65 +676,168 @@ module tile_prefetch_tb;
     configure(bases, 1024, 5'h12);
     send_unique_tiles(100, 30);
     wait_done();
+    configure(bases, 1024, 5'h00);
+    send_unique_tiles(140, 4);
+    configure(bases, 1024, 5'h01);
+    send_unique_tiles(150, 10);
+    wait_done();
+    loader.wrong_percent = 0;
     if (status_count[STATUS_REQUEST_ERROR] == 0) fail("no REQUEST_ERROR seen");
   endtask
 
+  // Four surfaces on 4 KB aligned bases give each of the 64 sets exactly four lines over 64 tiles, so only the
+  // free-line throttle can stop the walk before the last tile.
+  function automatic void aligned_bases(output logic [39:0] header_base [5], input int variant);
+    for (int s = 0; s < 5; s++) header_base[s] = 40'h26_0000_0000 + 40'h0400_0000 * 40'(s) + 40'h0010_0000 * 40'(variant);
+  endfunction
+
+  // S4: a CONFIG packet behind tiles that wait for free lines outside an empty address pipeline. The last tiles
+  // enter one at a time on an idle fabric, so that no allocation is in flight when the throttle stops the walk.
   task automatic run_config();
-    spread_bases(bases, 8);
-    configure(bases, 1024, 5'h1F);
+    int reads;
+    aligned_bases(bases, 0);
+    configure(bases, 1024, 5'b01111);
+    wait_commands();
+    loader.enabled = 0;
+    reads = line_reads_total;
+    send_unique_tiles(0, 60);
+    for (int i = 60; i < 64; i++) begin
+      wait_fabric_idle(100);
+      send_unique_tiles(i, 1);
+    end
+    spread_bases(bases, 13);
+    configure(bases, 512, 5'h0B);
+    send_unique_tiles(0, 20);
+    wait_fabric_idle(300, 0);
+    reads = line_reads_total - reads;
+    if (reads < 248 || reads > 254 || command_queue.size() == 0)
+      fail($sformatf("S4: %0d of 256 lines read and %0d packets queued when the walk stopped", reads, command_queue.size()));
+    loader.enabled = 1;
+    wait_done();
+    $display("case S4 (CONFIG behind tiles waiting for free lines, walk stopped after %0d of 256 lines): checked", reads);
+
     loader.request_percent = 20;
-    send_unique_tiles(0, 80);
-    spread_bases(bases, 9);
+    spread_bases(bases, 14);
+    configure(bases, 1024, 5'h1F);
+    send_unique_tiles(0, 40);
+    spread_bases(bases, 15);
     configure(bases, 512, 5'h0B);
     send(64'h0000_0000_0000_0000);
     send(64'hF123_4567_89AB_CDEF);
     send(config_packet(9, 0, 40'h12345));
     send(config_packet(0, 6, 40'h77_0000_0000));
-    send_unique_tiles(0, 60, 128);
+    send(config_packet(2, 7, 40'd64));
+    send_unique_tiles(0, 30, 0);
     send(config_packet(5, 0, 40'h00));
-    send_unique_tiles(70, 4, 128);
+    send_unique_tiles(70, 4);
     send(config_packet(5, 0, 40'h10));
-    send_unique_tiles(80, 20, 128);
+    send_unique_tiles(80, 10);
     send({4'h3, 60'd0});
     send(config_packet(5, 0, 40'h1F));
-    send_unique_tiles(0, 30, 128);
+    send_unique_tiles(0, 20);
+    send({4'h3, 60'hABC});
+    send_unique_tiles(0, 10);
+    wait_done();
+    loader.request_percent = 100;
+
+    // throttle with tiles at full rate; the walk may pass it by the three cycles of the free-line count
+    aligned_bases(bases, 1);
+    configure(bases, 1024, 5'b01111);
+    wait_commands();
+    loader.enabled = 0;
+    reads = line_reads_total;
+    send_unique_tiles(0, 64);
+    wait_fabric_idle(300);
+    reads = line_reads_total - reads;
+    $display("throttle at full rate: walk stopped after %0d of 256 lines", reads);
+    if (reads > 254) fail($sformatf("the walk allocated %0d lines, leaving fewer than five free beyond the count's lag", reads));
+    loader.enabled = 1;
     wait_done();
   endtask
 
+  // S3: L, M, L with M held in A2 for a way of a fully referenced set
   task automatic run_stall_replay();
-    for (int s = 0; s < 5; s++) bases[s] = base_in_set(40'h30_0000_0000 + 40'h1000_0000 * s, 6'd40);
+    logic [5:0] set_y;
+    for (int round = 0; round < 4; round++) begin
+      int positions[$];
+      logic [39:0] line_l;
+      logic [39:0] line_m;
+      int x_a;
+      bases[1] = 40'h31_0000_0000 + 40'h0100_0000 * 40'(round) + 40'h40 * 40'(round);
+      for (int s = 2; s < 5; s++) bases[s] = 40'h32_0000_0000 + 40'h0100_0000 * 40'(s);
+      set_y = set_index(bases[1]);
+      for (int offset = 0; offset < 64 && positions.size() < 5; offset++) begin
+        bit used_sets [logic [5:0]];
+        bases[0] = 40'h30_0000_0000 + 40'h0100_0000 * 40'(round) + 40'd64 * 40'(offset);
+        used_sets[set_y] = 1;
+        positions.delete();
+        for (int j = 0; j < 1024 && positions.size() < 5; j++) begin
+          logic [5:0] set_l;
+          set_l = set_index(bases[0] + 40'(j) * 40'd64);
+          if (set_index(bases[1] + 40'(j) * 40'd64) == set_y && !used_sets.exists(set_l)) begin
+            positions.push_back(4 * j);
+            used_sets[set_l] = 1;
+          end
+        end
+      end
+      if (positions.size() < 5) fail("S3 set-up: no tiles found");
+      configure(bases, 1024, 5'b00011);
+      wait_commands();
+      loader.enabled = 0;
+      for (int k = 0; k < 4; k++) send(tile_packet(positions[k], 0));
+      x_a = positions[4];
+      send(tile_packet(x_a, 0));
+      send(tile_packet(x_a + 1, 0));
+      wait_fabric_idle(300);
+      line_l = line_address(settings, 12'(x_a), 12'd0, 0);
+      line_m = line_address(settings, 12'(x_a), 12'd0, 1);
+      if (!fabric.last_beat_time.exists(line_l) || fabric.ar_time.exists(line_m))
+        fail("S3 set-up: L was not filled while M waited for a way");
+      loader.enabled = 1;
+      wait_done();
+      if (line_reads[line_l] != 1) fail($sformatf("S3: line L %h read %0d times", line_l, line_reads[line_l]));
+    end
+    $display("case S3 (L, M, L with M held in A2 past the fill of L, four rounds): checked");
+
+    for (int s = 0; s < 5; s++) bases[s] = base_in_set(40'h34_0000_0000 + 40'h1000_0000 * 40'(s), 6'd40);
     configure(bases, 1024, 5'h1F);
     loader.request_percent = 8;
-    for (int round = 0; round < 6; round++)
+    for (int round = 0; round < 4; round++)
       for (int x = 0; x < 12; x++) send(tile_packet((x * 5 + round) % 12, round % 2));
     wait_done();
+    loader.request_percent = 100;
   endtask
 
   task automatic run_random();
-    int tiles;
-    tiles = 0;
     loader.request_percent = 40 + $urandom_range(60);
-    loader.wrong_percent = $urandom_range(10);
+    loader.wrong_percent = $urandom_range(8);
     fabric.arready_percent = 50 + $urandom_range(50);
-    fabric.interleave_percent = $urandom_range(60);
+    fabric.interleave_percent = $urandom_range(100);
+    fabric.jitter_ns = $urandom_range(60);
     command_percent = 50 + $urandom_range(50);
+    overwrite_percent = $urandom_range(30);
     for (int phase = 0; phase < 6; phase++) begin
-      spread_bases(bases, 10 + $urandom_range(3));
+      spread_bases(bases, 16 + $urandom_range(3));
       configure(bases, 256 + 4 * $urandom_range(64), 5'($urandom_range(31)));
       for (int k = 0; k < 8; k++) begin
         int x;
         int y;
         x = $urandom_range(63);
         y = $urandom_range(7);
-        if ($urandom_range(9) == 0) flag_override[plist_address_of(x, y)] = 5'($urandom);
-        if ($urandom_range(19) == 0) set_error(plist_address_of(x, y), 2'b10, 4'b0001);
+        if ($urandom_range(19) == 0) set_error(plist_of(x, y, PLIST_BASE), 2'b10, 4'b0001);
       end
-      repeat (40 + $urandom_range(60)) begin
-        send(tile_packet($urandom_range(63), $urandom_range(7)));
-        tiles++;
-      end
+      repeat (40 + $urandom_range(60)) send(tile_packet($urandom_range(63), $urandom_range(7)));
       if ($urandom_range(2) == 0) send({4'h3, 60'd0});
       if ($urandom_range(4) == 0) send({4'h7, 60'($urandom)});
+      if (phase == 2 && $urandom_range(1) == 0) begin
+        logic [63:0] none[$];
+        wait_cycles(300 + $urandom_range(600));
+        gpu_reset(1 + $urandom_range(4), none);
+      end
+      if (phase == 3) begin
+        wait_cycles(300 + $urandom_range(600));
+        fabric_reset(1 + $urandom_range(20));
+      end
     end
     wait_done();
   endtask
@@ -461,6 +845,7 @@ module tile_prefetch_tb;
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    inject_check_fault = $test$plusargs("inject_check_fault");
     start_resets();
     repeat (20) @(posedge gpu_clk);
     case (test)
@@ -477,8 +862,9 @@ module tile_prefetch_tb;
       "random": run_random();
       default: fail($sformatf("unknown test %s", test));
     endcase
-    $display("responses %0d (data %0d, no load %0d, read error %0d, request error %0d) in %0d cycles",
-             responses_seen, status_count[0], status_count[1], status_count[2], status_count[3], gpu_cycles);
+    $display("responses %0d (data %0d, no load %0d, read error %0d, request error %0d), %0d reads, %0d cycles",
+             responses_seen, status_count[0], status_count[1], status_count[2], status_count[3], fabric.ar_count, cycle);
+    if (inject_check_fault && !fault_injected) fail("the check fault was never injected");
     if (!failed) $display("BENCH PASS");
     $finish;
   end
