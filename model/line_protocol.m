@@ -1,37 +1,52 @@
+-- protections of the design, each cleared by one variant
+const
+  CANCEL_ONLY_RECORDED : true;
+  LOADER_WAITS_FOR_HEADER : true;
+  CANCEL_KEEPS_READS : true;
+  DRAIN_AFTER_GPU_RESET : true;
+  REISSUE_AFTER_FABRIC_RESET : true;
+
+-- size
 const
   SLOTS : 3;
   SURFACES : 2;
   GROUPS : 2;
-  LINES : 4;
   WAYS : 2;
   ENTRIES : 2;
-  PIPE_DEPTH : 2;
-  ORDERS : 6;
+  LINE_BEATS : 1;
+
+-- budgets, raised one at a time by make model because all three together take far longer than five minutes
+const
+  ERRORS : 0;
+  FABRIC_RESETS : 0;
+  GPU_RESETS : 0;
 
 type
   Slot : 0..SLOTS - 1;
   Surface : 0..SURFACES - 1;
-  Group : 0..GROUPS - 1;
-  Line : 0..LINES - 1;
-  Order : 0..ORDERS;
+  Group : scalarset(GROUPS);
   Way : scalarset(WAYS);
   Entry : scalarset(ENTRIES);
   Count : 0..SLOTS;
-  Config : 0..1;
+  Beats : 0..LINE_BEATS;
 
-  HeaderState : enum { FETCH_QUEUED, FETCH_ISSUED, PARSED, HEADER_ERROR };
-  RefState : enum { UNWALKED, IN_PIPE, HELD, SKIPPED, CANCELLED, ANSWERED };
-  ReadKind : enum { HEADER_READ, CLEAR_READ };
-  ReadState : enum { QUEUED, ISSUED, RETURNED, DROPPED };
+  Line : record
+    group : Group;
+    surface : Surface;
+  end;
+
+  HeaderState : enum { HEADER_QUEUED, HEADER_ISSUED, HEADER_PARSED, HEADER_FAILED };
+  Reference : enum { UNWALKED, HELD, NOT_HELD, ANSWERED };
+  ReadKind : enum { LINE_READ, CLEAR_READ };
+  ReadState : enum { READ_QUEUED, READ_ISSUED, READ_PARTIAL, READ_DONE, READ_DROPPED };
 
   TileSlot : record
     busy : boolean;
     group : Group;
-    epoch : Config;
+    parity : boolean;
     header : HeaderState;
     overwritten : array [Surface] of boolean;
-    ref : array [Surface] of RefState;
-    line : array [Surface] of Line;
+    reference : array [Surface] of Reference;
     way : array [Surface] of Way;
   end;
 
@@ -40,9 +55,8 @@ type
     valid : boolean;
     filling : boolean;
     failed : boolean;
+    complete : boolean;
     count : Count;
-    header_filled : boolean;
-    clear_filled : boolean;
   end;
 
   TrackerEntry : record
@@ -50,6 +64,14 @@ type
     line : Line;
     way : Way;
     read : array [ReadKind] of ReadState;
+    read_error : array [ReadKind] of boolean;
+  end;
+
+  FabricRead : record
+    busy : boolean;
+    stale : boolean;
+    line : Line;
+    beats : Beats;
   end;
 
 var
@@ -58,71 +80,45 @@ var
   cache : array [Way] of CacheWay;
   tracker : array [Entry] of TrackerEntry;
 
-  config : Config;
-  config_waiting : boolean;
-  config_packets_left : 0..1;
-
-  -- beats of reads issued before a gpu reset, still owed by the fabric
-  stale_line_read : array [Entry] of array [ReadKind] of boolean;
+  fabric_read : array [Entry] of array [ReadKind] of FabricRead;
+  fabric_headers : 0..SLOTS;
   stale_headers : 0..SLOTS;
-
   fabric_in_reset : boolean;
-  fabric_resets_left : 0..1;
-  gpu_resets_left : 0..1;
 
--- address formation
+  next_parity : boolean;
+  loader_parity : boolean;
 
-function line_of(g : Group; s : Surface; c : Config) : Line;
+  errors_left : 0..ERRORS;
+  fabric_resets_left : 0..FABRIC_RESETS;
+  gpu_resets_left : 0..GPU_RESETS;
+
+-- queries
+
+function walk_slot() : 0..SLOTS;
 begin
-  -- the second configuration swaps the surface bases
-  if c = 0 then
-    return g * SURFACES + s;
-  else
-    return g * SURFACES + (SURFACES - 1 - s);
-  endif;
-end;
-
--- ring order, oldest tile first and surfaces in order
-
-function slot_at(o : Order) : Slot;
-begin
-  return o / SURFACES;
-end;
-
-function surface_at(o : Order) : Surface;
-begin
-  return o % SURFACES;
-end;
-
-function first_ref(r : RefState) : Order;
-begin
-  for o : 0..ORDERS - 1 do
-    if o / SURFACES < used then
-      if slot[slot_at(o)].ref[surface_at(o)] = r then
-        return o;
-      endif;
-    endif;
-  endfor;
-  return ORDERS;
-end;
-
-function refs_in(r : RefState) : 0..ORDERS;
-var n : 0..ORDERS;
-begin
-  n := 0;
   for k : Slot do
-    if slot[k].busy then
+    if k < used then
       for s : Surface do
-        if slot[k].ref[s] = r then
-          n := n + 1;
+        if slot[k].reference[s] = UNWALKED then
+          return k;
         endif;
       endfor;
     endif;
   endfor;
-  return n;
+  return SLOTS;
 end;
 
-function first_header(h : HeaderState) : 0..SLOTS;
+function walk_surface(k : Slot) : Surface;
+begin
+  for s : Surface do
+    if slot[k].reference[s] = UNWALKED then
+      return s;
+    endif;
+  endfor;
+  error "walk_surface called on a walked slot";
+end;
+
+function oldest_header(h : HeaderState) : 0..SLOTS;
 begin
   for k : Slot do
     if k < used then
@@ -134,17 +130,25 @@ begin
   return SLOTS;
 end;
 
-function held_on(w : Way) : 0..ORDERS;
-var n : 0..ORDERS;
+function loader_surface() : 0..SURFACES;
+begin
+  for s : Surface do
+    if slot[0].reference[s] != ANSWERED then
+      return s;
+    endif;
+  endfor;
+  return SURFACES;
+end;
+
+function references_on(w : Way) : 0..SLOTS * SURFACES;
+var n : 0..SLOTS * SURFACES;
 begin
   n := 0;
   for k : Slot do
     if slot[k].busy then
       for s : Surface do
-        if slot[k].ref[s] = HELD then
-          if slot[k].way[s] = w then
-            n := n + 1;
-          endif;
+        if slot[k].reference[s] = HELD & slot[k].way[s] = w then
+          n := n + 1;
         endif;
       endfor;
     endif;
@@ -157,32 +161,47 @@ begin
   return cache[w].valid | cache[w].filling;
 end;
 
-function hit_on(l : Line) : boolean;
+function holds(w : Way; k : Slot; s : Surface) : boolean;
 begin
-  return exists w : Way do present(w) & cache[w].line = l endexists;
+  return cache[w].line.group = slot[k].group & cache[w].line.surface = s;
+end;
+
+function read_beats(r : ReadKind) : Beats;
+begin
+  if r = LINE_READ then
+    return LINE_BEATS;
+  endif;
+  return 1;
 end;
 
 function draining() : boolean;
 begin
   return stale_headers > 0
-       | (exists e : Entry do exists r : ReadKind do stale_line_read[e][r] endexists endexists);
+       | exists e : Entry do exists r : ReadKind do
+           fabric_read[e][r].busy & fabric_read[e][r].stale
+         endexists endexists;
 end;
 
-function loader_surface() : 0..SURFACES;
+function read_finished(x : ReadState) : boolean;
 begin
-  for s : Surface do
-    if slot[0].ref[s] != ANSWERED then
-      return s;
-    endif;
-  endfor;
-  return SURFACES;
+  return x = READ_DONE | x = READ_DROPPED;
 end;
 
--- line state updates
+procedure walked(k : Slot);
+begin
+  -- the group is needed only to form lines, so it is dropped once every surface is walked
+  if forall s : Surface do slot[k].reference[s] != UNWALKED endforall then
+    undefine slot[k].group;
+  endif;
+end;
+
+-- line state
 
 procedure invalidate(w : Way);
 begin
-  assert held_on(w) = 0 "line invalidated while referenced";
+  if references_on(w) != 0 then
+    error "line invalidated while referenced";
+  endif;
   undefine cache[w];
   cache[w].valid := false;
   cache[w].filling := false;
@@ -195,58 +214,223 @@ begin
   tracker[e].busy := false;
 end;
 
-procedure complete_fill(e : Entry);
+procedure fill_complete(e : Entry);
 var w : Way;
 begin
   w := tracker[e].way;
   cache[w].filling := false;
   cache[w].valid := true;
+  cache[w].failed := tracker[e].read_error[LINE_READ] | tracker[e].read_error[CLEAR_READ];
+  cache[w].complete := forall r : ReadKind do tracker[e].read[r] = READ_DONE endforall;
   free_entry(e);
   if cache[w].failed & cache[w].count = 0 then
     invalidate(w);
   endif;
 end;
 
+-- a reference leaves by consume or cancel
 procedure release(w : Way);
-var dropped : boolean;
 begin
-  assert cache[w].count > 0 "reference count wraps below zero";
+  if cache[w].count = 0 then
+    error "release of a line with no reference";
+  endif;
   cache[w].count := cache[w].count - 1;
   if cache[w].count = 0 then
-    if cache[w].filling then
+    if cache[w].filling & !CANCEL_KEEPS_READS then
       for e : Entry do
         if tracker[e].busy & tracker[e].way = w then
-          if FIX_DROP then
-            if tracker[e].read[HEADER_READ] = QUEUED & tracker[e].read[CLEAR_READ] = QUEUED then
-              invalidate(w);
-              free_entry(e);
+          for r : ReadKind do
+            if tracker[e].read[r] = READ_QUEUED then
+              tracker[e].read[r] := READ_DROPPED;
             endif;
-          else
-            dropped := true;
-            for k : ReadKind do
-              if tracker[e].read[k] = QUEUED then
-                tracker[e].read[k] := DROPPED;
-              endif;
-              if tracker[e].read[k] != DROPPED then
-                dropped := false;
-              endif;
-            endfor;
-            if dropped then
-              invalidate(w);
-              free_entry(e);
-            elsif forall k : ReadKind do tracker[e].read[k] = RETURNED | tracker[e].read[k] = DROPPED endforall then
-              complete_fill(e);
-            endif;
+          endfor;
+          if forall r : ReadKind do tracker[e].read[r] = READ_DROPPED endforall then
+            free_entry(e);
+            invalidate(w);
+          elsif forall r : ReadKind do read_finished(tracker[e].read[r]) endforall then
+            fill_complete(e);
           endif;
         endif;
       endfor;
-    elsif cache[w].failed then
+    elsif cache[w].valid & cache[w].failed then
       invalidate(w);
     endif;
   endif;
 end;
 
-procedure retire_if_done();
+-- read request into the AR crossing
+
+procedure issue(e : Entry; r : ReadKind);
+begin
+  if fabric_read[e][r].busy then
+    error "read ID reused while a read is outstanding";
+  endif;
+  fabric_read[e][r].busy := true;
+  fabric_read[e][r].stale := false;
+  fabric_read[e][r].line := tracker[e].line;
+  fabric_read[e][r].beats := read_beats(r);
+  tracker[e].read[r] := READ_ISSUED;
+end;
+
+-- messages to the line state
+
+procedure hit(k : Slot; s : Surface; w : Way);
+begin
+  if !present(w) | !holds(w, k, s) then
+    error "hit on a way that holds another line";
+  endif;
+  if cache[w].count = SLOTS then
+    error "reference count wraps";
+  endif;
+  cache[w].count := cache[w].count + 1;
+  slot[k].reference[s] := HELD;
+  slot[k].way[s] := w;
+  undefine slot[k].overwritten[s];
+  walked(k);
+end;
+
+procedure miss(k : Slot; s : Surface; w : Way; e : Entry);
+begin
+  if cache[w].count != 0 | cache[w].filling | references_on(w) != 0 then
+    error "line evicted while referenced or filling";
+  endif;
+  if tracker[e].busy then
+    error "tracker entry allocated twice";
+  endif;
+
+  undefine cache[w];
+  cache[w].line.group := slot[k].group;
+  cache[w].line.surface := s;
+  cache[w].valid := false;
+  cache[w].filling := true;
+  cache[w].failed := false;
+  cache[w].count := 1;
+
+  tracker[e].busy := true;
+  tracker[e].line := cache[w].line;
+  tracker[e].way := w;
+  -- both reads go out at once unless a reset holds them back
+  for r : ReadKind do
+    tracker[e].read[r] := READ_QUEUED;
+    tracker[e].read_error[r] := false;
+    if !fabric_in_reset & !draining() then
+      issue(e, r);
+    endif;
+  endfor;
+
+  slot[k].reference[s] := HELD;
+  slot[k].way[s] := w;
+  undefine slot[k].overwritten[s];
+  walked(k);
+end;
+
+procedure cancel(k : Slot; s : Surface);
+var w : Way;
+begin
+  switch slot[k].reference[s]
+  case HELD:
+    w := slot[k].way[s];
+    slot[k].reference[s] := NOT_HELD;
+    undefine slot[k].way[s];
+    release(w);
+  case ANSWERED:
+    error "cancel after consume";
+  case UNWALKED:
+    error "cancel of a reference that was never counted";
+  case NOT_HELD:
+    error "cancel of a reference that was already released";
+  endswitch;
+end;
+
+procedure consume(k : Slot; s : Surface);
+var w : Way;
+begin
+  if slot[k].reference[s] != HELD then
+    error "consume of a reference that is not held";
+  endif;
+  w := slot[k].way[s];
+  if !cache[w].valid then
+    error "consume of a line that is not filled";
+  endif;
+  slot[k].reference[s] := ANSWERED;
+  undefine slot[k].way[s];
+  release(w);
+end;
+
+-- beats into the fill unit
+
+procedure beat(e : Entry; r : ReadKind; l : Line; last : boolean; okay : boolean);
+var w : Way;
+begin
+  if !tracker[e].busy then
+    error "beat for an idle tracker entry";
+  endif;
+  if tracker[e].line != l then
+    error "fill into a reallocated line";
+  endif;
+  w := tracker[e].way;
+  if !cache[w].filling | cache[w].line != l then
+    error "fill into a way that holds another line";
+  endif;
+  if tracker[e].read[r] != READ_ISSUED & tracker[e].read[r] != READ_PARTIAL then
+    error "beat for a read that is not outstanding";
+  endif;
+
+  if !okay then
+    tracker[e].read_error[r] := true;
+  endif;
+  if last then
+    tracker[e].read[r] := READ_DONE;
+  else
+    tracker[e].read[r] := READ_PARTIAL;
+  endif;
+
+  if forall x : ReadKind do read_finished(tracker[e].read[x]) endforall then
+    fill_complete(e);
+  endif;
+end;
+
+-- parser, in ring order
+
+procedure header(okay : boolean; over0 : boolean; over1 : boolean);
+var k : 0..SLOTS; overwritten : boolean;
+begin
+  k := oldest_header(HEADER_ISSUED);
+  if k = SLOTS then
+    error "primitive-list header with no read outstanding";
+  endif;
+
+  if !okay then
+    slot[k].header := HEADER_FAILED;
+  else
+    slot[k].header := HEADER_PARSED;
+    for s : Surface do
+      if s = 0 then
+        overwritten := over0;
+      else
+        overwritten := over1;
+      endif;
+
+      -- the flag is kept only for surfaces that the walk has still to visit
+      if slot[k].reference[s] = UNWALKED & CANCEL_ONLY_RECORDED then
+        slot[k].overwritten[s] := overwritten;
+      elsif overwritten then
+        cancel(k, s);
+      endif;
+    endfor;
+  endif;
+end;
+
+-- loader answer; the loader checks that it gets the tile-surface it asked for
+
+procedure respond(s : Surface);
+begin
+  if slot[0].parity != loader_parity | s != loader_surface() then
+    error "response out of request order";
+  endif;
+end;
+
+procedure retire_if_answered();
 begin
   if loader_surface() = SURFACES then
     for k : Slot do
@@ -257,6 +441,7 @@ begin
     undefine slot[SLOTS - 1];
     slot[SLOTS - 1].busy := false;
     used := used - 1;
+    loader_parity := !loader_parity;
   endif;
 end;
 
@@ -264,7 +449,7 @@ end;
 
 ruleset g : Group do
 rule "tile accepted"
-  used < SLOTS & !config_waiting
+  used < SLOTS
 ==>
 var k : Slot;
 begin
@@ -272,266 +457,177 @@ begin
   undefine slot[k];
   slot[k].busy := true;
   slot[k].group := g;
-  slot[k].epoch := config;
-  if fabric_in_reset | draining() | first_header(FETCH_QUEUED) < SLOTS then
-    slot[k].header := FETCH_QUEUED;
-  else
-    slot[k].header := FETCH_ISSUED;
-  endif;
+  slot[k].parity := next_parity;
+  next_parity := !next_parity;
   for s : Surface do
-    slot[k].ref[s] := UNWALKED;
+    slot[k].reference[s] := UNWALKED;
   endfor;
+
+  -- header read goes out at once unless older headers wait for reissue
+  if fabric_in_reset | draining() | oldest_header(HEADER_QUEUED) < SLOTS then
+    slot[k].header := HEADER_QUEUED;
+  else
+    slot[k].header := HEADER_ISSUED;
+    fabric_headers := fabric_headers + 1;
+  endif;
   used := used + 1;
 end;
 end;
 
-rule "configuration packet accepted"
-  config_packets_left > 0 & !config_waiting
-==>
-begin
-  config_packets_left := config_packets_left - 1;
-  config_waiting := true;
-end;
+-- allocation walk with the lookup done in one step
 
-rule "configuration applied"
-  config_waiting & refs_in(IN_PIPE) = 0 & (!FIX_CONFIG | refs_in(UNWALKED) = 0)
-==>
-begin
-  config := 1 - config;
-  config_waiting := false;
-end;
-
--- primitive-list headers, one fixed ID in ring order
-
-rule "primitive-list header issued"
-  !fabric_in_reset & !draining() & first_header(FETCH_QUEUED) < SLOTS
-==>
-var k : Slot;
-begin
-  k := first_header(FETCH_QUEUED);
-  assert forall j : Slot do j <= k | j >= used | slot[j].header != FETCH_ISSUED endforall
-    "primitive-list header issued out of ring order";
-  slot[k].header := FETCH_ISSUED;
-end;
-
-ruleset over0 : boolean; over1 : boolean do
-rule "primitive-list header returns and is parsed"
-  !fabric_in_reset & first_header(FETCH_ISSUED) < SLOTS
-==>
-var k : Slot;
-begin
-  k := first_header(FETCH_ISSUED);
-  slot[k].header := PARSED;
-  slot[k].overwritten[0] := over0;
-  slot[k].overwritten[1] := over1;
-
-  -- cancel what the walk has already counted
-  for s : Surface do
-    if slot[k].overwritten[s] & slot[k].ref[s] = HELD then
-      slot[k].ref[s] := CANCELLED;
-      release(slot[k].way[s]);
-      undefine slot[k].way[s];
-    endif;
-  endfor;
-end;
-end;
-
-rule "primitive-list header returns an error"
-  !fabric_in_reset & first_header(FETCH_ISSUED) < SLOTS
-==>
-var k : Slot;
-begin
-  k := first_header(FETCH_ISSUED);
-  slot[k].header := HEADER_ERROR;
-end;
-
-rule "stale primitive-list header discarded"
-  !fabric_in_reset & stale_headers > 0
-==>
-begin
-  stale_headers := stale_headers - 1;
-end;
-
--- allocation walk and lookup
-
-rule "walk allocates"
-  first_ref(UNWALKED) < ORDERS
+rule "walk skips an overwritten surface"
+  walk_slot() < SLOTS
+  & CANCEL_ONLY_RECORDED
+  & slot[walk_slot()].header = HEADER_PARSED
+  & slot[walk_slot()].overwritten[walk_surface(walk_slot())]
 ==>
 var k : Slot; s : Surface;
 begin
-  k := slot_at(first_ref(UNWALKED));
-  s := surface_at(first_ref(UNWALKED));
-  if slot[k].header = PARSED & slot[k].overwritten[s] then
-    slot[k].ref[s] := SKIPPED;
-  elsif refs_in(IN_PIPE) < PIPE_DEPTH then
-    slot[k].ref[s] := IN_PIPE;
-    slot[k].line[s] := line_of(slot[k].group, s, config);
-  endif;
-end;
-
-rule "lookup drops an overwritten surface"
-  FIX_RECHECK & first_ref(IN_PIPE) < ORDERS
-  & slot[slot_at(first_ref(IN_PIPE))].header = PARSED
-  & slot[slot_at(first_ref(IN_PIPE))].overwritten[surface_at(first_ref(IN_PIPE))]
-==>
-var k : Slot; s : Surface;
-begin
-  k := slot_at(first_ref(IN_PIPE));
-  s := surface_at(first_ref(IN_PIPE));
-  slot[k].ref[s] := SKIPPED;
-  undefine slot[k].line[s];
+  k := walk_slot();
+  s := walk_surface(k);
+  slot[k].reference[s] := NOT_HELD;
+  undefine slot[k].overwritten[s];
+  walked(k);
 end;
 
 ruleset w : Way do
-rule "lookup hits"
-  first_ref(IN_PIPE) < ORDERS
-  & !(FIX_RECHECK & slot[slot_at(first_ref(IN_PIPE))].header = PARSED
-      & slot[slot_at(first_ref(IN_PIPE))].overwritten[surface_at(first_ref(IN_PIPE))])
+rule "walk hits"
+  walk_slot() < SLOTS
+  & !(CANCEL_ONLY_RECORDED
+      & slot[walk_slot()].header = HEADER_PARSED
+      & slot[walk_slot()].overwritten[walk_surface(walk_slot())])
   & present(w)
-  & cache[w].line = slot[slot_at(first_ref(IN_PIPE))].line[surface_at(first_ref(IN_PIPE))]
+  & holds(w, walk_slot(), walk_surface(walk_slot()))
 ==>
-var k : Slot; s : Surface;
+var k : Slot;
 begin
-  k := slot_at(first_ref(IN_PIPE));
-  s := surface_at(first_ref(IN_PIPE));
-  assert cache[w].count < SLOTS "reference count wraps";
-  cache[w].count := cache[w].count + 1;
-  slot[k].ref[s] := HELD;
-  slot[k].way[s] := w;
-  undefine slot[k].line[s];
+  k := walk_slot();
+  hit(k, walk_surface(k), w);
 end;
 end;
 
 ruleset w : Way; e : Entry do
-rule "lookup misses and allocates"
-  first_ref(IN_PIPE) < ORDERS
-  & !(FIX_RECHECK & slot[slot_at(first_ref(IN_PIPE))].header = PARSED
-      & slot[slot_at(first_ref(IN_PIPE))].overwritten[surface_at(first_ref(IN_PIPE))])
-  & !hit_on(slot[slot_at(first_ref(IN_PIPE))].line[surface_at(first_ref(IN_PIPE))])
+rule "walk misses and allocates"
+  walk_slot() < SLOTS
+  & !(CANCEL_ONLY_RECORDED
+      & slot[walk_slot()].header = HEADER_PARSED
+      & slot[walk_slot()].overwritten[walk_surface(walk_slot())])
+  & !(exists x : Way do present(x) & holds(x, walk_slot(), walk_surface(walk_slot())) endexists)
   & cache[w].count = 0 & !cache[w].filling & !tracker[e].busy
 ==>
-var k : Slot; s : Surface;
+var k : Slot;
 begin
-  k := slot_at(first_ref(IN_PIPE));
-  s := surface_at(first_ref(IN_PIPE));
-  assert held_on(w) = 0 "line evicted while referenced";
+  k := walk_slot();
+  miss(k, walk_surface(k), w, e);
+end;
+end;
 
-  undefine cache[w];
-  cache[w].line := slot[k].line[s];
-  cache[w].valid := false;
-  cache[w].filling := true;
-  cache[w].failed := false;
-  cache[w].count := 1;
-  cache[w].header_filled := false;
-  cache[w].clear_filled := false;
-
-  tracker[e].busy := true;
-  tracker[e].line := slot[k].line[s];
-  tracker[e].way := w;
-  for r : ReadKind do
-    tracker[e].read[r] := QUEUED;
+-- reads held back by a reset go out together, headers in ring order
+rule "queued reads issued"
+  !fabric_in_reset & !draining()
+  & (oldest_header(HEADER_QUEUED) < SLOTS
+     | exists e : Entry do tracker[e].busy
+         & exists r : ReadKind do tracker[e].read[r] = READ_QUEUED endexists endexists)
+==>
+begin
+  for k : Slot do
+    if k < used then
+      if slot[k].header = HEADER_QUEUED then
+        slot[k].header := HEADER_ISSUED;
+        fabric_headers := fabric_headers + 1;
+      endif;
+    endif;
   endfor;
-
-  slot[k].ref[s] := HELD;
-  slot[k].way[s] := w;
-  undefine slot[k].line[s];
-end;
-end;
-
--- line reads, one ID per entry and kind
-
-ruleset e : Entry; r : ReadKind do
-rule "line read issued"
-  !fabric_in_reset & !draining() & tracker[e].busy & tracker[e].read[r] = QUEUED
-==>
-begin
-  assert !stale_line_read[e][r] "read ID reused while stale beats are owed";
-  tracker[e].read[r] := ISSUED;
+  for e : Entry do
+    if tracker[e].busy then
+      for r : ReadKind do
+        if tracker[e].read[r] = READ_QUEUED then
+          issue(e, r);
+        endif;
+      endfor;
+    endif;
+  endfor;
 end;
 
-rule "stale line read discarded"
-  !fabric_in_reset & stale_line_read[e][r]
-==>
-begin
-  stale_line_read[e][r] := false;
-end;
-end;
+-- fabric, interleaving IDs and keeping the order within one ID
 
 ruleset e : Entry; r : ReadKind; okay : boolean do
-rule "line read returns"
-  !fabric_in_reset & tracker[e].busy & tracker[e].read[r] = ISSUED
+rule "fabric returns a beat"
+  !fabric_in_reset & fabric_read[e][r].busy & (okay | errors_left > 0)
 ==>
-var w : Way;
+var l : Line; last : boolean; stale : boolean;
 begin
-  w := tracker[e].way;
-  assert cache[w].filling & cache[w].line = tracker[e].line "fill into a reallocated line";
-
-  tracker[e].read[r] := RETURNED;
   if !okay then
-    cache[w].failed := true;
-  elsif r = HEADER_READ then
-    cache[w].header_filled := true;
+    errors_left := errors_left - 1;
+  endif;
+  l := fabric_read[e][r].line;
+  stale := fabric_read[e][r].stale;
+  fabric_read[e][r].beats := fabric_read[e][r].beats - 1;
+  last := fabric_read[e][r].beats = 0;
+  if last then
+    undefine fabric_read[e][r];
+    fabric_read[e][r].busy := false;
+  endif;
+
+  -- beats of reads issued before a gpu reset are dropped on the fabric side
+  if !stale then
+    beat(e, r, l, last, okay);
+  endif;
+end;
+end;
+
+ruleset okay : boolean; over0 : boolean; over1 : boolean do
+rule "fabric returns a primitive-list header"
+  !fabric_in_reset & fabric_headers > 0 & (okay | (!over0 & !over1 & errors_left > 0))
+==>
+begin
+  if !okay then
+    errors_left := errors_left - 1;
+  endif;
+  fabric_headers := fabric_headers - 1;
+  if stale_headers > 0 then
+    stale_headers := stale_headers - 1;
   else
-    cache[w].clear_filled := true;
-  endif;
-
-  if forall x : ReadKind do tracker[e].read[x] = RETURNED | tracker[e].read[x] = DROPPED endforall then
-    complete_fill(e);
+    header(okay, over0, over1);
   endif;
 end;
 end;
 
--- loader port, in tile and surface order
+-- loader port, oldest tile and lowest surface first
 
-rule "loader answered, surface overwritten"
+rule "loader answered NO_LOAD"
   used > 0
-  & slot[0].header = PARSED
-  & slot[0].overwritten[loader_surface()]
-  & slot[0].ref[loader_surface()] != UNWALKED
-  & slot[0].ref[loader_surface()] != IN_PIPE
+  & slot[0].header = HEADER_PARSED
+  & slot[0].reference[loader_surface()] = NOT_HELD
 ==>
 var s : Surface;
 begin
   s := loader_surface();
-  assert slot[0].ref[s] != HELD "reference leaked on an overwritten surface";
-  slot[0].ref[s] := ANSWERED;
-  retire_if_done();
-end;
-
-rule "loader answered, header error"
-  used > 0
-  & slot[0].header = HEADER_ERROR
-  & slot[0].ref[loader_surface()] = HELD
-==>
-var s : Surface;
-begin
-  s := loader_surface();
-  slot[0].ref[s] := ANSWERED;
-  release(slot[0].way[s]);
-  undefine slot[0].way[s];
-  retire_if_done();
+  respond(s);
+  slot[0].reference[s] := ANSWERED;
+  retire_if_answered();
 end;
 
 rule "loader answered from the line"
   used > 0
-  & slot[0].header = PARSED
-  & !slot[0].overwritten[loader_surface()]
-  & slot[0].ref[loader_surface()] = HELD
+  & (slot[0].header = HEADER_PARSED | slot[0].header = HEADER_FAILED | !LOADER_WAITS_FOR_HEADER)
+  & slot[0].reference[loader_surface()] = HELD
   & cache[slot[0].way[loader_surface()]].valid
 ==>
 var s : Surface; w : Way;
 begin
   s := loader_surface();
   w := slot[0].way[s];
-  assert cache[w].line = line_of(slot[0].group, s, slot[0].epoch)
-    "tile-surface answered with another line";
-  if !cache[w].failed then
-    assert cache[w].header_filled & cache[w].clear_filled "line answered before its fill";
+  if cache[w].line.surface != s then
+    error "tile-surface answered from another surface's line";
   endif;
-  slot[0].ref[s] := ANSWERED;
-  release(w);
-  undefine slot[0].way[s];
-  retire_if_done();
+  if !cache[w].failed & slot[0].header != HEADER_FAILED & !cache[w].complete then
+    error "DATA answered from a line whose fill was cut short";
+  endif;
+  respond(s);
+  consume(0, s);
+  retire_if_answered();
 end;
 
 -- resets
@@ -542,22 +638,35 @@ rule "fabric reset"
 begin
   fabric_resets_left := fabric_resets_left - 1;
   fabric_in_reset := true;
-  stale_headers := 0;
+
+  -- the fabric port resets and every outstanding read ends
   for e : Entry do
     for r : ReadKind do
-      stale_line_read[e][r] := false;
-      if tracker[e].busy then
-        if tracker[e].read[r] = ISSUED then
-          tracker[e].read[r] := QUEUED;
-        endif;
-      endif;
+      undefine fabric_read[e][r];
+      fabric_read[e][r].busy := false;
     endfor;
   endfor;
+  fabric_headers := 0;
+  stale_headers := 0;
+
+  -- gpu side drops partial fills and marks reads for reissue
+  for e : Entry do
+    if tracker[e].busy then
+      for r : ReadKind do
+        if tracker[e].read[r] = READ_PARTIAL then
+          tracker[e].read[r] := READ_ISSUED;
+          tracker[e].read_error[r] := false;
+        endif;
+        if REISSUE_AFTER_FABRIC_RESET & tracker[e].read[r] = READ_ISSUED then
+          tracker[e].read[r] := READ_QUEUED;
+          tracker[e].read_error[r] := false;
+        endif;
+      endfor;
+    endif;
+  endfor;
   for k : Slot do
-    if slot[k].busy then
-      if slot[k].header = FETCH_ISSUED then
-        slot[k].header := FETCH_QUEUED;
-      endif;
+    if REISSUE_AFTER_FABRIC_RESET & slot[k].busy & slot[k].header = HEADER_ISSUED then
+      slot[k].header := HEADER_QUEUED;
     endif;
   endfor;
 end;
@@ -574,12 +683,20 @@ rule "gpu reset"
 ==>
 begin
   gpu_resets_left := gpu_resets_left - 1;
+
+  -- the fabric side drains what is outstanding before any new read
+  if DRAIN_AFTER_GPU_RESET then
+    for e : Entry do
+      for r : ReadKind do
+        if fabric_read[e][r].busy then
+          fabric_read[e][r].stale := true;
+        endif;
+      endfor;
+    endfor;
+    stale_headers := fabric_headers;
+  endif;
+
   for k : Slot do
-    if slot[k].busy then
-      if slot[k].header = FETCH_ISSUED then
-        stale_headers := stale_headers + 1;
-      endif;
-    endif;
     undefine slot[k];
     slot[k].busy := false;
   endfor;
@@ -591,17 +708,10 @@ begin
     cache[w].count := 0;
   endfor;
   for e : Entry do
-    for r : ReadKind do
-      if tracker[e].busy then
-        if tracker[e].read[r] = ISSUED then
-          stale_line_read[e][r] := true;
-        endif;
-      endif;
-    endfor;
     free_entry(e);
   endfor;
-  config := 0;
-  config_waiting := false;
+  next_parity := false;
+  loader_parity := false;
 end;
 
 startstate
@@ -611,7 +721,6 @@ begin
     slot[k].busy := false;
   endfor;
   used := 0;
-  stale_headers := 0;
   for w : Way do
     undefine cache[w];
     cache[w].valid := false;
@@ -622,21 +731,24 @@ begin
     undefine tracker[e];
     tracker[e].busy := false;
     for r : ReadKind do
-      stale_line_read[e][r] := false;
+      undefine fabric_read[e][r];
+      fabric_read[e][r].busy := false;
     endfor;
   endfor;
-  config := 0;
-  config_waiting := false;
-  config_packets_left := 1;
+  fabric_headers := 0;
+  stale_headers := 0;
   fabric_in_reset := false;
-  fabric_resets_left := 1;
-  gpu_resets_left := 1;
+  next_parity := false;
+  loader_parity := false;
+  errors_left := ERRORS;
+  fabric_resets_left := FABRIC_RESETS;
+  gpu_resets_left := GPU_RESETS;
 end;
 
--- checks
+-- ownership
 
-invariant "reference count differs from references held"
-  forall w : Way do cache[w].count = held_on(w) endforall;
+invariant "reference count differs from the references held"
+  forall w : Way do cache[w].count = references_on(w) endforall;
 
 invariant "line held in two ways"
   forall w : Way do forall x : Way do
@@ -649,3 +761,21 @@ invariant "filling line without its tracker entry"
     | exists e : Entry do tracker[e].busy & tracker[e].way = w & tracker[e].line = cache[w].line endexists
   endforall;
 
+invariant "tracker entry on a way that is not filling"
+  forall e : Entry do
+    !tracker[e].busy | (cache[tracker[e].way].filling & cache[tracker[e].way].line = tracker[e].line)
+  endforall;
+
+-- order
+
+invariant "primitive-list header issued ahead of an older one"
+  forall j : Slot do forall k : Slot do
+    j >= k | k >= used | slot[j].header != HEADER_QUEUED | slot[k].header != HEADER_ISSUED
+  endforall endforall;
+
+-- deadlock
+
+liveness "every tile answered and every read ended"
+  used = 0 & !fabric_in_reset & fabric_headers = 0
+  & (forall e : Entry do !tracker[e].busy endforall)
+  & (forall e : Entry do forall r : ReadKind do !fabric_read[e][r].busy endforall endforall);

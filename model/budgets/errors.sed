@@ -1,0 +1,1 @@
+s/^  ERRORS : 0;/  ERRORS : 1;/

@@ -1,0 +1,1 @@
+s/^  FABRIC_RESETS : 0;/  FABRIC_RESETS : 1;/

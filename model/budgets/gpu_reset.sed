@@ -1,0 +1,1 @@
+s/^  GPU_RESETS : 0;/  GPU_RESETS : 1;/

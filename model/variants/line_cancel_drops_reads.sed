@@ -1,0 +1,1 @@
+s/^  CANCEL_KEEPS_READS : true;/  CANCEL_KEEPS_READS : false;/

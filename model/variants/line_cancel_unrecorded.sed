@@ -1,0 +1,1 @@
+s/^  CANCEL_ONLY_RECORDED : true;/  CANCEL_ONLY_RECORDED : false;/

@@ -1,0 +1,1 @@
+s/^  LOADER_WAITS_FOR_HEADER : true;/  LOADER_WAITS_FOR_HEADER : false;/

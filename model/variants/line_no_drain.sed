@@ -1,0 +1,1 @@
+s/^  DRAIN_AFTER_GPU_RESET : true;/  DRAIN_AFTER_GPU_RESET : false;/

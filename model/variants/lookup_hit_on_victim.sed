@@ -1,0 +1,1 @@
+s/^  HIT_ON_VICTIM_IS_MISS : true;/  HIT_ON_VICTIM_IS_MISS : false;/

@@ -1,0 +1,1 @@
+s/^  A2_RECHECKS_HIT_WAY : true;/  A2_RECHECKS_HIT_WAY : false;/

@@ -1,0 +1,1 @@
+s/^  A2_READS_OVERWRITTEN : true;/  A2_READS_OVERWRITTEN : false;/

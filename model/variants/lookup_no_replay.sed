@@ -1,0 +1,1 @@
+s/^  REPLAY_AFTER_HOLD : true;/  REPLAY_AFTER_HOLD : false;/
