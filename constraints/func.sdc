@@ -63,24 +63,20 @@ foreach clock {gpu_clk fabric_clk} {
 }
 
 # crossings
-# Every path from one clock to the other ends at a synchronizer's first
-# stage, at a FIFO word read under a synchronized Gray pointer, or at the
-# register after a scan lockup latch. The endpoints are found from the
-# registers that the other clock reaches.
+# The clocks are asynchronous. The timer lists the endpoints of every path from
+# one clock to the other before any exception is set: synchronizer first
+# stages, FIFO words read under a synchronized Gray pointer, and the side
+# information of the return buffer.
 foreach {launch capture} {gpu_clk fabric_clk fabric_clk gpu_clk} {
-  set captured {}
-  foreach pin [all_registers -clock $capture -data_pins] {
-    dict set captured [get_full_name $pin] $pin
-  }
   set crossing_ends {}
-  foreach pin [get_fanout -from [all_registers -clock $launch -output_pins] -flat -endpoints_only] {
-    if {[dict exists $captured [get_full_name $pin]]} { lappend crossing_ends $pin }
+  foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -group_path_count 1000000 -endpoint_path_count 1] {
+    lappend crossing_ends [$path_end pin]
   }
   if {![llength $crossing_ends]} continue
 
-  # The clocks are asynchronous. A crossing is bounded to one gpu_clk period
-  # without clock latency, so a Gray pointer changes by one bit per capture,
-  # and its hold check is dropped because no edge relation exists.
+  # Each crossing is bounded to one gpu_clk period without clock latency, so a
+  # Gray pointer changes by at most one bit for every capture edge.
   set_max_delay 1176 -ignore_clock_latency -from [get_clocks $launch] -to $crossing_ends
+  # No edge relation exists between the clocks, so the hold check is removed.
   set_false_path -hold -from [get_clocks $launch] -to $crossing_ends
 }

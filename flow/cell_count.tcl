@@ -1,7 +1,14 @@
-source flow/common.tcl
-read_kit
+source flow/settings.tcl
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+source flow/libraries.tcl
 read_verilog $build/1_synth.v
-link_design tile_prefetch
+link_design $design
 
 set total 0
 set buffers 0
@@ -9,17 +16,24 @@ set ties 0
 set flops 0
 set macros 0
 set slvt 0
-foreach inst [get_cells *] {
-  set master [get_property [get_lib_cells -of_objects $inst] name]
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    incr macros
+    continue
+  }
   incr total
-  if {[string match {BUF*} $master] || [string match {HB*} $master]} { incr buffers }
-  if {[string match {TIE*} $master]} { incr ties }
-  if {[string match {DFF*} $master] || [string match {SDF*} $master]} { incr flops }
-  if {$master in $macro_masters} { incr macros }
-  if {[string match {*_SL} $master]} { incr slvt }
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[string match {BUF*} $name] || [string match {HB*} $name]} { incr buffers }
+  if {[string match {TIE*} $name]} { incr ties }
+  if {[string match {DFF*} $name] || [string match {SDF*} $name]} { incr flops }
+  if {[string match {*_SL} $name]} { incr slvt }
 }
 puts "synth_cells $total"
 puts "synth_cells_without_buffers_ties [expr {$total - $buffers - $ties}]"
 puts "synth_flops $flops"
 puts "synth_macros $macros"
+puts [format "synth_cell_area_um2 %.1f" $cell_area]
 puts [format "synth_slvt_pct %.1f" [expr {100.0 * $slvt / $total}]]

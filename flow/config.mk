@@ -27,5 +27,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 export ADDER_MAP_FILE :=
 
 # The slot ring, the tracker and the return side information are flop arrays
-# by design, and yosys sees each as a memory of up to a few thousand bits.
-export SYNTH_MEMORY_MAX_BITS = 65536
+# by design. Left to infer memories, slang makes each one a memory, and the
+# per-slot gated clocks then stop memory_map, so unpacked arrays stay registers.
+export SYNTH_SLANG_ARGS = --no-implicit-memories

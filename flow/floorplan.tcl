@@ -154,19 +154,6 @@ foreach first $macros {
 source flow/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5
 
-# reserved M7 tracks
-set tech [$db getTech]
-set reserved [$tech findLayer $reserved_layer]
-set half_width [expr {[$reserved getWidth] / 2}]
-set die [$block getDieArea]
-set track 0
-foreach x [[$block findTrackGrid $reserved] getGridX] {
-  if {$track % $reserved_period == 0} {
-    odb::dbObstruction_create $block $reserved [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax]
-  }
-  incr track
-}
-
 # taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 

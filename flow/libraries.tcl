@@ -7,3 +7,4 @@ foreach view [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPL
 foreach macro $macro_masters {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
+

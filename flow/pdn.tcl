@@ -17,7 +17,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # The M7 straps are single tracks, VDD and VSS on the two free tracks of each
 # group of three, so the reserved track between the groups stays empty.
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 2.304 -offset 0
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.096 -pitch 2.304 -offset 0.032
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 
@@ -34,4 +34,20 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-write_db $build/2_2_pdn.odb
+# reserved M7 tracks
+# The blockages go in after the grid, because pdngen keeps its straps and vias
+# well clear of any blockage and then leaves the M6 straps unconnected.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set reserved [$tech findLayer $reserved_layer]
+set half_width [expr {[$reserved getWidth] / 2}]
+set die [$block getDieArea]
+set track 0
+foreach x [[$block findTrackGrid $reserved] getGridX] {
+  if {$track % $reserved_period == 0} {
+    odb::dbObstruction_create $block $reserved [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax]
+  }
+  incr track
+}
+
+write_db $build/2_floorplan.odb
