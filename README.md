@@ -4,7 +4,7 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status: not signed off.** The specification, the interface specification and the review table are written; every RTL unit and the top are written and pass the sign-off design check, but the testbench does not build yet and no synthesis, placement or layout of the design exists. There is no layout picture yet.
+**Status: not signed off.** Every RTL unit and the top are written. The testbench builds and its twelve runs pass on the RTL (`make test`), with the fill bandwidth below its goal. The first synthesis of the full design gave about twice the planned cell count, which is being worked on in the RTL. The flow has run through detailed placement once; its figures are not yet recorded in `runs/`.
 
 ## Targets and results
 
@@ -13,9 +13,9 @@ It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz
 | gpu_clk setup, WNS | 0 ps at SS, 35 ps uncertainty | not run | none |
 | fabric_clk setup, WNS | 0 ps at SS, 50 ps uncertainty | not run | none |
 | hold | 0 ps at SS and FF, 8 ps uncertainty | not run | none |
-| fill bandwidth (`bench_fill_mbytes_per_s`) | at least 6,800 MB/s | not run | none |
-| hit latency (`bench_max_hit_latency_cycles`) | at most 6 cycles | not run | none |
-| hit burst rate (`bench_min_hit_burst_rate_pct`) | 100% | not run | none |
+| fill bandwidth (`bench_fill_mbytes_per_s`) | at least 6,800 MB/s | 6,668 MB/s (open) | `make test`, run `workload`, commit 14342a8 |
+| hit latency (`bench_max_hit_latency_cycles`) | at most 6 cycles | 5 cycles | `make test`, commit 14342a8 |
+| hit burst rate (`bench_min_hit_burst_rate_pct`) | 100% | 100% | `make test`, run `hit_burst`, commit 14342a8 |
 | utilization | 52%, portrait 3:2 | not run | none |
 | SLVT share | at most 35% of cells | not run | none |
 | static IR drop | at most 3% per rail | not run | none |
@@ -42,4 +42,4 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
     make test
 
 This runs `signoff run signoff/tile_prefetch.toml --only lock,design,bench`.
-Its verdict is open while the testbench is incomplete; every miss stands in `signoff/pending` with its reason.
+Its verdict is SIGNOFF PARTIAL, since it runs only these groups; every miss of a full run stands in `signoff/pending` with its reason.
