@@ -13,9 +13,8 @@ const
   GROUPS : 2;
   WAYS : 2;
   ENTRIES : 2;
-  LINE_BEATS : 1;
 
--- budgets, raised one at a time by make model because all three together take far longer than five minutes
+-- budgets, raised one at a time by make model because all three together do not finish in five minutes
 const
   ERRORS : 0;
   FABRIC_RESETS : 0;
@@ -28,7 +27,6 @@ type
   Way : scalarset(WAYS);
   Entry : scalarset(ENTRIES);
   Count : 0..SLOTS;
-  Beats : 0..LINE_BEATS;
 
   Line : record
     group : Group;
@@ -38,7 +36,7 @@ type
   HeaderState : enum { HEADER_QUEUED, HEADER_ISSUED, HEADER_PARSED, HEADER_FAILED };
   Reference : enum { UNWALKED, HELD, NOT_HELD, ANSWERED };
   ReadKind : enum { LINE_READ, CLEAR_READ };
-  ReadState : enum { READ_QUEUED, READ_ISSUED, READ_PARTIAL, READ_DONE, READ_DROPPED };
+  ReadState : enum { READ_QUEUED, READ_ISSUED, READ_DONE, READ_DROPPED };
 
   TileSlot : record
     busy : boolean;
@@ -71,7 +69,6 @@ type
     busy : boolean;
     stale : boolean;
     line : Line;
-    beats : Beats;
   end;
 
 var
@@ -164,14 +161,6 @@ end;
 function holds(w : Way; k : Slot; s : Surface) : boolean;
 begin
   return cache[w].line.group = slot[k].group & cache[w].line.surface = s;
-end;
-
-function read_beats(r : ReadKind) : Beats;
-begin
-  if r = LINE_READ then
-    return LINE_BEATS;
-  endif;
-  return 1;
 end;
 
 function draining() : boolean;
@@ -268,7 +257,6 @@ begin
   fabric_read[e][r].busy := true;
   fabric_read[e][r].stale := false;
   fabric_read[e][r].line := tracker[e].line;
-  fabric_read[e][r].beats := read_beats(r);
   tracker[e].read[r] := READ_ISSUED;
 end;
 
@@ -357,13 +345,13 @@ begin
   release(w);
 end;
 
--- beats into the fill unit
+-- fill data of one read; a header-line burst is one message here
 
-procedure beat(e : Entry; r : ReadKind; l : Line; last : boolean; okay : boolean);
+procedure fill(e : Entry; r : ReadKind; l : Line; okay : boolean);
 var w : Way;
 begin
   if !tracker[e].busy then
-    error "beat for an idle tracker entry";
+    error "fill data for an idle tracker entry";
   endif;
   if tracker[e].line != l then
     error "fill into a reallocated line";
@@ -372,18 +360,12 @@ begin
   if !cache[w].filling | cache[w].line != l then
     error "fill into a way that holds another line";
   endif;
-  if tracker[e].read[r] != READ_ISSUED & tracker[e].read[r] != READ_PARTIAL then
-    error "beat for a read that is not outstanding";
+  if tracker[e].read[r] != READ_ISSUED then
+    error "fill data for a read that is not outstanding";
   endif;
 
-  if !okay then
-    tracker[e].read_error[r] := true;
-  endif;
-  if last then
-    tracker[e].read[r] := READ_DONE;
-  else
-    tracker[e].read[r] := READ_PARTIAL;
-  endif;
+  tracker[e].read[r] := READ_DONE;
+  tracker[e].read_error[r] := !okay;
 
   if forall x : ReadKind do read_finished(tracker[e].read[x]) endforall then
     fill_complete(e);
@@ -553,26 +535,22 @@ end;
 -- fabric, interleaving IDs and keeping the order within one ID
 
 ruleset e : Entry; r : ReadKind; okay : boolean do
-rule "fabric returns a beat"
+rule "fabric returns a read"
   !fabric_in_reset & fabric_read[e][r].busy & (okay | errors_left > 0)
 ==>
-var l : Line; last : boolean; stale : boolean;
+var l : Line; stale : boolean;
 begin
   if !okay then
     errors_left := errors_left - 1;
   endif;
   l := fabric_read[e][r].line;
   stale := fabric_read[e][r].stale;
-  fabric_read[e][r].beats := fabric_read[e][r].beats - 1;
-  last := fabric_read[e][r].beats = 0;
-  if last then
-    undefine fabric_read[e][r];
-    fabric_read[e][r].busy := false;
-  endif;
+  undefine fabric_read[e][r];
+  fabric_read[e][r].busy := false;
 
-  -- beats of reads issued before a gpu reset are dropped on the fabric side
+  -- reads issued before a gpu reset are dropped on the fabric side
   if !stale then
-    beat(e, r, l, last, okay);
+    fill(e, r, l, okay);
   endif;
 end;
 end;
@@ -649,17 +627,12 @@ begin
   fabric_headers := 0;
   stale_headers := 0;
 
-  -- gpu side drops partial fills and marks reads for reissue
+  -- the gpu side marks every read that has not completed for reissue
   for e : Entry do
     if tracker[e].busy then
       for r : ReadKind do
-        if tracker[e].read[r] = READ_PARTIAL then
-          tracker[e].read[r] := READ_ISSUED;
-          tracker[e].read_error[r] := false;
-        endif;
         if REISSUE_AFTER_FABRIC_RESET & tracker[e].read[r] = READ_ISSUED then
           tracker[e].read[r] := READ_QUEUED;
-          tracker[e].read_error[r] := false;
         endif;
       endfor;
     endif;
