@@ -125,3 +125,8 @@ Bench runs are named by their ``+test`` argument; the Murphi models are describe
      - serious
      - Each side resumes only after its halves are cleared and the other side's cleared pointers have passed its synchronizers (four-phase handshake).
      - crossing unit tests; ``gpu_reset``, ``fabric_reset``
+   * - F1
+     - Found by the lookup-pipeline model. An access hits line L in A1 while L, whose fill ended in an error, loses its last reference; the errored line is invalidated at the edge where the access enters A2, and A2 counts a reference on an empty way that can be given to another line.
+     - serious
+     - An errored line is not invalidated while an access of its set is in A1 or A2, so a hit taken in A1 still finds its line in A2.
+     - lookup-pipeline model (variant without the check gives the counterexample); no bench run yet
