@@ -441,6 +441,10 @@ These choices were made in the RTL where the plan is silent.
      - Reads go out primitive-list headers first, then tracker entries lowest first, the header line of an entry ahead of its fast-clear word. Entries are released one per cycle through a register. A match returns only the way of the entry, since the set is that of the access.
    * - ``fill_unit``
      - A primitive-list header is marked in error if either of its beats returned an error. In the cycle of a fabric reset, a bank holding register that holds a beat of a header-line read which the reset ends is emptied without a write, so that the entry counts its banks again from the beats of the reissued read.
+   * - ``reset_bridge``
+     - The answering side clears its crossing halves one cycle before it raises the acknowledge, and the requesting side one cycle before it drops the request. Both synchronizer paths have two stages, so the cleared pointers pass the other side's synchronizers with the control bit. A side resumes pushing and popping only after its handshake state has been idle for four cycles, which covers the register behind the return crossing's read-pointer synchronizer. The answering side drops its acknowledge as soon as it sees the request fall and waits out these cycles before it resumes.
+   * - flip-flop arrays
+     - The slot records, tracker entries, crossing entries, holding registers and configuration registers are loaded through one clock gate per record or field, and read by one-hot AND-OR selects from decoded pointers. This keeps hold and read multiplexers out of the arrays.
 
 The RTL carries concurrent assertions of the invariants that the review cases rest on. Each one stops a simulation that breaks it.
 

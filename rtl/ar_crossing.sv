@@ -1,5 +1,6 @@
 module ar_crossing (
   input  logic                       gpu_clk,
+  input  logic                       scan_en,
   input  logic                       gpu_xing_clear,
   input  logic                       gpu_xing_run,
   input  logic                       push_valid,
@@ -14,6 +15,7 @@ module ar_crossing (
 );
 
   tile_prefetch_pkg::ar_req_t entries [0:7];
+  tile_prefetch_pkg::ar_req_t head_entry;
 
   logic [3:0] write_binary;
   logic [3:0] write_binary_next;
@@ -48,9 +50,22 @@ module ar_crossing (
     end
   end
 
-  always_ff @(posedge gpu_clk) begin
-    if (push)
-      entries[write_binary[2:0]] <= push_req;
+  // one clock gate per entry, so the entries need no hold multiplexer
+  for (genvar index = 0; index < 8; index++) begin : g_entry
+    logic                       entry_clk;
+    tile_prefetch_pkg::ar_req_t entry;
+
+    clock_gate u_gate (
+      .clk         (gpu_clk),
+      .enable      (push && write_binary[2:0] == 3'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry <= push_req;
+
+    assign entries[index] = entry;
   end
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : read_pointer_sync
@@ -93,9 +108,15 @@ module ar_crossing (
   end
 
   // entries are stable here, because the synchronized write pointer only shows them after they were written
+  always_comb begin
+    head_entry = '0;
+    for (int index = 0; index < 8; index++)
+      head_entry |= {$bits(tile_prefetch_pkg::ar_req_t){read_binary[2:0] == 3'(index)}} & entries[index];
+  end
+
   always_ff @(posedge fabric_clk) begin
     if (load)
-      pop_req <= entries[read_binary[2:0]];
+      pop_req <= head_entry;
   end
 
 endmodule

@@ -81,42 +81,89 @@ module cmd_decode
   end
 
   // configuration registers
-  logic config_write;
-  logic config_clk;
+  // Every register has its own clock gate, opened by its CONFIG packet or by
+  // the reset, so the registers need no hold multiplexer.
+  logic        config_write;
+  logic [39:0] load_value;
 
   assign config_write = pending && packet_type == PACKET_CONFIG && config_idle;
+  assign load_value = gpu_rst_n ? value : 40'd0;
 
-  clock_gate u_config_gate (
+  for (genvar index = 0; index < SURFACES; index++) begin : g_surface
+    logic        header_clk;
+    logic        clear_clk;
+    logic        pitch_clk;
+    logic [33:0] header_register;
+    logic [36:0] clear_register;
+    logic [9:0]  pitch_register;
+
+    clock_gate u_header_gate (
+      .clk         (gpu_clk),
+      .enable      (config_write && register_number == 4'd0 && surface == 3'(index) || !gpu_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (header_clk)
+    );
+
+    clock_gate u_clear_gate (
+      .clk         (gpu_clk),
+      .enable      (config_write && register_number == 4'd1 && surface == 3'(index) || !gpu_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clear_clk)
+    );
+
+    clock_gate u_pitch_gate (
+      .clk         (gpu_clk),
+      .enable      (config_write && register_number == 4'd2 && surface == 3'(index) || !gpu_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (pitch_clk)
+    );
+
+    always_ff @(posedge header_clk)
+      header_register <= load_value[39:6];
+
+    always_ff @(posedge clear_clk)
+      clear_register <= load_value[39:3];
+
+    always_ff @(posedge pitch_clk)
+      pitch_register <= load_value[11:2];
+
+    assign header_base[index] = header_register;
+    assign clear_base[index] = clear_register;
+    assign pitch[index] = pitch_register;
+  end
+
+  logic plist_base_clk;
+  logic plist_pitch_clk;
+  logic bind_clk;
+
+  clock_gate u_plist_base_gate (
     .clk         (gpu_clk),
-    .enable      (config_write || !gpu_rst_n),
+    .enable      (config_write && register_number == 4'd3 || !gpu_rst_n),
     .test_enable (scan_en),
-    .gated_clk   (config_clk)
+    .gated_clk   (plist_base_clk)
   );
 
-  always_ff @(posedge config_clk) begin
-    if (!gpu_rst_n) begin
-      header_base <= '0;
-      clear_base <= '0;
-      pitch <= '0;
-      plist_base <= '0;
-      plist_pitch <= '0;
-      bind_mask <= '0;
-    end else begin
-      for (int index = 0; index < SURFACES; index++) begin
-        if (surface == 3'(index) && register_number == 4'd0)
-          header_base[index] <= value[39:6];
-        if (surface == 3'(index) && register_number == 4'd1)
-          clear_base[index] <= value[39:3];
-        if (surface == 3'(index) && register_number == 4'd2)
-          pitch[index] <= value[11:2];
-      end
-      if (register_number == 4'd3)
-        plist_base <= value[39:5];
-      if (register_number == 4'd4)
-        plist_pitch <= value[11:0];
-      if (register_number == 4'd5)
-        bind_mask <= value[4:0];
-    end
-  end
+  clock_gate u_plist_pitch_gate (
+    .clk         (gpu_clk),
+    .enable      (config_write && register_number == 4'd4 || !gpu_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (plist_pitch_clk)
+  );
+
+  clock_gate u_bind_gate (
+    .clk         (gpu_clk),
+    .enable      (config_write && register_number == 4'd5 || !gpu_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bind_clk)
+  );
+
+  always_ff @(posedge plist_base_clk)
+    plist_base <= load_value[39:5];
+
+  always_ff @(posedge plist_pitch_clk)
+    plist_pitch <= load_value[11:0];
+
+  always_ff @(posedge bind_clk)
+    bind_mask <= load_value[4:0];
 
 endmodule

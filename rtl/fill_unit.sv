@@ -4,6 +4,7 @@ module fill_unit
   input  logic                         gpu_clk,
   input  logic                         gpu_rst_n,
   input  logic                         gpu_fabric_flush,
+  input  logic                         scan_en,
 
   input  logic                         pop_valid,
   output logic                         pop_ready,
@@ -98,18 +99,46 @@ module fill_unit
         hold_valid[bank] <= take && line_beat && beat_index == 2'(bank) || hold_valid[bank] && !hold_drain[bank] && !hold_drop[bank];
       clear_hold_valid <= take && clear_beat || clear_hold_valid && !clear_drain;
     end
-    for (int bank = 0; bank < 4; bank++) begin
-      if (take && line_beat && beat_index == 2'(bank)) begin
-        hold_location[bank] <= beat_location;
-        hold_data[bank] <= pop_beat.data;
-        hold_entry[bank] <= beat_entry;
-      end
+  end
+
+  // the holding registers are loaded through their own clock gates
+  for (genvar bank = 0; bank < 4; bank++) begin : g_hold
+    logic                  hold_clk;
+    logic [7:0]            location;
+    logic [127:0]          data;
+    logic [ENTRY_BITS-1:0] entry;
+
+    clock_gate u_gate (
+      .clk         (gpu_clk),
+      .enable      (take && line_beat && beat_index == 2'(bank)),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      location <= beat_location;
+      data <= pop_beat.data;
+      entry <= beat_entry;
     end
-    if (take && clear_beat) begin
-      clear_hold_location <= beat_location;
-      clear_hold_data <= beat_clear_high ? pop_beat.data[127:64] : pop_beat.data[63:0];
-      clear_hold_entry <= beat_entry;
-    end
+
+    assign hold_location[bank] = location;
+    assign hold_data[bank] = data;
+    assign hold_entry[bank] = entry;
+  end
+
+  logic clear_hold_clk;
+
+  clock_gate u_clear_gate (
+    .clk         (gpu_clk),
+    .enable      (take && clear_beat),
+    .test_enable (scan_en),
+    .gated_clk   (clear_hold_clk)
+  );
+
+  always_ff @(posedge clear_hold_clk) begin
+    clear_hold_location <= beat_location;
+    clear_hold_data <= beat_clear_high ? pop_beat.data[127:64] : pop_beat.data[63:0];
+    clear_hold_entry <= beat_entry;
   end
 
   assign bank_written = hold_drain;
@@ -137,15 +166,25 @@ module fill_unit
   logic [127:0] first_data;
   logic         first_error;
 
+  logic first_clk;
+
   always_ff @(posedge gpu_clk) begin
     if (!gpu_rst_n || gpu_fabric_flush)
       first_valid <= 1'b0;
     else if (take && plist_beat)
       first_valid <= !first_valid;
-    if (take && plist_beat && !first_valid) begin
-      first_data <= pop_beat.data;
-      first_error <= beat_error;
-    end
+  end
+
+  clock_gate u_first_gate (
+    .clk         (gpu_clk),
+    .enable      (take && plist_beat && !first_valid),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_data <= pop_beat.data;
+    first_error <= beat_error;
   end
 
   assign header_written = take && plist_beat && first_valid;

@@ -42,14 +42,22 @@ module line_state
   logic [255:0] free_next;
   logic [2:0]   lru [64];
 
-  // set view for the lookup
+  // set view for the lookup, a one-hot AND-OR select
+  logic [63:0] read_hot;
+
+  assign read_hot = 64'd1 << read_set;
+
   always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      read_valid[way] = valid[{read_set, 2'(way)}];
-      read_present[way] = valid[{read_set, 2'(way)}] | filling[{read_set, 2'(way)}];
-      read_free[way] = free[{read_set, 2'(way)}];
+    read_valid = '0;
+    read_present = '0;
+    read_free = '0;
+    read_lru = '0;
+    for (int set = 0; set < 64; set++) begin
+      read_valid |= {WAYS{read_hot[set]}} & valid[set * WAYS +: WAYS];
+      read_present |= {WAYS{read_hot[set]}} & (valid[set * WAYS +: WAYS] | filling[set * WAYS +: WAYS]);
+      read_free |= {WAYS{read_hot[set]}} & free[set * WAYS +: WAYS];
+      read_lru |= {3{read_hot[set]}} & lru[set];
     end
-    read_lru = lru[read_set];
   end
 
   // sets with an access in A1 or A2, whose hit is counted only in A3

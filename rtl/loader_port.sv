@@ -175,10 +175,8 @@ module loader_port
     l3_column <= l2_column;
     l4_status <= l3_status;
     l4_column <= l3_column;
-    if (l3_read) begin
-      l4_header <= bank_rdata[l3_column];
-      l4_clear <= clear_rdata;
-    end
+    l4_header <= bank_rdata[l3_column];
+    l4_clear <= clear_rdata;
   end
 
   // L4, response register

@@ -68,16 +68,22 @@ module miss_tracker
     match = |hit;
   end
 
-  // free entry
-  logic [ENTRY_BITS-1:0] free_entry;
+  // entry selects are one-hot, lowest entry first
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] mask);
+    lowest = mask & (~mask + ENTRIES'(1));
+  endfunction
 
-  always_comb begin
-    free_entry = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--)
-      if (!valid[entry])
-        free_entry = ENTRY_BITS'(entry);
-    entry_free = !(&valid);
-  end
+  function automatic logic [ENTRY_BITS-1:0] encode(input logic [ENTRIES-1:0] hot);
+    encode = '0;
+    for (int entry = 0; entry < ENTRIES; entry++)
+      encode |= {ENTRY_BITS{hot[entry]}} & ENTRY_BITS'(entry);
+  endfunction
+
+  // free entry
+  logic [ENTRIES-1:0] free_hot;
+
+  assign free_hot = lowest(~valid);
+  assign entry_free = !(&valid);
 
   // entry payload, written only at allocation
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_payload
@@ -87,7 +93,7 @@ module miss_tracker
     logic [36:0] clear_address;
     logic [7:0]  line_location;
 
-    assign payload_write = allocate && free_entry == ENTRY_BITS'(entry);
+    assign payload_write = allocate && free_hot[entry];
 
     clock_gate u_gate (
       .clk         (gpu_clk),
@@ -111,20 +117,27 @@ module miss_tracker
   logic [ENTRIES-1:0]    wants_line;
   logic [ENTRIES-1:0]    wants_clear;
   logic                  request_any;
+  logic [ENTRIES-1:0]    request_hot;
   logic [ENTRY_BITS-1:0] request_entry;
   logic                  request_is_line;
+  logic [33:0]           request_line;
+  logic [36:0]           request_clear;
 
   always_comb begin
-    request_entry = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       wants_line[entry] = valid[entry] && line_read[entry] == READ_PENDING;
       wants_clear[entry] = valid[entry] && clear_read[entry] == READ_PENDING && line_read[entry] != READ_PENDING;
     end
-    for (int entry = ENTRIES - 1; entry >= 0; entry--)
-      if (wants_line[entry] || wants_clear[entry])
-        request_entry = ENTRY_BITS'(entry);
+    request_hot = lowest(wants_line | wants_clear);
+    request_entry = encode(request_hot);
     request_any = |(wants_line | wants_clear);
-    request_is_line = wants_line[request_entry];
+    request_is_line = |(request_hot & wants_line);
+    request_line = '0;
+    request_clear = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      request_line |= {34{request_hot[entry]}} & line[entry];
+      request_clear |= {37{request_hot[entry]}} & clear[entry];
+    end
   end
 
   // read request register at the crossing
@@ -151,12 +164,12 @@ module miss_tracker
       ar_req.len <= 8'd1;
       ar_req.size <= 3'd4;
     end else if (take_entry && request_is_line) begin
-      ar_req.addr <= {line[request_entry], 6'd0};
+      ar_req.addr <= {request_line, 6'd0};
       ar_req.id <= {KIND_LINE, 6'(request_entry)};
       ar_req.len <= 8'd3;
       ar_req.size <= 3'd4;
     end else if (take_entry) begin
-      ar_req.addr <= {clear[request_entry], 3'd0};
+      ar_req.addr <= {request_clear, 3'd0};
       ar_req.id <= {KIND_CLEAR, 6'(request_entry)};
       ar_req.len <= 8'd0;
       ar_req.size <= 3'd3;
@@ -164,9 +177,20 @@ module miss_tracker
   end
 
   // returned beats
-  assign beat_location = location[beat_entry];
-  assign beat_index = beats[beat_entry];
-  assign beat_clear_high = clear[beat_entry][0];
+  logic [ENTRIES-1:0] beat_hot;
+
+  assign beat_hot = ENTRIES'(1) << beat_entry;
+
+  always_comb begin
+    beat_location = '0;
+    beat_index = '0;
+    beat_clear_high = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      beat_location |= {8{beat_hot[entry]}} & location[entry];
+      beat_index |= {2{beat_hot[entry]}} & beats[entry];
+      beat_clear_high |= beat_hot[entry] & clear[entry][0];
+    end
+  end
 
   // held bank beats of reads that a fabric reset ends are dropped by the fill unit
   for (genvar bank = 0; bank < 4; bank++) begin : g_reissue
@@ -174,18 +198,19 @@ module miss_tracker
   end
 
   // release, one entry per cycle
-  logic [ENTRIES-1:0]    complete;
-  logic                  release_any;
-  logic [ENTRY_BITS-1:0] release_entry;
+  logic [ENTRIES-1:0] complete;
+  logic               release_any;
+  logic [ENTRIES-1:0] release_hot;
+  logic [7:0]         release_line;
 
   always_comb begin
-    release_entry = '0;
     for (int entry = 0; entry < ENTRIES; entry++)
       complete[entry] = valid[entry] && line_read[entry] == READ_DONE && clear_read[entry] == READ_DONE && &written[entry];
-    for (int entry = ENTRIES - 1; entry >= 0; entry--)
-      if (complete[entry])
-        release_entry = ENTRY_BITS'(entry);
+    release_hot = lowest(complete);
     release_any = |complete;
+    release_line = '0;
+    for (int entry = 0; entry < ENTRIES; entry++)
+      release_line |= {8{release_hot[entry]}} & location[entry];
   end
 
   always_ff @(posedge gpu_clk) begin
@@ -193,8 +218,8 @@ module miss_tracker
       release_valid <= 1'b0;
     else
       release_valid <= release_any;
-    release_location <= location[release_entry];
-    release_error <= line_error[release_entry] || clear_error[release_entry];
+    release_location <= release_line;
+    release_error <= |(release_hot & (line_error | clear_error));
   end
 
   assign empty = !(|valid) && !release_valid;
@@ -207,10 +232,10 @@ module miss_tracker
       for (int entry = 0; entry < ENTRIES; entry++) begin
         logic taken;
         logic beat_here;
-        taken = take_entry && request_entry == ENTRY_BITS'(entry);
-        beat_here = beat_done && beat_entry == ENTRY_BITS'(entry);
+        taken = take_entry && request_hot[entry];
+        beat_here = beat_done && beat_hot[entry];
 
-        if (allocate && free_entry == ENTRY_BITS'(entry)) begin
+        if (allocate && free_hot[entry]) begin
           valid[entry] <= 1'b1;
           line_read[entry] <= READ_PENDING;
           clear_read[entry] <= READ_PENDING;
@@ -218,7 +243,7 @@ module miss_tracker
           written[entry] <= '0;
           line_error[entry] <= 1'b0;
           clear_error[entry] <= 1'b0;
-        end else if (release_any && release_entry == ENTRY_BITS'(entry)) begin
+        end else if (release_hot[entry]) begin
           valid[entry] <= 1'b0;
         end
 

@@ -1,5 +1,6 @@
 module return_crossing (
   input  logic                         fabric_clk,
+  input  logic                         scan_en,
   input  logic                         fab_xing_clear,
   input  logic                         fab_xing_run,
   input  logic                         push_valid,
@@ -82,9 +83,22 @@ module return_crossing (
     end
   end
 
-  always_ff @(posedge fabric_clk) begin
-    if (push)
-      side[write_binary[5:0]] <= {push_beat.id, push_beat.resp, push_beat.last};
+  // one clock gate per side entry, so the entries need no hold multiplexer
+  for (genvar index = 0; index < 64; index++) begin : g_side
+    logic        side_clk;
+    logic [10:0] entry;
+
+    clock_gate u_gate (
+      .clk         (fabric_clk),
+      .enable      (push && write_binary[5:0] == 6'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (side_clk)
+    );
+
+    always_ff @(posedge side_clk)
+      entry <= {push_beat.id, push_beat.resp, push_beat.last};
+
+    assign side[index] = entry;
   end
 
   // beat data, low and high halves
@@ -137,9 +151,20 @@ module return_crossing (
     end
   end
 
+  logic [63:0] read_hot;
+  logic [10:0] read_side;
+
+  assign read_hot = 64'd1 << read_binary[5:0];
+
+  always_comb begin
+    read_side = '0;
+    for (int index = 0; index < 64; index++)
+      read_side |= {11{read_hot[index]}} & side[index];
+  end
+
   always_ff @(posedge gpu_clk) begin
     if (issue)
-      flight_side <= side[read_binary[5:0]];
+      flight_side <= read_side;
   end
 
   // output queue

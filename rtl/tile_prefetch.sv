@@ -80,6 +80,7 @@ module tile_prefetch
 
   ar_crossing u_ar_crossing (
     .gpu_clk        (gpu_clk),
+    .scan_en        (scan_en),
     .gpu_xing_clear (gpu_xing_clear),
     .gpu_xing_run   (gpu_xing_run),
     .push_valid     (ar_push_valid),
@@ -95,6 +96,7 @@ module tile_prefetch
 
   return_crossing u_return_crossing (
     .fabric_clk     (fabric_clk),
+    .scan_en        (scan_en),
     .fab_xing_clear (fab_xing_clear),
     .fab_xing_run   (fab_xing_run),
     .push_valid     (beat_push_valid),
@@ -538,6 +540,7 @@ module tile_prefetch
     .gpu_clk          (gpu_clk),
     .gpu_rst_n        (gpu_rst_n),
     .gpu_fabric_flush (gpu_fabric_flush),
+    .scan_en          (scan_en),
     .pop_valid        (beat_pop_valid),
     .pop_ready        (beat_pop_ready),
     .pop_beat         (beat_pop),

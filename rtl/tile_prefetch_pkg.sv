@@ -1,6 +1,6 @@
 package tile_prefetch_pkg;
 
-  localparam int TRACKER_ENTRIES = 32;
+  localparam int TRACKER_ENTRIES = 36;
   localparam int ENTRY_BITS = $clog2(TRACKER_ENTRIES);
 
   localparam int SLOTS = 64;

@@ -32,6 +32,7 @@ module axi_fabric_model (
     bit old;
     int key;
     longint serial;
+    bit errs;
   } burst_t;
 
   // settings, written by the runs
@@ -43,6 +44,8 @@ module axi_fabric_model (
   bit in_order;
   int accept_limit = -1;
   bit hold_clear_reads;
+  bit hold_partial_line;
+  bit partial_held;
   realtime release_time [logic [39:0]];
   int entries = tile_prefetch_pkg::TRACKER_ENTRIES;
 
@@ -170,6 +173,13 @@ module axi_fabric_model (
     if (jitter_ns > 0) burst.due += real'($urandom_range(jitter_ns, 0));
     burst.key = -1;
     burst.serial = burst_serial++;
+
+    // an address in error_reads returns its error responses on that many reads only
+    burst.errs = 1;
+    if (error_reads.exists(axi_araddr)) begin
+      burst.errs = error_reads[axi_araddr] > 0;
+      if (burst.errs) error_reads[axi_araddr]--;
+    end
     if (old) old_reads_after_reset++;
     if (!old) begin
       case (burst.kind)
@@ -277,8 +287,10 @@ module axi_fabric_model (
     edge_time = $realtime + period_ns / 2.0;
     foreach (bursts[b]) begin
       bit blocked;
+      if (hold_partial_line && bursts[b].kind == KIND_LINE && bursts[b].done == 2) partial_held = 1;
       if ((bursts[b].done > 0 || bursts[b].due <= edge_time)
-          && !(release_time.exists(bursts[b].address) && release_time[bursts[b].address] > edge_time)) begin
+          && !(release_time.exists(bursts[b].address) && release_time[bursts[b].address] > edge_time)
+          && !(hold_partial_line && bursts[b].kind == KIND_LINE && bursts[b].done == 2)) begin
         blocked = 0;
         for (int e = 0; e < b; e++) if (bursts[e].id == bursts[b].id) blocked = 1;
         if (!blocked) eligible.push_back(b);
@@ -317,7 +329,7 @@ module axi_fabric_model (
           axi_rvalid = 1'b1;
           axi_rdata = memory_beat(burst.address + 40'(burst.done) * 40'd16, burst.gen);
           axi_rid = burst.id;
-          axi_rresp = read_resp(burst.address, burst.done);
+          axi_rresp = burst.errs ? read_resp(burst.address, burst.done) : 2'b00;
           axi_rlast = burst.done == burst.beats - 1;
           last_id = burst.id;
         end

@@ -76,6 +76,7 @@ package tile_model_pkg;
   logic [4:0] flag_override [logic [39:0]];
   logic [1:0] error_resp [logic [39:0]];
   logic [3:0] error_beats [logic [39:0]];
+  int error_reads [logic [39:0]];
 
   function automatic logic [63:0] mix(logic [63:0] value);
     logic [63:0] h;

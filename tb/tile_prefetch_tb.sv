@@ -504,6 +504,19 @@ module tile_prefetch_tb;
     loader.request_percent = 100;
     send_unique_tiles(500, 40);
     wait_done();
+
+    // a header line half received on the gpu side when fabric_clk resets
+    for (int round = 0; round < 3; round++) begin
+      fabric.partial_held = 0;
+      fabric.hold_partial_line = 1;
+      send_unique_tiles(600 + 8 * round, 8);
+      while (!fabric.partial_held) @(posedge gpu_clk);
+      wait_cycles(30);
+      fabric_reset(2);
+      fabric.hold_partial_line = 0;
+      wait_done();
+    end
+    $display("fabric_clk reset with a header line half received: checked");
     $display("fabric_clk resets applied: %0d", fabric.fabric_resets);
   endtask
 
@@ -528,6 +541,34 @@ module tile_prefetch_tb;
     send_unique_tiles(0, 20);
     wait_done();
     if (status_count[STATUS_READ_ERROR] == 0) fail("no READ_ERROR seen");
+
+    // An error on the first read only. Tiles 0, 1 and 2 share the errored line while tile 0 still refers to
+    // it, so all three get READ_ERROR; once they are answered the line is dropped, and tile 3 reads it again.
+    configure(bases, 1024, 5'b00001);
+    wait_commands();
+    for (int round = 0; round < 2; round++) begin
+      logic [39:0] line;
+      logic [39:0] clear;
+      logic [39:0] address;
+      line = line_address(settings, 12'd0, 12'(9 + round), 0);
+      clear = clear_address(settings, 12'd0, 12'(9 + round), 0);
+      address = round == 0 ? line : clear;
+      set_error(address, round == 0 ? 2'b10 : 2'b11, round == 0 ? 4'b0100 : 4'b0001);
+      error_reads[address] = 1;
+      loader.enabled = 0;
+      send(tile_packet(0, 9 + round));
+      send(tile_packet(1, 9 + round));
+      wait_fabric_idle(100);
+      send(tile_packet(2, 9 + round));
+      wait_fabric_idle(100);
+      loader.enabled = 1;
+      wait_done();
+      error_resp.delete(address);
+      error_beats.delete(address);
+      send(tile_packet(3, 9 + round));
+      wait_done();
+    end
+    $display("errored lines dropped once answered and read again: checked");
   endtask
 
   // R1, R2, R5 and R9: aligned bases, five surfaces in one set, and victims hit from behind
@@ -629,6 +670,34 @@ module tile_prefetch_tb;
           && tiles[tile_index_of(plist_of(0, 5))].header_time > fabric.ar_time[line]))
       fail("S1 set-up: the header did not return between the header-line and fast-clear reads");
     $display("case S1 (cancel of the only reference while the fast-clear read is queued, then a hit on the line): checked");
+
+    // A line whose only reference is cancelled while its fast-clear read is held still fills, so it is no victim:
+    // three tiles take the other ways of its set and a fourth tile must wait for a way.
+    begin
+      logic [5:0] set_l;
+      int positions[$];
+      spread_bases(bases, 12);
+      configure(bases, 1024, 5'b00001);
+      wait_commands();
+      set_l = set_index(line_address(settings, 12'd0, 12'd10, 0));
+      for (int j = 1; positions.size() < 4; j++)
+        if (set_index(line_address(settings, 12'(4 * j), 12'd10, 0)) == set_l) positions.push_back(4 * j);
+      flag_override[plist_of(0, 10)] = 5'b00001;
+      line = line_address(settings, 12'd0, 12'd10, 0);
+      clear = clear_address(settings, 12'd0, 12'd10, 0);
+      loader.enabled = 0;
+      fabric.hold_clear_reads = 1;
+      send(tile_packet(0, 10));
+      foreach (positions[k]) send(tile_packet(positions[k], 10));
+      while (!tiles[tile_index_of(plist_of(0, 10))].header_done) @(posedge gpu_clk);
+      wait_cycles(100);
+      if (fabric.ar_time.exists(clear) && fabric.ar_time[clear] > fabric.ar_time[line])
+        fail("victim set-up: the fast-clear read was not held");
+      fabric.hold_clear_reads = 0;
+      loader.enabled = 1;
+      wait_done();
+      $display("filling line with no reference kept from victim choice: checked");
+    end
 
     // S2: the header of T arrives at a different time around its allocation in each round
     set_y = 6'd21;
