@@ -8,8 +8,10 @@ include $(wildcard tests/units/units.mk tb/bench.mk model/model.mk flow/flow.mk)
 
 .PHONY: test check-rtl signoff
 
-# the test command of the README, run by CI on every landing
-test: check-rtl
+# the test command of the README, run by CI on every landing: the sign-off
+# groups that need only sources, then the flow through placement with the
+# early sign-off and the floorplan check
+test: check-rtl flow-ci
 
 check-rtl:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/rtl

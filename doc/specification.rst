@@ -148,6 +148,7 @@ The tag memories are single-port, so a tag write in A3 takes the port and holds 
 A lookup in A1 can miss the tag of a line that was allocated one or two cycles earlier and not yet written.
 The tracker match in A2 covers that window, so back-to-back misses to one line merge.
 A lookup can also hit the old tag of a way that the access ahead of it has just chosen as victim, so a hit in A1 whose set and way equal the victim in A2 or the tag write in A3 is taken as a miss.
+A line whose fill returned an error is invalidated once its count reaches zero, but never in a cycle in which an access of its set is in A1 or A2, so a hit found in A1 still finds its line in the cache when its reference is counted.
 
 A victim must have a zero reference count and must not be filling; among those, an invalid way goes first, then the pseudo-LRU choice.
 Victim choice reads registered state, and an allocation updates that state at the same edge, so the next access sees it.
@@ -472,4 +473,4 @@ The RTL carries concurrent assertions of the invariants that the review cases re
    * - ``gpu_runs_when_quiet``, ``fabric_runs_when_quiet``
      - a crossing half runs only when its side of the reset handshake is idle and its halves are not being cleared
 
-Verilator (5.046) checks them in every bench run without further options. Synthesis reads the RTL with ``--ignore-assertions``, because the Yosys front end does not support concurrent assertions.
+Verilator (5.046) checks them in every bench run without further options. Each is written as one sampled expression, without implication or ``disable iff``, so that Icarus Verilog can read the RTL with ``-gno-assertions``. Synthesis reads the RTL with ``--ignore-assertions``, because the Yosys front end does not support concurrent assertions.

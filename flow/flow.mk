@@ -100,15 +100,16 @@ check-floorplan: $(PLACED_ODB)
 # moved to the west edge must fail the check.
 check-floorplan-bad: $(PLACED_DEF)
 	$(PYTHON_EXE) scripts/break_floorplan.py $(PLACED_DEF) $(FLOW_BUILD)/bad/3_place.def
-	if $(STAGE_OPENROAD) scripts/check_floorplan.tcl -def $(FLOW_BUILD)/bad/3_place.def > $(FLOW_BUILD)/bad/check.log 2>&1; then \
+	if FLOORPLAN_DEF=$(FLOW_BUILD)/bad/3_place.def $(STAGE_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/bad/check.log 2>&1; then \
 		cat $(FLOW_BUILD)/bad/check.log; echo "check_floorplan passed a broken floorplan"; exit 1; fi
-	grep -E '^(miss|error)' $(FLOW_BUILD)/bad/check.log
+	grep '^miss: u_header_bank0.macro orientation' $(FLOW_BUILD)/bad/check.log
+	grep '^miss: pin side: ld_req_valid is on the west edge' $(FLOW_BUILD)/bad/check.log
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 # what CI runs after the sign-off groups
-flow-ci: place place-report check-floorplan check-floorplan-bad early
+flow-ci: place place-report picture check-floorplan check-floorplan-bad early
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -15,9 +15,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# The M7 straps are single tracks, VDD and VSS on the two free tracks of each
-# group of three, so the reserved track between the groups stays empty.
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.096 -pitch 2.304 -offset 0.032
+# The M7 straps are one track wide. VDD and VSS stand on the free tracks either
+# side of a reserved track (35 and 37 from the die's west edge, then every 36),
+# which scripts/check_floorplan.tcl confirms.
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.096 -pitch 2.304 -offset 0.096 -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 

@@ -126,7 +126,7 @@ module axi_read_master (
   assign fab_drain_done = outstanding == '0 && !address_valid && !address_accepted && !last_accepted;
 
   // no read starts during a reset handshake or a drain
-  no_read_while_stopped: assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n)
-    address_taken |-> fab_xing_run && !fab_gpu_flush);
+  no_read_while_stopped: assert property (@(posedge fabric_clk)
+    !fabric_rst_n || !address_taken || fab_xing_run && !fab_gpu_flush);
 
 endmodule

@@ -302,7 +302,7 @@ module cache_lookup
   assign empty = write_pointer == commit_pointer && !a3_valid;
 
   // no two present ways of a set hold the same tag
-  one_way_per_line: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
-    a1_valid |-> $onehot0(a1_way_hit));
+  one_way_per_line: assert property (@(posedge gpu_clk)
+    !gpu_rst_n || !a1_valid || $onehot0(a1_way_hit));
 
 endmodule

@@ -197,7 +197,7 @@ module fill_unit
   assign lookahead_wdata = {pop_beat.data, first_data};
 
   // the last flag agrees with the beat count of the read
-  beat_last_agrees: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
-    take |-> pop_beat.last == (clear_beat || line_beat && beat_index == 2'd3 || plist_beat && first_valid));
+  beat_last_agrees: assert property (@(posedge gpu_clk)
+    !gpu_rst_n || !take || pop_beat.last == (clear_beat || line_beat && beat_index == 2'd3 || plist_beat && first_valid));
 
 endmodule

@@ -36,6 +36,9 @@ module line_address
   logic [9:0]  column [2];
   logic [22:0] line_offset;
 
+  logic [9:0] surface_pitch;
+
+  assign surface_pitch = pitch[surface[0]];
   assign stall = valid[3] && !push_ready;
   assign walk_ready = !stall;
 
@@ -57,8 +60,8 @@ module line_address
         surface[stage] <= surface[stage - 1];
       end
 
-      product_low <= y * pitch[surface[0]][4:0];
-      product_high <= y * pitch[surface[0]][9:5];
+      product_low <= y * surface_pitch[4:0];
+      product_high <= y * surface_pitch[9:5];
       column[1] <= column[0];
 
       line_offset <= 23'(product_low) + {1'b0, product_high, 5'd0} + 23'(column[1]);

@@ -142,11 +142,11 @@ module line_state
     end
   end
 
-  reference_count_in_range: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
-    count_wraps == '0);
+  reference_count_in_range: assert property (@(posedge gpu_clk)
+    !gpu_rst_n || count_wraps == '0);
 
-  hit_on_present_line: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
-    reference_valid && !reference_new |-> valid[reference_location] || filling[reference_location]);
+  hit_on_present_line: assert property (@(posedge gpu_clk)
+    !gpu_rst_n || !reference_valid || reference_new || valid[reference_location] || filling[reference_location]);
 
   // free-line count, three stages behind
   logic [4:0] group_count [16];

@@ -75,11 +75,18 @@ module loader_port
   assign expected = view.bind_mask & ~answered;
   assign surface = queue_surface[queue_read];
   assign asked = 5'b00001 << surface;
-  assign location = view.line[surface];
-  assign line_ready = view.resolved[surface] && !filling[location];
+  logic [4:0][7:0] view_line;
+  logic [4:0]      view_resolved;
+  logic [4:0]      view_overwritten;
+
+  assign view_line = view.line;
+  assign view_resolved = view.resolved;
+  assign view_overwritten = view.overwritten;
+  assign location = view_line[surface];
+  assign line_ready = view_resolved[surface] && !filling[location];
   assign line_error = error[location];
   assign rule_broken = asked != lowest_bit(expected);
-  assign no_load = view.overwritten[surface];
+  assign no_load = view_overwritten[surface];
 
   // every answer waits for the parsed header, so a cancel never follows a consume
   always_comb begin

@@ -288,11 +288,20 @@ module miss_tracker
   end
 
   // one entry per line, and beats only for reads in flight
-  single_entry_per_line: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
-    $onehot0(hit));
+  logic [ENTRIES-1:0] line_outstanding;
+  logic [ENTRIES-1:0] clear_outstanding;
 
-  beat_for_outstanding_read: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
-    beat_done |-> valid[beat_entry]
-                  && (beat_is_clear ? clear_read[beat_entry] : line_read[beat_entry]) == READ_OUTSTANDING);
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      line_outstanding[entry] = line_read[entry] == READ_OUTSTANDING;
+      clear_outstanding[entry] = clear_read[entry] == READ_OUTSTANDING;
+    end
+  end
+
+  single_entry_per_line: assert property (@(posedge gpu_clk)
+    !gpu_rst_n || $onehot0(hit));
+
+  beat_for_outstanding_read: assert property (@(posedge gpu_clk)
+    !gpu_rst_n || !beat_done || |(beat_hot & valid & (beat_is_clear ? clear_outstanding : line_outstanding)));
 
 endmodule

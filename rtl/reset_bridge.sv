@@ -206,10 +206,10 @@ module reset_bridge (
   end
 
   // a crossing half runs only outside the handshake, and never while cleared
-  gpu_runs_when_quiet: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
-    gpu_xing_run |-> !gpu_xing_clear && gpu_request_state == REQUEST_IDLE && gpu_answer_state == ANSWER_IDLE);
+  gpu_runs_when_quiet: assert property (@(posedge gpu_clk)
+    !gpu_rst_n || !gpu_xing_run || !gpu_xing_clear && gpu_request_state == REQUEST_IDLE && gpu_answer_state == ANSWER_IDLE);
 
-  fabric_runs_when_quiet: assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n)
-    fab_xing_run |-> !fab_xing_clear && fabric_request_state == REQUEST_IDLE && fabric_answer_state == ANSWER_IDLE);
+  fabric_runs_when_quiet: assert property (@(posedge fabric_clk)
+    !fabric_rst_n || !fab_xing_run || !fab_xing_clear && fabric_request_state == REQUEST_IDLE && fabric_answer_state == ANSWER_IDLE);
 
 endmodule

@@ -420,12 +420,15 @@ module tile_sequencer
   logic [5:0] record_offset;
   logic [6:0] walked;
 
-  assign record_offset = record_slot - head[5:0];
-  assign walked = walk - head;
+  logic [6:0] record_offset_wide;
+  logic       record_unresolved;
 
-  record_in_ring: assert property (@(posedge gpu_clk) disable iff (!gpu_rst_n)
-    record_valid |-> 7'(record_offset) <= walked
-                     && slot_bind[record_slot][record_surface]
-                     && !slot_resolved[record_slot][record_surface]);
+  assign record_offset = record_slot - head[5:0];
+  assign record_offset_wide = {1'b0, record_offset};
+  assign walked = walk - head;
+  assign record_unresolved = slot_bind[record_slot][record_surface] && !slot_resolved[record_slot][record_surface];
+
+  record_in_ring: assert property (@(posedge gpu_clk)
+    !gpu_rst_n || !record_valid || record_offset_wide <= walked && record_unresolved);
 
 endmodule

@@ -7,8 +7,8 @@ source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
 
 # header bank 0 mirrored, so its pins face east
-bank = re.compile(r"(- u_header_bank0\.macro fakeram_256x128 .*?\+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )N( ;)", re.S)
-text, banks = bank.subn(r"\1FN\2", text, count=1)
+bank = re.compile(r"(- u_header_bank0\.macro fakeram_256x128 \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )N\b")
+text, banks = bank.subn(r"\1FN", text, count=1)
 
 # ld_req_valid moved from the east edge to the west edge
 pin = re.compile(r"(- ld_req_valid \+ NET ld_req_valid .*?\+ PLACED \( )(-?\d+)( -?\d+ \) )([NSEW]|F[NSEW])( ;)", re.S)

@@ -1,14 +1,9 @@
 source flow/settings.tcl
 
 # design
-# The placed database by default; with -def FILE, a DEF read over the kit's LEFs.
-set def_file ""
-if {[llength $argv] == 2 && [lindex $argv 0] eq "-def"} {
-  set def_file [lindex $argv 1]
-} elseif {[llength $argv]} {
-  puts "error: usage: check_floorplan.tcl \[-def FILE\]"
-  exit 2
-}
+# The placed database by default, or the DEF named by FLOORPLAN_DEF, read over
+# the kit's LEFs.
+set def_file [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : ""}]
 if {$def_file eq ""} {
   read_db $build/3_place.odb
 } else {
@@ -295,7 +290,8 @@ if {$high_wires} { miss "$high_wires signal wires above $spec_top_signal_layer" 
 
 # reserved tracks
 set reserved [$tech findLayer $spec_top_signal_layer]
-set half_width [expr {[$reserved getWidth] / 2}]
+# A shape must keep the layer's spacing from a wire on a reserved track.
+set half_width [expr {[$reserved getWidth] / 2 + [$reserved getSpacing]}]
 set track_x {}
 set index 0
 foreach x [[$block findTrackGrid $reserved] getGridX] {
