@@ -58,10 +58,9 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.stamp
 	rm -rf $(ORFS_WORK)
 	$(STAGE_TIME) -o $(FLOW_BUILD)/synth.time $(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_BUILD)/synth.log 2>&1
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@.new
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	$(STAGE_OPENROAD) flow/cell_count.tcl > $(FLOW_BUILD)/synth_cells.log 2>&1
 	grep -E '^synth_' $(FLOW_BUILD)/synth_cells.log
-	mv $@.new $@
 
 # floorplan and power grid
 floorplan: $(FLOOR_ODB)

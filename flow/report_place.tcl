@@ -81,6 +81,10 @@ foreach clock {gpu_clk fabric_clk} {
   }
 }
 
+# hold with ideal clocks, slow corner only
+set hold_end [lindex [find_timing_paths -path_delay min -sort_by_slack] 0]
+puts $summary [format "place_hold_wns_ps %.1f" [sta::time_sta_ui [$hold_end slack]]]
+
 # area and cells
 set block [ord::get_db_block]
 set core [$block getCoreArea]
