@@ -14,7 +14,7 @@ include $(wildcard tests/units/units.mk tb/bench.mk model/model.mk flow/flow.mk)
 test: check-rtl flow-ci
 
 check-rtl:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/rtl
+	signoff run $(CONFIG) -j 8 --only lock,design,bench,mutants --out build/signoff/rtl
 
 signoff:
 	signoff run $(CONFIG) --out build/signoff/full

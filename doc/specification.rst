@@ -435,7 +435,7 @@ These choices were made in the RTL where the plan is silent.
    * - ``loader_port``
      - Every answer, REQUEST_ERROR included, waits until the tile is present and its header is parsed; a tile with no bound surface is passed over. The consume is registered, so the count falls one cycle after the answer. The sector is selected ahead of the L3 register, so 192 bits cross rather than all four banks; a hit still answers in cycle n + 5.
    * - ``line_state``
-     - A line with a read error stays present and hits; requests get READ_ERROR until its count reaches zero and it is invalidated. The invalidation waits while an access of the line's set is in A1 or A2, because a hit found there is counted only in A3. The free-line count is pipelined and shows an allocation four cycles after its A3 record. The walk subtracts every allocation that it has issued and that the count does not show yet, so it never passes the five-line throttle.
+     - A line with a read error stays present and hits; requests get READ_ERROR until its count reaches zero and it is invalidated. The invalidation waits while an access of the line's set is in A1 or A2, because a hit found there is counted only in A3. The line state takes its reset from a register, so it clears one cycle after the rest of the block, before any tile can reach it, and the reset tree of its 3,000 flip-flops does not start from the port's input delay. The free-line count is pipelined and shows an allocation four cycles after its A3 record. The walk subtracts every allocation that it has issued and that the count does not show yet, so it never passes the five-line throttle.
    * - ``cache_lookup``
      - The reference of an A2 decision is counted in A3, one cycle later, and the victim choice in A2 leaves out the ways that the two accesses ahead have just referenced. An allocation found overwritten in A2 takes no victim and no tracker entry. The victim is the lowest invalid free way, else the pseudo-LRU choice among free ways. A four-entry replay queue restarts issue from the oldest uncommitted access after a hold, the held access included.
    * - ``miss_tracker``

@@ -32,6 +32,14 @@ module line_state
   output logic [8:0]   free_lines
 );
 
+  // The reset of the 3,000 state flip-flops is taken from a register, so its
+  // tree has a whole cycle instead of the port's input budget. The state
+  // clears one cycle after the rest of the block, before any tile can enter.
+  logic local_reset;
+
+  always_ff @(posedge gpu_clk)
+    local_reset <= !gpu_rst_n;
+
   logic [6:0]   count [LINES];
   logic [6:0]   count_next [LINES];
   logic [255:0] valid;
@@ -96,7 +104,7 @@ module line_state
   end
 
   always_ff @(posedge gpu_clk) begin
-    if (!gpu_rst_n) begin
+    if (local_reset) begin
       for (int line = 0; line < LINES; line++)
         count[line] <= '0;
       valid <= '0;
@@ -114,7 +122,7 @@ module line_state
 
   // pseudo-lru, pointing at the next victim
   always_ff @(posedge gpu_clk) begin
-    if (!gpu_rst_n) begin
+    if (local_reset) begin
       for (int set = 0; set < 64; set++)
         lru[set] <= '0;
     end else if (reference_valid) begin
@@ -143,17 +151,17 @@ module line_state
   end
 
   reference_count_in_range: assert property (@(posedge gpu_clk)
-    !gpu_rst_n || count_wraps == '0);
+    !gpu_rst_n || local_reset || count_wraps == '0);
 
   hit_on_present_line: assert property (@(posedge gpu_clk)
-    !gpu_rst_n || !reference_valid || reference_new || valid[reference_location] || filling[reference_location]);
+    !gpu_rst_n || local_reset || !reference_valid || reference_new || valid[reference_location] || filling[reference_location]);
 
   // free-line count, three stages behind
   logic [4:0] group_count [16];
   logic [6:0] quarter_count [4];
 
   always_ff @(posedge gpu_clk) begin
-    if (!gpu_rst_n) begin
+    if (local_reset) begin
       for (int group = 0; group < 16; group++)
         group_count[group] <= '0;
       for (int quarter = 0; quarter < 4; quarter++)

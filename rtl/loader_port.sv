@@ -12,6 +12,7 @@ module loader_port
   output logic [1:0]        ld_rsp_status,
 
   output logic [6:0]        loader_pointer,
+  output logic [SLOTS-1:0]  loader_hot,
   input  slot_view_t        view,
   input  logic              view_present,
 
@@ -111,17 +112,24 @@ module loader_port
   assign answer = ready_to_answer;
   assign tile_done = view_present && (expected == 5'd0 || answer && !rule_broken && (expected & ~asked) == 5'd0);
 
+  // The slot view is selected by a one-hot copy of the pointer, which keeps
+  // the pointer decode off the L1 path.
   always_ff @(posedge gpu_clk) begin
     if (!gpu_rst_n) begin
       loader_pointer <= '0;
+      loader_hot <= SLOTS'(1);
       answered <= '0;
     end else if (tile_done) begin
       loader_pointer <= loader_pointer + 7'd1;
+      loader_hot <= {loader_hot[SLOTS-2:0], loader_hot[SLOTS-1]};
       answered <= '0;
     end else if (answer && !rule_broken) begin
       answered <= answered | asked;
     end
   end
+
+  pointer_copies_agree: assert property (@(posedge gpu_clk)
+    !gpu_rst_n || loader_hot == SLOTS'(1) << loader_pointer[5:0]);
 
   // the consume is registered, so the count falls one cycle after the answer
   always_ff @(posedge gpu_clk) begin

@@ -208,6 +208,7 @@ module tile_prefetch
   logic [7:0]      record_location;
   logic            record_skip;
   logic [6:0]      loader_pointer;
+  logic [SLOTS-1:0] loader_hot;
   slot_view_t      view_now;
   logic            view_now_present;
   logic            walk_done;
@@ -255,6 +256,7 @@ module tile_prefetch
     .record_location   (record_location),
     .record_skip       (record_skip),
     .loader_pointer    (loader_pointer),
+    .loader_hot        (loader_hot),
     .view_now          (view_now),
     .view_now_present  (view_now_present),
     .walk_done         (walk_done),
@@ -635,6 +637,7 @@ module tile_prefetch
     .ld_rsp_data      (ld_rsp_data),
     .ld_rsp_status    (ld_rsp_status),
     .loader_pointer   (loader_pointer),
+    .loader_hot       (loader_hot),
     .view             (view_now),
     .view_present     (view_now_present),
     .filling          (filling),

@@ -48,6 +48,7 @@ module tile_sequencer
   input  logic            record_skip,
 
   input  logic [6:0]      loader_pointer,
+  input  logic [SLOTS-1:0] loader_hot,
   output slot_view_t      view_now,
   output logic            view_now_present,
 
@@ -403,15 +404,12 @@ module tile_sequencer
   assign flag_overwritten = flag_flags[flag_surface];
 
   // loader port view of its tile
-  logic [SLOTS-1:0] view_hot;
-
   assign view_now_present = loader_pointer != tail;
-  assign view_hot = one_hot(loader_pointer[5:0]);
 
   always_comb begin
     view_now = '0;
     for (int slot = 0; slot < SLOTS; slot++)
-      view_now |= {$bits(slot_view_t){view_hot[slot]}}
+      view_now |= {$bits(slot_view_t){loader_hot[slot]}}
                 & {slot_bind[slot], slot_x[slot][1:0], slot_parsed[slot], slot_error[slot],
                    slot_overwritten[slot], slot_resolved[slot], slot_location[slot]};
   end

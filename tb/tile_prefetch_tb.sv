@@ -314,6 +314,14 @@ module tile_prefetch_tb;
     return start;
   endfunction
 
+  // a 4 KB aligned header base whose line number folds to the given set, so that tile index i adds i to the set
+  function automatic logic [39:0] folded_base(logic [39:0] start, logic [5:0] set);
+    for (int m = 0; m < 65536; m++)
+      if (set_index(start + 40'(m) * 40'd4096) == set) return start + 40'(m) * 40'd4096;
+    fail("no folded base found");
+    return start;
+  endfunction
+
   function automatic void send_unique_tiles(int first, int count, int y0 = 0);
     for (int i = first; i < first + count; i++)
       send(tile_packet(4 * (i % 256), y0 + i / 256));
@@ -520,7 +528,41 @@ module tile_prefetch_tb;
     $display("fabric_clk resets applied: %0d", fabric.fabric_resets);
   endtask
 
+  // Errors on the first read only, two lines in each of the 64 sets per batch: the first batch lands in the two
+  // lower ways of an empty cache, the second in the two upper ways. Tile 4i + 2 shares each errored line while
+  // tile 4i still refers to it, so both get READ_ERROR; once answered the line is dropped, and tile 4i + 3 reads
+  // it again and gets its data.
+  task automatic errored_line_batches();
+    for (int batch = 0; batch < 2; batch++) begin
+      for (int s = 0; s < 4; s++)
+        bases[s] = folded_base(40'h40_0000_0000 + 40'h0400_0000 * 40'(s) + 40'h4000_0000 * 40'(batch), 6'(32 * (s % 2)));
+      bases[4] = bases[0];
+      configure(bases, 1024, 5'b01111);
+      wait_commands();
+      for (int i = 0; i < 32; i++)
+        for (int s = 0; s < 4; s++) begin
+          logic [39:0] address;
+          address = s < 2 ? line_address(settings, 12'(4 * i), 12'd0, s) : clear_address(settings, 12'(4 * i), 12'd0, s);
+          set_error(address, 2'b10 + 2'(s % 2), s < 2 ? 4'(1 << (i % 4)) : 4'b0001);
+          error_reads[address] = 1;
+        end
+      loader.enabled = 0;
+      for (int i = 0; i < 32; i++) send(tile_packet(4 * i, 0));
+      wait_fabric_idle(100);
+      for (int i = 0; i < 32; i++) send(tile_packet(4 * i + 2, 0));
+      wait_fabric_idle(100);
+      loader.enabled = 1;
+      wait_done();
+      error_resp.delete();
+      error_beats.delete();
+      for (int i = 0; i < 32; i++) send(tile_packet(4 * i + 3, 0));
+      wait_done();
+    end
+    $display("errored lines in every way of every set shared while referred to, dropped once answered and read again: checked");
+  endtask
+
   task automatic run_errors();
+    errored_line_batches();
     spread_bases(bases, 7);
     for (int i = 0; i < 60; i++) begin
       logic [39:0] plist;
@@ -824,9 +866,49 @@ module tile_prefetch_tb;
     wait_done();
   endtask
 
+  // A line whose only reference is cancelled while its fast-clear data is held still fills, so it is no victim.
+  // In each of the 64 sets of an empty cache, tile A takes way 0 and its header cancels it, three tiles take the
+  // other ways, and a fifth tile must wait for a way rather than take way 0. Twelve sets at a time.
+  task automatic filling_victim_batches();
+    int positions [64][$];
+    logic [39:0] clears[$];
+    bases[0] = folded_base(40'h50_0000_0000, 6'd0);
+    configure(bases, 1024, 5'b00001);
+    wait_commands();
+    for (int y = 0; y < 16; y++)
+      for (int i = 0; i < 64; i++) begin
+        logic [5:0] set;
+        set = set_index(line_address(settings, 12'(4 * i), 12'(y), 0));
+        if (positions[set].size() < 5) positions[set].push_back(y * 64 + i);
+      end
+    for (int first = 0; first < 64; first += 12) begin
+      loader.enabled = 0;
+      clears.delete();
+      for (int set = first; set < first + 12 && set < 64; set++) begin
+        int x;
+        int y;
+        x = 4 * (positions[set][0] % 64);
+        y = positions[set][0] / 64;
+        flag_override[plist_of(x, y)] = 5'b00001;
+        clears.push_back(clear_address(settings, 12'(x), 12'(y), 0));
+        fabric.release_time[clears[$]] = 1.0e9;
+      end
+      for (int k = 0; k < 5; k++)
+        for (int set = first; set < first + 12 && set < 64; set++)
+          send(tile_packet(4 * (positions[set][k] % 64), positions[set][k] / 64));
+      wait_commands();
+      wait_cycles(600);
+      foreach (clears[k]) fabric.release_time.delete(clears[k]);
+      loader.enabled = 1;
+      wait_done();
+    end
+    $display("filling lines with no reference kept from victim choice in way 0 of every set: checked");
+  endtask
+
   // S3: L, M, L with M held in A2 for a way of a fully referenced set
   task automatic run_stall_replay();
     logic [5:0] set_y;
+    filling_victim_batches();
     for (int round = 0; round < 4; round++) begin
       int positions[$];
       logic [39:0] line_l;
