@@ -1,7 +1,7 @@
 Runs
 ====
 
-No synthesis, placement or routing run has been made yet, because the RTL does not elaborate.
+Timing figures are at the slow corner before the clock tree, with estimated parasitics, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -15,3 +15,21 @@ No synthesis, placement or routing run has been made yet, because the RTL does n
      - Overflow
      - DRC
      - Area
+   * - ``place_1``
+     - detailed placement
+     - -3.0 ps
+     - +107.3 ps
+     - -4.7 ps
+     - not reported
+     - n/a
+     - n/a
+     - 14,117 um2 cells, 8,696 um2 macros
+   * - ``place_2``
+     - detailed placement
+     - +8.9 ps
+     - +73.0 ps
+     - 0
+     - +20.1 ps (ideal clocks)
+     - n/a
+     - n/a
+     - 12,157 um2 cells, 8,696 um2 macros
