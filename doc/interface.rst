@@ -160,6 +160,9 @@ An INVALIDATE packet is accepted only when the lookahead is empty (every tile ac
 It then clears every line of the header cache in one cycle, so the next tile fetches its lines again from memory.
 Software uses it after changing metadata in memory.
 
+The command port takes a packet into a register at its handshake, so "accepted" above means that the packet takes effect.
+A held CONFIG, TILE or INVALIDATE packet keeps ``cmd_ready`` low until it has taken effect, and the handshake of the next packet waits for that.
+
 Configuration registers
 -----------------------
 
@@ -278,6 +281,9 @@ Every primitive-list header read uses the same ID, so the fabric returns them in
 The fabric may interleave beats of different IDs and must keep the order within one ID.
 A fast-clear word is read as one 8-byte beat, and its data is taken from ``rdata[63:0]`` when address bit 3 is 0 and from ``rdata[127:64]`` when it is 1.
 
+The fill bandwidth goal assumes a fabric that returns each burst whole, oldest first, with its first beat 260 ns after the AR handshake.
+Interleaving beats of different IDs lowers it: the ``workload`` run at 32 tracker entries gave 6,668 MB/s with whole bursts and 6,539, 6,325 and 5,969 MB/s with 20%, 50% and 100% of beats interleaved.
+
 ``axi_rready`` falls only when the block's 64-beat return buffer is full.
 The block does not reserve buffer space before issuing a read, so a long burst of loader hits, which has priority on the cache memories, can fill the buffer and hold ``axi_rready`` low.
 ``axi_arvalid`` and ``axi_rready`` are low in every cycle in which ``fabric_rst_n`` is low, the first cycle of a reset included.
@@ -321,14 +327,17 @@ Both resets are synchronous to their own clock and may be as short as one cycle 
 No port accepts a transfer while the logic behind it is in reset.
 
 A reset of gpu_clk alone clears the lookahead, the header cache state, the miss tracker and the configuration registers.
-While it lasts, ``cmd_ready``, ``ld_req_ready`` and ``ld_rsp_valid`` are low.
+While it lasts, ``cmd_ready``, ``ld_req_ready`` and ``ld_rsp_valid`` are low from the first rising edge of gpu_clk that samples ``gpu_rst_n`` low.
+Nothing read from memory before the reset is used after it.
 A loader request that was accepted before the reset is not answered.
 The fabric side keeps ``axi_rready`` high and discards the beats of every read that was outstanding.
+It learns of the reset through a synchronizer, so reads that it presents within 10 fabric_clk cycles after ``gpu_rst_n`` falls can still be reads from before the reset, and their beats are discarded too.
 The first command after the reset is accepted at once, but its first read waits until those reads have ended.
 
 A reset of fabric_clk alone ends every outstanding AXI read, since the fabric's port resets with it.
 ``axi_arvalid`` and ``axi_rready`` stay low while it lasts.
 The gpu side drops partly received lines and headers and issues every read that had not completed again after the reset, so every request is still answered with the data of memory.
+Primitive-list header reads restart in ring order, and the first of them may be for any tile from the one after the youngest tile already answered on the loader port up to the first tile whose header had not been issued.
 Loader hits continue during the reset.
 
 After either reset, the two domains exchange a request and an acknowledge, and every clock-domain crossing clears both of its halves before either side uses it again.
