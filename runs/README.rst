@@ -33,3 +33,14 @@ Timing figures are at the slow corner before the clock tree, with estimated para
      - n/a
      - n/a
      - 12,157 um2 cells, 8,696 um2 macros
+   * - ``place_3`` (CI check of commit c3e2388)
+     - detailed placement
+     - +3.0 ps
+     - +63.5 ps
+     - 0
+     - +16.9 ps (ideal clocks)
+     - n/a
+     - n/a
+     - 12,182 um2 cells, 8,696 um2 macros
+
+``place_3`` is ``.ci/run`` on a clean checkout of commit c3e2388 (register-driven line-state reset, one-hot loader view), in 52 min 51 s with the bench and mutants: 73,443 placed cells and 7,455 taps, 50.9% utilization, SLVT 12.1%, floorplan check and early sign-off passed. It shared the machine with two other placements, so its stage times are not comparable.

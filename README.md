@@ -10,7 +10,7 @@ It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz
 
 ## Targets and results
 
-Placement figures come from run `place_2` at commit 50e6266 (see `runs/place_2.rst`); they are at the slow corner with estimated parasitics and ideal clocks, and every SRAM has a typical view only, so they are estimates. Bench figures come from `make test` at commit c3e2388.
+Placement figures come from run `place_2` at commit 50e6266 (see `runs/place_2.rst`; the CI check of commit c3e2388, `place_3`, gave gpu_clk +3.0 ps, fabric_clk +63.5 ps and 73,443 cells); they are at the slow corner with estimated parasitics and ideal clocks, and every SRAM has a typical view only, so they are estimates. Bench figures come from `make test` at commit c3e2388.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
