@@ -51,4 +51,13 @@ foreach x [[$block findTrackGrid $reserved] getGridX] {
   incr track
 }
 
+# grid check
+# The platform gives M8 and M9 no resistance, which stops the grid check, so
+# they take the values of the extraction rules. Standard cells are not placed
+# yet, so only the straps, the macros and the taps are checked here.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
 write_db $build/2_floorplan.odb
