@@ -4,17 +4,28 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/tile_prefetch.toml
 
-include $(wildcard tests/units/units.mk tb/bench.mk model/model.mk flow/flow.mk)
+include $(wildcard tests/units/units.mk tb/bench.mk model/model.mk flow/flow.mk scripts/checks.mk scripts/scan.mk)
 
-.PHONY: test check-rtl signoff
+.PHONY: test check-rtl check-placed signoff own-checks-final
 
 # the test command of the README, run by CI on every landing: the sign-off
-# groups that need only sources, then the flow through placement with the
-# early sign-off and the floorplan check
-test: check-rtl flow-ci
+# groups that need only sources, the flow through placement with the early
+# sign-off, the project's layout and scan checks on the placed database, and
+# the bench's own checks
+test: check-rtl flow-ci check-placed check-tb
 
 check-rtl:
-	signoff run $(CONFIG) -j 8 --only lock,design,bench,mutants --out build/signoff/rtl
+	signoff run $(CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/rtl
 
-signoff:
+check-placed: check-layout-placed check-layout-bad check-eco-bad check-scan check-scan-bad
+
+# the whole level from a clean checkout: the flow to GDS, the project's own
+# checks on the final database and netlist, then every sign-off check
+own-checks-final: check-layout
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_ODB)
+	$(MAKE) --no-print-directory scan-shift
+
+signoff: $(FINAL_GDS)
+	$(MAKE) --no-print-directory -k own-checks-final; echo "own checks exit $$?" > build/own_checks.status
 	signoff run $(CONFIG) --out build/signoff/full
+	cat build/own_checks.status; grep -qx 'own checks exit 0' build/own_checks.status

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/libraries.tcl
-read_db $build/3_2_global.odb
+read_db $build/3_3_stitch.odb
 
 # legalization
 detailed_placement

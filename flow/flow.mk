@@ -8,10 +8,17 @@ SYNTH_NETLIST := $(FLOW_BUILD)/1_synth.v
 FLOOR_ODB := $(FLOW_BUILD)/2_floorplan.odb
 SCAN_ODB := $(FLOW_BUILD)/3_1_scan.odb
 GLOBAL_ODB := $(FLOW_BUILD)/3_2_global.odb
+STITCH_ODB := $(FLOW_BUILD)/3_3_stitch.odb
 PLACED_ODB := $(FLOW_BUILD)/3_place.odb
 PLACED_DEF := $(FLOW_BUILD)/3_place.def
 PLACED_PICTURE := $(FLOW_BUILD)/3_place.png
 PLACE_REPORT := $(FLOW_BUILD)/reports/place_timing.txt
+CTS_ODB := $(FLOW_BUILD)/4_cts.odb
+GRT_ODB := $(FLOW_BUILD)/5_1_grt.odb
+ROUTE_ODB := $(FLOW_BUILD)/5_route.odb
+FINAL_ODB := $(FLOW_BUILD)/6_final.odb
+FINAL_GDS := $(FLOW_BUILD)/6_final.gds
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 TILE_PREFETCH_SOURCES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -22,7 +29,7 @@ ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR
 	NUM_CORES=$(FLOW_THREADS) TMPDIR=/tmp \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
-STAGE_ENV = env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
+STAGE_ENV = env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
 STAGE_OPENROAD = $(STAGE_ENV) $(OPENROAD) -no_init -exit
 STAGE_TIME = /usr/bin/time -f '%e s'
 
@@ -37,8 +44,9 @@ define content_stamp
 endef
 
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+ROUTE_COMMON := flow/settings.tcl flow/corners.tcl flow/timing_summary.tcl constraints/func.sdc constraints/common.sdc
 
-.PHONY: synth floorplan place place-report picture flow-ci check-floorplan check-floorplan-bad early flow-clean flow-stamps
+.PHONY: synth floorplan place place-report picture cts route final gds flow-ci early flow-clean flow-stamps
 .DELETE_ON_ERROR:
 flow-stamps:
 
@@ -48,10 +56,24 @@ $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.stamp flow-stamps
 	$(call content_stamp,flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON) constraints/func.sdc constraints/common.sdc,$(FLOW_BUILD)/synth.stamp)
 $(FLOW_BUILD)/scan.stamp: $(FLOW_BUILD)/floorplan.stamp flow-stamps
 	$(call content_stamp,flow/scan_replace.tcl $(FLOW_COMMON),$(FLOW_BUILD)/floorplan.stamp)
-$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/scan.stamp flow-stamps
-	$(call content_stamp,flow/global_place.tcl flow/detail_place.tcl $(FLOW_COMMON) constraints/func.sdc constraints/common.sdc,$(FLOW_BUILD)/scan.stamp)
+$(FLOW_BUILD)/global.stamp: $(FLOW_BUILD)/scan.stamp flow-stamps
+	$(call content_stamp,flow/global_place.tcl $(FLOW_COMMON) constraints/func.sdc constraints/common.sdc,$(FLOW_BUILD)/scan.stamp)
+$(FLOW_BUILD)/stitch.stamp: $(FLOW_BUILD)/global.stamp flow-stamps
+	$(call content_stamp,flow/scan_stitch.tcl $(FLOW_COMMON),$(FLOW_BUILD)/global.stamp)
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/stitch.stamp flow-stamps
+	$(call content_stamp,flow/detail_place.tcl $(FLOW_COMMON),$(FLOW_BUILD)/stitch.stamp)
 $(FLOW_BUILD)/report.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
 	$(call content_stamp,flow/report_place.tcl flow/picture.tcl $(FLOW_COMMON) constraints/func.sdc constraints/common.sdc,$(FLOW_BUILD)/place.stamp)
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
+	$(call content_stamp,flow/cts.tcl flow/cts_repair.tcl flow/stage_report.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/place.stamp)
+$(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.stamp flow-stamps
+	$(call content_stamp,flow/global_route.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/cts.stamp)
+$(FLOW_BUILD)/drt.stamp: $(FLOW_BUILD)/grt.stamp flow-stamps
+	$(call content_stamp,flow/detail_route.tcl flow/settings.tcl,$(FLOW_BUILD)/grt.stamp)
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/drt.stamp flow-stamps
+	$(call content_stamp,flow/final.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/drt.stamp)
+$(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp flow-stamps
+	$(call content_stamp,flow/flow.mk,$(FLOW_BUILD)/final.stamp)
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -72,9 +94,15 @@ $(FLOOR_ODB): $(FLOW_BUILD)/floorplan.stamp | $(SYNTH_NETLIST)
 $(SCAN_ODB): $(FLOW_BUILD)/scan.stamp | $(FLOOR_ODB)
 	$(STAGE_OPENROAD) flow/scan_replace.tcl > $(FLOW_BUILD)/scan_replace.log 2>&1
 
-place: $(PLACED_ODB)
-$(PLACED_ODB) $(PLACED_DEF): $(FLOW_BUILD)/place.stamp | $(SCAN_ODB)
+$(GLOBAL_ODB): $(FLOW_BUILD)/global.stamp | $(SCAN_ODB)
 	$(STAGE_TIME) -o $(FLOW_BUILD)/global_place.time $(STAGE_OPENROAD) flow/global_place.tcl > $(FLOW_BUILD)/global_place.log 2>&1
+
+# scan chains, stitched by placement
+$(STITCH_ODB): $(FLOW_BUILD)/stitch.stamp | $(GLOBAL_ODB)
+	$(STAGE_TIME) -o $(FLOW_BUILD)/scan_stitch.time $(STAGE_OPENROAD) flow/scan_stitch.tcl > $(FLOW_BUILD)/scan_stitch.log 2>&1
+
+place: $(PLACED_ODB)
+$(PLACED_ODB) $(PLACED_DEF): $(FLOW_BUILD)/place.stamp | $(STITCH_ODB)
 	$(STAGE_TIME) -o $(FLOW_BUILD)/detail_place.time $(STAGE_OPENROAD) flow/detail_place.tcl > $(FLOW_BUILD)/detail_place.log 2>&1
 
 # placed timing and layout picture
@@ -91,24 +119,74 @@ $(PLACED_PICTURE): $(FLOW_BUILD)/report.stamp | $(PLACED_ODB)
 	$(STAGE_ENV) xvfb-run -a $(OPENROAD) -no_init -gui -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 	test -s $@
 
-# checks
-check-floorplan: $(PLACED_ODB)
-	$(STAGE_OPENROAD) scripts/check_floorplan.tcl
+# Each stage below also saves a picture. The clock tree picture shows the tree
+# cells and registers; the routed stages show the wires and a congestion map.
+ROUTE_PICTURE = $(STAGE_ENV) PICTURE_STAGE=$(1) xvfb-run -a $(OPENROAD) -no_init -gui -exit flow/route_picture.tcl > $(FLOW_BUILD)/picture_$(1).log 2>&1
 
-# A copy of the placed DEF with one header bank mirrored and one loader pin
-# moved to the west edge must fail the check.
-check-floorplan-bad: $(PLACED_DEF)
-	$(PYTHON_EXE) scripts/break_floorplan.py $(PLACED_DEF) $(FLOW_BUILD)/bad/3_place.def
-	if FLOORPLAN_DEF=$(FLOW_BUILD)/bad/3_place.def $(STAGE_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/bad/check.log 2>&1; then \
-		cat $(FLOW_BUILD)/bad/check.log; echo "check_floorplan passed a broken floorplan"; exit 1; fi
-	grep '^miss: u_header_bank0.macro orientation' $(FLOW_BUILD)/bad/check.log
-	grep '^miss: pin side: ld_req_valid is on the west edge' $(FLOW_BUILD)/bad/check.log
+# clock tree
+cts: $(CTS_ODB)
+$(CTS_ODB): $(FLOW_BUILD)/cts.stamp | $(PLACED_ODB)
+	rm -f $(FLOW_BUILD)/4_cts.png
+	$(STAGE_TIME) -o $(FLOW_BUILD)/cts.time $(STAGE_OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/cts.log 2>&1
+	$(STAGE_TIME) -o $(FLOW_BUILD)/cts_repair.time $(STAGE_OPENROAD) flow/cts_repair.tcl > $(FLOW_BUILD)/cts_repair.log 2>&1
+	REPORT_STAGE=4_cts REPORT_PREFIX=cts $(STAGE_OPENROAD) flow/stage_report.tcl > $(FLOW_BUILD)/cts_report.log 2>&1
+	$(call ROUTE_PICTURE,4_cts)
+	test -s $(FLOW_BUILD)/4_cts.png
+	cat $(FLOW_BUILD)/reports/cts_repair.txt
+	grep -E '^cts_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns|^cts_(gpu|fabric)_clk_(slow|fast)_(insertion_mean|spread)' $(FLOW_BUILD)/reports/cts_timing.txt
+
+# global and detailed routing
+route: $(ROUTE_ODB)
+$(GRT_ODB): $(FLOW_BUILD)/grt.stamp | $(CTS_ODB)
+	rm -f $(FLOW_BUILD)/5_1_grt*.png
+	$(STAGE_TIME) -o $(FLOW_BUILD)/global_route.time $(STAGE_OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/global_route.log 2>&1
+	$(call ROUTE_PICTURE,5_1_grt)
+	test -s $(FLOW_BUILD)/5_1_grt_congestion.png
+	grep -E '^grt_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns|^grt_antenna' $(FLOW_BUILD)/reports/grt_timing.txt
+
+# Never two detailed routes at once on this machine: one takes about 20 GB.
+$(ROUTE_ODB): $(FLOW_BUILD)/drt.stamp | $(GRT_ODB)
+	rm -f $(FLOW_BUILD)/5_route*.png
+	$(STAGE_TIME) -o $(FLOW_BUILD)/detail_route.time $(STAGE_OPENROAD) flow/detail_route.tcl > $(FLOW_BUILD)/detail_route.log 2>&1
+	grep -E 'Completing|number of violations' $(FLOW_BUILD)/detail_route.log > $(FLOW_BUILD)/reports/drt_iterations.txt
+	$(call ROUTE_PICTURE,5_route)
+	test -s $(FLOW_BUILD)/5_route.png
+
+# fill, extraction and final timing
+final: $(FINAL_ODB)
+$(FINAL_ODB): $(FLOW_BUILD)/final.stamp | $(ROUTE_ODB)
+	rm -f $(FLOW_BUILD)/6_final*.png
+	$(STAGE_TIME) -o $(FLOW_BUILD)/final.time $(STAGE_OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1
+	$(call ROUTE_PICTURE,6_final)
+	test -s $(FLOW_BUILD)/6_final.png
+	grep -E '^final_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns' $(FLOW_BUILD)/reports/final_timing.txt
+
+# GDS
+# KLayout reads the DEF with the technology file's LEF paths taken from the
+# DEF's own folder, so the generated .lyt is written for that folder. A wrong
+# path only warns and drops every via, so the merge log is checked for it.
+# The SRAM abstracts have no layout in the kit and stay empty cells.
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS := $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(FLOW_BUILD)/gds.stamp | $(FINAL_ODB)
+	mkdir -p $(FLOW_BUILD)/gds
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_BUILD)/gds/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(FLOW_BUILD)/gds/klayout.lyt --reference-dir $(FLOW_BUILD) \
+		--lef-files $(FLOW_BUILD)/gds/klayout_tech.lef $(CELL_LEFS) $(MACRO_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tile_prefetch -rd in_def=$(FLOW_BUILD)/6_final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@.new \
+		-rd tech_file=$(FLOW_BUILD)/gds/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/gds.log 2>&1
+	if grep -i -E 'warn.*(lef|via)|error' $(FLOW_BUILD)/gds.log | grep -v -i 'GDS_ALLOW_EMPTY'; then exit 1; fi
+	mv $@.new $@
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 # what CI runs after the sign-off groups
-flow-ci: place place-report picture check-floorplan check-floorplan-bad early
+flow-ci: place place-report picture early
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -3,6 +3,7 @@ source flow/libraries.tcl
 read_db $build/3_1_scan.odb
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
+set_dont_use $dont_use_cells
 
 # supplies of the scan flops
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

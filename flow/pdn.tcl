@@ -17,7 +17,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # The M7 straps are one track wide. VDD and VSS stand on the free tracks either
 # side of a reserved track (35 and 37 from the die's west edge, then every 36),
-# which scripts/check_floorplan.tcl confirms.
+# which scripts/check_layout.tcl confirms.
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.096 -pitch 2.304 -offset 0.096 -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4

@@ -1,14 +1,15 @@
-BENCH_DIR := build/tb
+BENCH_DIR := build/bench
 BENCH_FILES := tb/reference_model.sv tb/axi_fabric_model.sv tb/loader_model.sv tb/tile_prefetch_tb.sv
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_RUNS := workload hit_burst gpu_reset fabric_reset errors set_conflict overwrite port_rule config stall_replay random.1 random.2
+# runs of design.json, named as the sign-off names them but with a dot before the seed (random.1)
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(" ".join(arg.split("=", 1)[1] for arg in entry.split()) .replace(" ", ".") for entry in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_JOBS ?= 4
 
 # The kit's Verilog model of the clock gate is built from primitives and a UDP, and Verilator then raises the
 # gated clock a delta late, so gated flops take the new data. The local build therefore uses the cell's Liberty
 # function (a latch open while CLK is low, ANDed with CLK), as the sign-off bench does.
 
-.PHONY: bench bench-fault
+.PHONY: bench bench-fault bench-faults check-tb reset-xcheck reset-xcheck-bad
 
 $(BENCH_DIR)/kit_cells.sv:
 	mkdir -p $(BENCH_DIR)
@@ -42,3 +43,42 @@ bench-fault: $(BENCH_DIR)/obj/tile_prefetch_tb
 	$(BENCH_DIR)/obj/tile_prefetch_tb +verilator+seed+1 +test=hit_burst +inject_check_fault=1 +period_ns=1.176 \
 	  > $(BENCH_DIR)/fault.log 2>&1 || true
 	@grep 'BENCH FAIL' $(BENCH_DIR)/fault.log && ! grep -q '^BENCH PASS' $(BENCH_DIR)/fault.log
+
+
+# Each directed test against a copy of the RTL with its fault put back: patch, run, and whether the copy keeps
+# the RTL assertions. The mutant runs read the RTL without assertions, so a copy without them shows what the
+# ports alone catch. Outside CI, since every copy is a separate build.
+BENCH_FAULTS := slot_release:overwrite:without errored_line_guard:errors:with mutant_97:overwrite:without
+
+bench-faults: $(BENCH_DIR)/kit_cells.sv
+	@status=0; for entry in $(BENCH_FAULTS); do \
+	  fault=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; assertions=$${rest#*:}; dir=$(BENCH_DIR)/faults/$$fault; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  patch -s -p0 -d $$dir < tests/cases/bench_faults/$$fault.patch || exit 1; \
+	  if [ $$assertions = without ]; then perl -0777 -pi -e 's/\n[ \t]*\w+: assert property \((?:[^;])*?\);[ \t]*\n/\n/g' $$dir/rtl/*.sv; fi; \
+	  verilator --binary --timing --build-jobs $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -DFUNCTIONAL --timescale 1ns/1ps --x-initial unique --x-assign unique -CFLAGS -O1 --top-module tile_prefetch_tb -Itb \
+	    models/*.sv $$(echo $(BENCH_RTL) | sed "s#rtl/#$$dir/rtl/#g") $(BENCH_DIR)/kit_cells.sv $(BENCH_FILES) \
+	    --Mdir $$dir/obj -o tile_prefetch_tb > $$dir/build.log 2>&1 || { tail -n 30 $$dir/build.log; exit 1; }; \
+	  timeout 120 $$dir/obj/tile_prefetch_tb +verilator+seed+1 +test=$$run +period_ns=1.176 > $$dir/run.log 2>&1; \
+	  first=$$(grep -m 1 'BENCH FAIL\|%Error' $$dir/run.log); \
+	  if [ -n "$$first" ]; then echo "caught  $$fault ($$run, $$assertions assertions): $$first"; \
+	  else echo "MISSED  $$fault ($$run, $$assertions assertions)"; status=1; fi; \
+	done; exit $$status
+
+# four-state reset check, and its run on a copy of the RTL in which cmd_ready has lost its reset
+reset-xcheck:
+	scripts/reset_xcheck.sh rtl build/xcheck/rtl
+
+reset-xcheck-bad:
+	rm -rf build/xcheck/bad
+	mkdir -p build/xcheck/bad
+	cp -r rtl build/xcheck/bad/rtl
+	patch -s -p0 -d build/xcheck/bad < tests/cases/reset_xcheck/cmd_ready_reset_removed.patch
+	if scripts/reset_xcheck.sh build/xcheck/bad/rtl build/xcheck/bad/run > build/xcheck/bad/result.log; then \
+	  cat build/xcheck/bad/result.log; echo "reset-xcheck-bad: the check passed on a broken copy"; exit 1; fi
+	cat build/xcheck/bad/result.log
+	grep -q 'XCHECK unknown: cmd_ready' build/xcheck/bad/result.log
+
+# the testbench's own checks in CI
+check-tb: reset-xcheck reset-xcheck-bad

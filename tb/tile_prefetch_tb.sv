@@ -133,7 +133,9 @@ module tile_prefetch_tb;
         fail($sformatf("cmd_ready %b ld_req_ready %b ld_rsp_valid %b while gpu_clk is in reset",
                        cmd_ready, ld_req_ready, ld_rsp_valid));
       gpu_reset_sampled = gpu_rst_n === 1'b0;
-      if (scan_out !== 16'd0) fail($sformatf("scan_out %h is not zero", scan_out));
+      // scan_out carries each chain's last flop once the chains are stitched
+      foreach (scan_out[index])
+        if (scan_out[index] !== 1'b0 && scan_out[index] !== 1'b1) fail($sformatf("scan_out[%0d] unknown", index));
       if (cmd_ready !== 1'b0 && cmd_ready !== 1'b1) fail("cmd_ready unknown");
       if (cmd_valid && cmd_ready === 1'b1) begin
         command_accepted(command_queue.pop_front());
@@ -357,6 +359,37 @@ module tile_prefetch_tb;
   function automatic logic [39:0] plist_of(int x, int y, logic [39:0] plist_base = PLIST_BASE);
     return plist_base + (40'(y) * 40'd1024 + 40'(x)) * 40'd32;
   endfunction
+
+  // Every way of every set must still take a new line. Each half puts four new lines in each of 32 sets, and with
+  // the loader stopped all 128 must be read; a reference that is never released holds a way and stops the walk.
+  int way_checks;
+
+  task automatic check_every_way(string after);
+    int overwrite_saved;
+    overwrite_saved = overwrite_percent;
+    overwrite_percent = 0;
+    for (int half = 0; half < 2; half++) begin
+      int reads;
+      for (int s = 0; s < 4; s++)
+        bases[s] = folded_base(40'h60_0000_0000 + 40'h0400_0000 * 40'(s) + 40'h0040_0000 * 40'(2 * way_checks + half),
+                               6'(32 * half));
+      configure(bases, 1024, 5'b01111, PLIST_BASE + 40'h200_0000);
+      wait_commands();
+      loader.enabled = 0;
+      reads = line_reads_total;
+      send_unique_tiles(0, 32);
+      wait_fabric_idle(100);
+      reads = line_reads_total - reads;
+      if (reads != 128)
+        fail($sformatf("after %s: %0d of the 128 lines of sets %0d to %0d read with the loader stopped; a way is held",
+                       after, reads, 32 * half, 32 * half + 31));
+      loader.enabled = 1;
+      wait_done(20);
+    end
+    way_checks++;
+    overwrite_percent = overwrite_saved;
+    $display("every way of every set takes a new line after %s: checked", after);
+  endtask
 
   // runs
   string test;
@@ -611,6 +644,50 @@ module tile_prefetch_tb;
       wait_done();
     end
     $display("errored lines dropped once answered and read again: checked");
+    errored_line_last_reference();
+  endtask
+
+  // F1: tile X holds the only reference to line L, whose reads always return an error. Tile Z shares L and is
+  // sent one cycle later in each of 12 rounds, from before the loader takes X until after, so that in one
+  // round Z's lookup finds L in A1 in the cycle in which X's consume takes the count to zero. Z must be answered
+  // READ_ERROR in every round. Early rounds hit L, and late ones find it dropped and read it again; the sweep
+  // must see both.
+  task automatic errored_line_last_reference();
+    int hits;
+    int misses;
+    bases[0] = 40'h58_0000_0000;
+    configure(bases, 1024, 5'b00001);
+    wait_commands();
+    for (int round = 0; round < 12; round++) begin
+      int offset;
+      int y;
+      logic [39:0] line;
+      offset = round - 11;
+      y = 40 + round;
+      line = line_address(settings, 12'd0, 12'(y), 0);
+      set_error(line, 2'b10, 4'b0001);
+      loader.enabled = 0;
+      send(tile_packet(0, y));
+      wait_fabric_idle(100);
+      if (offset < 0) begin
+        send(tile_packet(1, y));
+        wait_cycles(-offset);
+        loader.enabled = 1;
+      end else begin
+        loader.enabled = 1;
+        wait_cycles(offset);
+        send(tile_packet(1, y));
+      end
+      wait_done(20);
+      if (line_reads[line] == 1) hits++;
+      else misses++;
+      error_resp.delete(line);
+      error_beats.delete(line);
+    end
+    if (hits == 0 || misses == 0)
+      fail($sformatf("F1 set-up: %0d rounds hit the errored line and %0d read it again; the sweep did not cross its drop", hits, misses));
+    $display("case F1 (hit in A1 on an errored line as its last reference is consumed, %0d rounds hit, %0d read it again): checked",
+             hits, misses);
   endtask
 
   // R1, R2, R5 and R9: aligned bases, five surfaces in one set, and victims hit from behind
@@ -775,6 +852,91 @@ module tile_prefetch_tb;
     loader.enabled = 1;
     wait_done();
     $display("case S2 (cancel while the allocation is in A0 to A2, header swept over 32 cycles, set %0d left free): checked", set_x);
+    slot_release_window();
+    check_every_way("overwrite");
+  endtask
+
+  // S2, slot release. Tile T binds surfaces 0 and 4, and its surface-0 line waits in A2 for a way of a set whose
+  // four lines are filling with no reference, so its surface-4 allocation waits behind it. T's header marks both
+  // surfaces overwritten and is released one cycle later in each round. The loader then passes T within a few
+  // cycles, and with the ring full tile V enters T's slot at once. A slot released before T's surface-4 record
+  // would let that record mark V's surface 4 as resolved, and V's header, which marks only surface 4, would then
+  // cancel a reference that V never made. Afterwards four new lines of the set of T's surface 4 must all be read.
+  // The set-up is confirmed at the ports: T's surface-0 line is never read, and V's header read comes after T's
+  // header has returned, so V entered the ring only when T left it.
+  task automatic slot_release_window();
+    logic [5:0] set_full;
+    logic [5:0] set_probe;
+    int filler_x;
+    int filler_y;
+    int reads;
+    set_full = 6'd37;
+    set_probe = 6'd52;
+    filler_x = 1000;
+    filler_y = 3;
+    bases[0] = 40'h5C_0000_0000;
+    for (int s = 1; s < 4; s++) bases[s] = 40'h5D_0000_0000 + 40'h0100_0000 * 40'(s);
+    for (int round = 0; round < 6; round++) begin
+      int xs[$];
+      int ys[$];
+      int no_loads;
+      logic [39:0] plist_t;
+      logic [39:0] plist_v;
+      logic [39:0] line_t;
+
+      // four tiles that fill the set, then T and V, all with surface 0 in that set
+      for (int y = 8 * round + 16; xs.size() < 6; y++)
+        for (int x = 0; x < 1024 && xs.size() < 6; x += 4)
+          if (set_index(bases[0] + (40'(y) * 40'd1024 + 40'(x)) * 40'd16) == set_full) begin
+            xs.push_back(x);
+            ys.push_back(y);
+          end
+      bases[4] = base_in_set(40'h5E_0000_0000 + 40'h0100_0000 * 40'(round), set_probe, xs[4], ys[4]);
+      configure(bases, 1024, 5'b10001);
+      wait_commands();
+      plist_t = plist_of(xs[4], ys[4]);
+      plist_v = plist_of(xs[5], ys[5]);
+      line_t = line_address(settings, 12'(xs[4]), 12'(ys[4]), 0);
+      for (int k = 0; k < 4; k++) begin
+        flag_override[plist_of(xs[k], ys[k])] = 5'b10001;
+        fabric.release_time[clear_address(settings, 12'(xs[k]), 12'(ys[k]), 0)] = 1.0e9;
+      end
+      flag_override[plist_t] = 5'b10001;
+      flag_override[plist_v] = 5'b10000;
+      fabric.release_time[plist_t] = 1.0e9;
+      no_loads = status_count[STATUS_NO_LOAD];
+      for (int k = 0; k < 5; k++) send(tile_packet(xs[k], ys[k]));
+      for (int k = 0; k < 63; k++) send(tile_packet(filler_x, filler_y));
+      send(tile_packet(xs[5], ys[5]));
+      while (status_count[STATUS_NO_LOAD] < no_loads + 8) @(posedge gpu_clk);
+      wait_commands();
+      wait_cycles(40);
+      fabric.release_time[plist_t] = $realtime + period_ns * real'(round + 1);
+      while (!tiles[tile_index_of(plist_v)].header_done) @(posedge gpu_clk);
+      wait_cycles(40);
+      for (int k = 0; k < 4; k++) fabric.release_time.delete(clear_address(settings, 12'(xs[k]), 12'(ys[k]), 0));
+      wait_done(20);
+      if (line_reads.exists(line_t))
+        fail("slot release set-up: the surface-0 line of T was read, so it did not wait in A2 for a way");
+      if (fabric.ar_time[plist_v] < tiles[tile_index_of(plist_t)].header_time)
+        fail("slot release set-up: the header of V was read before T's header returned, so the ring was not full");
+    end
+    fabric.release_time.delete();
+
+    for (int s = 0; s < 4; s++) bases[s] = base_in_set(40'h5F_0000_0000 + 40'h0400_0000 * 40'(s), set_probe, 0, 7);
+    configure(bases, 1024, 5'b01111);
+    wait_commands();
+    loader.enabled = 0;
+    reads = line_reads_total;
+    send(tile_packet(0, 7));
+    wait_fabric_idle(300);
+    if (line_reads_total - reads != 4)
+      fail($sformatf("S2 slot release: %0d of 4 lines of set %0d read with the loader stopped; a way is held by a cancel of a reference never made",
+                     line_reads_total - reads, set_probe));
+    loader.enabled = 1;
+    wait_done();
+    $display("case S2 (slot of a passed tile kept until its last allocation is recorded, 6 rounds, set %0d left free): checked",
+             set_probe);
   endtask
 
   task automatic run_port_rule();
@@ -991,6 +1153,7 @@ module tile_prefetch_tb;
       end
     end
     wait_done();
+    check_every_way("random traffic");
   endtask
 
   initial begin

@@ -1,0 +1,211 @@
+source flow/settings.tcl
+source flow/corners.tcl
+read_db $build/3_place.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# clock wires
+# The platform's clock estimate is 51 ohm/um. The tree is routed on M4 to M7
+# and its long wires run on M5 (19 ohm/um), so the estimate takes M5.
+set_wire_rc -clock -layer M5
+
+# macro clock pins off the tree
+# The tree builder would put the SRAM clock pins on a macro tree of their own,
+# which arrives far from the registers. They are taken off here and hung on
+# the register tree once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getName] in {gpu_clk fabric_clk}} {
+      lappend macro_clock_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "macro clock pins [llength $macro_clock_pins]"
+
+# tree
+set clock_buffer BUFx12_ASAP7_75t_L
+repair_clock_inverters
+set start [clock seconds]
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
+puts "clock_tree_synthesis [expr {[clock seconds] - $start}] s"
+
+# delay chain ahead of the register tree
+# The tree builder balances the register tree against the tree of the clock
+# gates with a chain of delay buffers ahead of the register tree's root. On
+# the first tree this made the ungated registers about 160 ps later than the
+# gated ones at the slow corner, and every clock gate's enable path lost that
+# much, so the chain is taken out and the root fed from the chain's input.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+foreach clock {gpu_clk fabric_clk} {
+  set root [$block findInst clkbuf_regs_0_$clock]
+  if {$root eq "NULL"} continue
+  set input [$root findITerm A]
+  set chain {}
+  while 1 {
+    set driver [driver_of [$input getNet]]
+    if {$driver eq "" || [llength [[$input getNet] getITerms]] != 2} break
+    set inst [$driver getInst]
+    if {![string match delaybuf_* [$inst getName]]} break
+    lappend chain $inst
+    set input [$inst findITerm A]
+  }
+  if {![llength $chain]} continue
+  set source [$input getNet]
+  set root_input [$root findITerm A]
+  set dropped [$root_input getNet]
+  $root_input disconnect
+  foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne $dropped} { odb::dbNet_destroy $output }
+  }
+  odb::dbNet_destroy $dropped
+  $root_input connect $source
+  puts "$clock: [llength $chain] delay buffers taken out ahead of [$root getName]"
+}
+
+# Port budgets follow the mean register arrival once the tree exists, so the
+# constraints are read again with the tree marked as built.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+# macro clock pins on the register tree
+# Each macro clock pin gets its own LVT buffer beside the macro, fed from the
+# ungated tree net whose arrival puts the pin closest to lead_target ahead of
+# the register mean at the fast corner, where macro hold binds. The delay of
+# the buffer and its wires is first estimated, then measured, and the feed is
+# chosen again for every pin that misses by more than lead_tolerance.
+set lead_target 50.0
+set lead_tolerance 8.0
+set macro_buffer BUFx4_ASAP7_75t_L
+proc fast_arrival {pin clock} {
+  set corners [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
+  if {![dict exists $corners $clock fast]} { return "" }
+  return [sta::time_sta_ui [dict get $corners $clock fast]]
+}
+
+sta::worst_slack_cmd max
+set feeds {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_[0-9_]+_(gpu_clk|fabric_clk)(_regs)?$} [$inst getName] -> clock]} {
+    set arrival [fast_arrival [$inst getName]/Y $clock]
+    lassign [$inst getLocation] x y
+    if {$arrival ne ""} { dict lappend feeds $clock [list [[$inst findITerm Y] getNet] $x $y $arrival [$inst getName]] }
+  }
+}
+
+# The fabric_clk tree is two levels deep, so its root buffer is not early
+# enough. The clock port's own net is a feed as well.
+foreach clock {gpu_clk fabric_clk} {
+  set port [$block findBTerm $clock]
+  set box [$port getBBox]
+  dict lappend feeds $clock [list [$port getNet] [$box xMin] [$box yMin] [fast_arrival $clock $clock] $clock]
+}
+set targets {}
+foreach clock {gpu_clk fabric_clk} {
+  dict set targets $clock [expr {[mean_clock_arrival $clock fast] - $lead_target}]
+}
+
+proc choose_feed {entry} {
+  global feeds targets
+  dict with entry {
+    lassign [$buffer getLocation] x y
+    set choice {}
+    foreach feed [dict get $feeds $clock] {
+      lassign $feed net feed_x feed_y arrival label
+      if {$label in $tried} continue
+      set distance [ord::dbu_to_microns [expr {abs($x - $feed_x) + abs($y - $feed_y)}]]
+      set miss [expr {abs($arrival + $offset + 0.15 * $distance - [dict get $targets $clock])}]
+      if {$choice eq "" || $miss < [lindex $choice 0]} { set choice [list $miss $net $arrival $distance $label] }
+    }
+  }
+  return $choice
+}
+
+set macro_clocks {}
+set index 0
+foreach entry $macro_clock_pins {
+  lassign $entry iterm clock
+  set inst [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] macro_clkbuf_$index]
+  set buffer_x [expr {[[$inst getBBox] xMin] - [ord::microns_to_dbu [expr {$macro_halo + 1.0}]] - [[$buffer getMaster] getWidth]}]
+  $buffer setLocation $buffer_x [expr {([$pin_box yMin] + [$pin_box yMax] - [[$buffer getMaster] getHeight]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block macro_clknet_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  lappend macro_clocks [dict create pin [$inst getName]/[[$iterm getMTerm] getName] clock $clock buffer $buffer \
+    offset 15.0 tried {} feed {} best {}]
+  incr index
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  set updated {}
+  foreach entry $macro_clocks {
+    if {[dict get $entry feed] eq "" || abs([dict get $entry miss]) > $lead_tolerance} {
+      lassign [choose_feed $entry] miss net arrival distance label
+      if {$net ne ""} {
+        set input [[dict get $entry buffer] findITerm A]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $net
+        dict set entry feed [list $net $arrival $distance $label]
+        dict lappend entry tried $label
+        incr changed
+      }
+    }
+    lappend updated $entry
+  }
+  set macro_clocks $updated
+  if {!$changed} break
+
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set updated {}
+  foreach entry $macro_clocks {
+    lassign [dict get $entry feed] net arrival distance label
+    set measured [fast_arrival [dict get $entry pin] [dict get $entry clock]]
+    set miss [expr {$measured - [dict get $targets [dict get $entry clock]]}]
+    dict set entry miss $miss
+    dict set entry offset [expr {$measured - $arrival - 0.15 * $distance}]
+    if {[dict get $entry best] eq "" || abs($miss) < abs([lindex [dict get $entry best] 0])} {
+      dict set entry best [list $miss $net $label]
+    }
+    puts [format "round %d %s from %s: lead %.1f ps" $round [dict get $entry pin] $label [expr {$lead_target - $miss}]]
+    lappend updated $entry
+  }
+  set macro_clocks $updated
+}
+
+# Pins still outside the tolerance keep the best feed measured.
+foreach entry $macro_clocks {
+  lassign [dict get $entry best] miss net label
+  set input [[dict get $entry buffer] findITerm A]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+  }
+  puts [format "%s fed from %s" [dict get $entry pin] $label]
+}
+puts "macro clock buffers placed"
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+write_db $build/4_1_tree.odb

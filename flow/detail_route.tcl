@@ -1,0 +1,18 @@
+source flow/settings.tcl
+read_db $build/5_1_grt.odb
+set_thread_count $threads
+
+set reports $build/reports
+file mkdir $reports
+
+# route
+set start [clock seconds]
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $reports/drt_violations.rpt -output_maze $build/drt_maze.log -drc_report_iter_step 10 -verbose 1
+puts "detailed_route [expr {[clock seconds] - $start}] s"
+
+# antennas
+set antenna_violations [check_antennas -report_file $reports/drt_antennas.txt]
+puts "drt_antenna_violations $antenna_violations"
+
+write_db $build/5_route.odb
