@@ -31,10 +31,50 @@ set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
+# scan input hold
+# The register tree spreads over about 150 ps, so thousands of short QN-to-SI
+# paths miss hold, and repair_timing mends them one buffer at a time (about
+# 20 s a buffer here). Each round puts delay buffers on every SI pin under the
+# margin at either corner, from one timing pass, with a count from its slack.
+set hold_margin 15
+set si_buffer_delay 20
+set si_buffers 0
+for {set round 1} {$round <= 5} {incr round} {
+  set start [clock seconds]
+  set slacks {}
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max $hold_margin] {
+      set pin [$path_end pin]
+      if {[get_property $pin lib_pin_name] ne "SI"} continue
+      set name [get_full_name $pin]
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+        dict set slacks $name $slack
+      }
+    }
+  }
+  puts "scan input hold round $round: [dict size $slacks] SI pins under $hold_margin ps"
+  if {![dict size $slacks]} break
+  dict for {name slack} $slacks {
+    set pin [get_pins $name]
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set count [expr {min(20, int(ceil(($hold_margin - $slack) / double($si_buffer_delay))))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+        -buffer_name si_hold_$si_buffers -net_name si_hold_net_$si_buffers
+      incr si_buffers
+    }
+  }
+  puts "scan input hold round $round: $si_buffers buffers in all, [expr {[clock seconds] - $start}] s"
+  estimate_parasitics -placement
+}
+
 set start [clock seconds]
-repair_timing -hold -hold_margin 15 -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 puts "repair_timing -hold [expr {[clock seconds] - $start}] s"
 set summary [open $reports/cts_repair.txt w]
+puts $summary "cts_si_hold_buffers $si_buffers"
 puts $summary "cts_setup_repair_cells [expr {$instances_setup - $instances_before}]"
 
 # hold buffers by the clock of the paths through them

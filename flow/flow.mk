@@ -66,8 +66,10 @@ $(FLOW_BUILD)/report.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
 	$(call content_stamp,flow/report_place.tcl flow/picture.tcl $(FLOW_COMMON) constraints/func.sdc constraints/common.sdc,$(FLOW_BUILD)/place.stamp)
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
 	$(call content_stamp,flow/cts.tcl flow/cts_repair.tcl flow/stage_report.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/place.stamp)
-$(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.stamp flow-stamps
-	$(call content_stamp,flow/global_route.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/cts.stamp)
+$(FLOW_BUILD)/shift.stamp: $(FLOW_BUILD)/cts.stamp flow-stamps
+	$(call content_stamp,flow/shift_hold.tcl flow/settings.tcl flow/corners.tcl constraints/shift.sdc constraints/common.sdc,$(FLOW_BUILD)/cts.stamp)
+$(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/shift.stamp flow-stamps
+	$(call content_stamp,flow/global_route.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/shift.stamp)
 $(FLOW_BUILD)/drt.stamp: $(FLOW_BUILD)/grt.stamp flow-stamps
 	$(call content_stamp,flow/detail_route.tcl flow/settings.tcl,$(FLOW_BUILD)/grt.stamp)
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/drt.stamp flow-stamps
@@ -135,9 +137,15 @@ $(CTS_ODB): $(FLOW_BUILD)/cts.stamp | $(PLACED_ODB)
 	cat $(FLOW_BUILD)/reports/cts_repair.txt
 	grep -E '^cts_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns|^cts_(gpu|fabric)_clk_(slow|fast)_(insertion_mean|spread)' $(FLOW_BUILD)/reports/cts_timing.txt
 
+# hold of the scan shift paths
+SHIFT_ODB := $(FLOW_BUILD)/4_2_shift.odb
+$(SHIFT_ODB): $(FLOW_BUILD)/shift.stamp | $(CTS_ODB)
+	$(STAGE_TIME) -o $(FLOW_BUILD)/shift_hold.time $(STAGE_OPENROAD) flow/shift_hold.tcl > $(FLOW_BUILD)/shift_hold.log 2>&1
+	cat $(FLOW_BUILD)/reports/shift_hold.txt
+
 # global and detailed routing
 route: $(ROUTE_ODB)
-$(GRT_ODB): $(FLOW_BUILD)/grt.stamp | $(CTS_ODB)
+$(GRT_ODB): $(FLOW_BUILD)/grt.stamp | $(SHIFT_ODB)
 	rm -f $(FLOW_BUILD)/5_1_grt*.png
 	$(STAGE_TIME) -o $(FLOW_BUILD)/global_route.time $(STAGE_OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/global_route.log 2>&1
 	$(call ROUTE_PICTURE,5_1_grt)
@@ -145,9 +153,11 @@ $(GRT_ODB): $(FLOW_BUILD)/grt.stamp | $(CTS_ODB)
 	grep -E '^grt_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns|^grt_antenna' $(FLOW_BUILD)/reports/grt_timing.txt
 
 # Never two detailed routes at once on this machine: one takes about 20 GB.
+# DRT_THREADS can give the router more threads than the other stages.
+DRT_THREADS ?= $(FLOW_THREADS)
 $(ROUTE_ODB): $(FLOW_BUILD)/drt.stamp | $(GRT_ODB)
 	rm -f $(FLOW_BUILD)/5_route*.png
-	$(STAGE_TIME) -o $(FLOW_BUILD)/detail_route.time $(STAGE_OPENROAD) flow/detail_route.tcl > $(FLOW_BUILD)/detail_route.log 2>&1
+	$(STAGE_TIME) -o $(FLOW_BUILD)/detail_route.time $(STAGE_ENV) DRT_THREADS=$(DRT_THREADS) $(OPENROAD) -no_init -exit flow/detail_route.tcl > $(FLOW_BUILD)/detail_route.log 2>&1
 	grep -E 'Completing|number of violations' $(FLOW_BUILD)/detail_route.log > $(FLOW_BUILD)/reports/drt_iterations.txt
 	$(call ROUTE_PICTURE,5_route)
 	test -s $(FLOW_BUILD)/5_route.png

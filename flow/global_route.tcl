@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/timing_summary.tcl
-read_db $build/4_cts.odb
+read_db $build/4_2_shift.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
@@ -21,7 +21,7 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
 
 # route
-pin_access -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+pin_access
 set start [clock seconds]
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
 puts "global_route [expr {[clock seconds] - $start}] s"

@@ -48,7 +48,19 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make test
 
-This runs `signoff run signoff/tile_prefetch.toml --only lock,design,bench,mutants`, then the flow through detailed placement (`make flow-ci`): ORFS synthesis, the project's floorplan, grid, scan flop replacement and placement stages, the placed timing report, `scripts/check_floorplan.tcl` (utilization, outline, macro places and orientation, keep-outs, pin sides, routing layers, reserved M7 tracks) with a broken copy of the placed DEF that it must reject, and `signoff run --early` on the placed database.
+This is what CI runs on every landing.
+
+| Step | What it runs |
+|---|---|
+| `check-rtl` | `signoff run signoff/tile_prefetch.toml --only lock,design,bench,coverage,mutants` |
+| `flow-ci` | ORFS synthesis, then the project's floorplan, grid, scan flop replacement, global placement, scan chain stitching and detailed placement stages, the placed timing report and picture, and `signoff run --early` on the placed database |
+| `check-placed` | the project's layout check (`scripts/check_layout.tcl`: utilization, outline, pin sides, macro places, orientation and keep-outs, routing and supply layers, empty reserved M7 tracks, SLVT share, banned cells) and scan check (`scripts/check_scan.tcl`: 16 chains within one flip-flop, lockup latches, chain ends, clock-gate test enables) on the placed database, the ECO change-share check on a pair of databases, and broken copies that each check must reject |
+| `check-tb` | a four-state Icarus simulation in which no control output may be unknown after reset, and a copy of the RTL that it must reject |
+
 Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every miss of a full run stands in `signoff/pending` with its reason.
-A clean run takes about 50 minutes on 8 threads, most of it in global placement.
 `make model` runs the Murphi models (outside CI; see `doc/protocol_models.rst`).
+
+    make signoff
+
+This builds the level from a clean build folder through clock trees, routing, fill and GDS, runs the project's checks on the final database and netlist (layout, scan chains, and a scan shift simulation through every chain at 100 MHz), and then every sign-off check with `signoff run signoff/tile_prefetch.toml`.
+The design is flat, so no timing script across levels is needed.
