@@ -9,9 +9,11 @@ set reports $build/reports
 file mkdir $reports
 
 # fill
-# Only the plain fillers are used. The decap cells carry M1 shapes that can
-# break spacing to wires already routed beside them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Only the plain fillers are used, because decap cells placed after routing
+# can break spacing to the wires already routed beside them. Each threshold
+# voltage needs its own, since a gap is filled with the implant of its
+# neighbours.
+filler_placement [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -58,8 +60,6 @@ set summary [open $reports/final_timing.txt w]
 summarize_clocks final $summary $reports
 summarize_macro_clocks final $summary
 summarize_timing final $summary $reports
-foreach corner {slow fast} {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner > $reports/final_electrical_$corner.txt
-}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_design_area
 close $summary

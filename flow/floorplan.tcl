@@ -45,6 +45,9 @@ set tap_share [expr {$tap_width / $tap_distance}]
 set core_area [expr {($cell_area * (1 + $placement_growth) + $macro_area) / ($target_utilization - $tap_share)}]
 set core_width [expr {ceil(sqrt($core_area / $core_aspect) / (8 * $site_width)) * 8 * $site_width}]
 set core_height [expr {round($core_width * $core_aspect / $row_height) * $row_height}]
+if {[info exists ::env(CORE_OUTLINE)] && [llength $::env(CORE_OUTLINE)] == 2} {
+  lassign $::env(CORE_OUTLINE) core_width core_height
+}
 puts [format "core %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of macros" $core_width $core_height $cell_area $macro_area]
 
 initialize_floorplan -site asap7sc7p5t \

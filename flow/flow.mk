@@ -29,7 +29,10 @@ ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR
 	NUM_CORES=$(FLOW_THREADS) TMPDIR=/tmp \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
-STAGE_ENV = env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS)
+# CORE_OUTLINE (core width and height in um) replaces the core that the
+# floorplan derives from the synthesized area.
+CORE_OUTLINE ?=
+STAGE_ENV = env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) CORE_OUTLINE="$(CORE_OUTLINE)"
 STAGE_OPENROAD = $(STAGE_ENV) $(OPENROAD) -no_init -exit
 STAGE_TIME = /usr/bin/time -f '%e s'
 
@@ -53,7 +56,7 @@ flow-stamps:
 $(FLOW_BUILD)/synth.stamp: flow-stamps
 	$(call content_stamp,$(TILE_PREFETCH_SOURCES) flow/config.mk flow/cell_count.tcl $(FLOW_COMMON) constraints/func.sdc constraints/common.sdc,,$(ORFS_MAKE))
 $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.stamp flow-stamps
-	$(call content_stamp,flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON) constraints/func.sdc constraints/common.sdc,$(FLOW_BUILD)/synth.stamp)
+	$(call content_stamp,flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON) constraints/func.sdc constraints/common.sdc,$(FLOW_BUILD)/synth.stamp,$(CORE_OUTLINE))
 $(FLOW_BUILD)/scan.stamp: $(FLOW_BUILD)/floorplan.stamp flow-stamps
 	$(call content_stamp,flow/scan_replace.tcl $(FLOW_COMMON),$(FLOW_BUILD)/floorplan.stamp)
 $(FLOW_BUILD)/global.stamp: $(FLOW_BUILD)/scan.stamp flow-stamps
@@ -65,7 +68,7 @@ $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/stitch.stamp flow-stamps
 $(FLOW_BUILD)/report.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
 	$(call content_stamp,flow/report_place.tcl flow/picture.tcl $(FLOW_COMMON) constraints/func.sdc constraints/common.sdc,$(FLOW_BUILD)/place.stamp)
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
-	$(call content_stamp,flow/cts.tcl flow/cts_repair.tcl flow/stage_report.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/place.stamp)
+	$(call content_stamp,flow/cts.tcl flow/cts_repair.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/place.stamp)
 $(FLOW_BUILD)/shift.stamp: $(FLOW_BUILD)/cts.stamp flow-stamps
 	$(call content_stamp,flow/shift_hold.tcl flow/settings.tcl flow/corners.tcl constraints/shift.sdc constraints/common.sdc,$(FLOW_BUILD)/cts.stamp)
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/shift.stamp flow-stamps
@@ -121,54 +124,60 @@ $(PLACED_PICTURE): $(FLOW_BUILD)/report.stamp | $(PLACED_ODB)
 	$(STAGE_ENV) xvfb-run -a $(OPENROAD) -no_init -gui -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 	test -s $@
 
-# Each stage below also saves a picture. The clock tree picture shows the tree
-# cells and registers; the routed stages show the wires and a congestion map.
+# Pictures and stage reports are targets of their own, so a failing picture
+# never deletes the database that it shows. The clock tree picture shows the
+# tree cells and registers; the routed stages show the wires and a congestion map.
 ROUTE_PICTURE = $(STAGE_ENV) PICTURE_STAGE=$(1) xvfb-run -a $(OPENROAD) -no_init -gui -exit flow/route_picture.tcl > $(FLOW_BUILD)/picture_$(1).log 2>&1
 
 # clock tree
-cts: $(CTS_ODB)
+cts: $(CTS_ODB) $(FLOW_BUILD)/reports/cts_timing.txt $(FLOW_BUILD)/4_cts.png
 $(CTS_ODB): $(FLOW_BUILD)/cts.stamp | $(PLACED_ODB)
-	rm -f $(FLOW_BUILD)/4_cts.png
 	$(STAGE_TIME) -o $(FLOW_BUILD)/cts.time $(STAGE_OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/cts.log 2>&1
 	$(STAGE_TIME) -o $(FLOW_BUILD)/cts_repair.time $(STAGE_OPENROAD) flow/cts_repair.tcl > $(FLOW_BUILD)/cts_repair.log 2>&1
+$(FLOW_BUILD)/reports/cts_timing.txt: $(CTS_ODB)
 	REPORT_STAGE=4_cts REPORT_PREFIX=cts $(STAGE_OPENROAD) flow/stage_report.tcl > $(FLOW_BUILD)/cts_report.log 2>&1
-	$(call ROUTE_PICTURE,4_cts)
-	test -s $(FLOW_BUILD)/4_cts.png
 	cat $(FLOW_BUILD)/reports/cts_repair.txt
-	grep -E '^cts_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns|^cts_(gpu|fabric)_clk_(slow|fast)_(insertion_mean|spread)' $(FLOW_BUILD)/reports/cts_timing.txt
+	grep -E '^cts_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns|^cts_(gpu|fabric)_clk_(slow|fast)_(insertion_mean|spread)' $@
+$(FLOW_BUILD)/4_cts.png: $(CTS_ODB)
+	rm -f $@
+	$(call ROUTE_PICTURE,4_cts)
+	test -s $@
 
 # hold of the scan shift paths
 SHIFT_ODB := $(FLOW_BUILD)/4_2_shift.odb
 $(SHIFT_ODB): $(FLOW_BUILD)/shift.stamp | $(CTS_ODB)
 	$(STAGE_TIME) -o $(FLOW_BUILD)/shift_hold.time $(STAGE_OPENROAD) flow/shift_hold.tcl > $(FLOW_BUILD)/shift_hold.log 2>&1
-	cat $(FLOW_BUILD)/reports/shift_hold.txt
 
 # global and detailed routing
-route: $(ROUTE_ODB)
+route: $(ROUTE_ODB) $(FLOW_BUILD)/5_1_grt_congestion.png $(FLOW_BUILD)/5_route.png $(FLOW_BUILD)/reports/drt_iterations.txt
 $(GRT_ODB): $(FLOW_BUILD)/grt.stamp | $(SHIFT_ODB)
-	rm -f $(FLOW_BUILD)/5_1_grt*.png
 	$(STAGE_TIME) -o $(FLOW_BUILD)/global_route.time $(STAGE_OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/global_route.log 2>&1
+$(FLOW_BUILD)/5_1_grt_congestion.png: $(GRT_ODB)
+	rm -f $(FLOW_BUILD)/5_1_grt*.png
 	$(call ROUTE_PICTURE,5_1_grt)
-	test -s $(FLOW_BUILD)/5_1_grt_congestion.png
+	test -s $@
 	grep -E '^grt_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns|^grt_antenna' $(FLOW_BUILD)/reports/grt_timing.txt
 
 # Never two detailed routes at once on this machine: one takes about 20 GB.
 # DRT_THREADS can give the router more threads than the other stages.
 DRT_THREADS ?= $(FLOW_THREADS)
 $(ROUTE_ODB): $(FLOW_BUILD)/drt.stamp | $(GRT_ODB)
-	rm -f $(FLOW_BUILD)/5_route*.png
 	$(STAGE_TIME) -o $(FLOW_BUILD)/detail_route.time $(STAGE_ENV) DRT_THREADS=$(DRT_THREADS) $(OPENROAD) -no_init -exit flow/detail_route.tcl > $(FLOW_BUILD)/detail_route.log 2>&1
-	grep -E 'Completing|number of violations' $(FLOW_BUILD)/detail_route.log > $(FLOW_BUILD)/reports/drt_iterations.txt
+$(FLOW_BUILD)/reports/drt_iterations.txt: $(ROUTE_ODB)
+	grep -i -E 'completing|number of violations' $(FLOW_BUILD)/detail_route.log > $@
+$(FLOW_BUILD)/5_route.png: $(ROUTE_ODB)
+	rm -f $(FLOW_BUILD)/5_route*.png
 	$(call ROUTE_PICTURE,5_route)
-	test -s $(FLOW_BUILD)/5_route.png
+	test -s $@
 
 # fill, extraction and final timing
-final: $(FINAL_ODB)
+final: $(FINAL_ODB) $(FLOW_BUILD)/6_final.png
 $(FINAL_ODB): $(FLOW_BUILD)/final.stamp | $(ROUTE_ODB)
-	rm -f $(FLOW_BUILD)/6_final*.png
 	$(STAGE_TIME) -o $(FLOW_BUILD)/final.time $(STAGE_OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1
+$(FLOW_BUILD)/6_final.png: $(FINAL_ODB)
+	rm -f $(FLOW_BUILD)/6_final*.png
 	$(call ROUTE_PICTURE,6_final)
-	test -s $(FLOW_BUILD)/6_final.png
+	test -s $@
 	grep -E '^final_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns' $(FLOW_BUILD)/reports/final_timing.txt
 
 # GDS
@@ -187,10 +196,10 @@ $(FINAL_GDS): $(FLOW_BUILD)/gds.stamp | $(FINAL_ODB)
 		--output $(FLOW_BUILD)/gds/klayout.lyt --reference-dir $(FLOW_BUILD) \
 		--lef-files $(FLOW_BUILD)/gds/klayout_tech.lef $(CELL_LEFS) $(MACRO_LEFS)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tile_prefetch -rd in_def=$(FLOW_BUILD)/6_final.def \
-		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@.new \
+		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(FLOW_BUILD)/gds/6_final.gds \
 		-rd tech_file=$(FLOW_BUILD)/gds/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/gds.log 2>&1
 	if grep -i -E 'warn.*(lef|via)|error' $(FLOW_BUILD)/gds.log | grep -v -i 'GDS_ALLOW_EMPTY'; then exit 1; fi
-	mv $@.new $@
+	mv $(FLOW_BUILD)/gds/6_final.gds $@
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early

@@ -13,11 +13,14 @@ file mkdir $reports
 set summary [open $reports/grt_timing.txt w]
 
 # layers and capacity
-# M2 carries most pin access and the M1-M2 rails' vias, and M3 the rest, so
-# the router sees less of them. The reserved M7 tracks are blockages already.
+# M2 carries most pin access and the rails' vias, so the router sees less of
+# it than of the layers above. On the unstitched clock-tree database an M2
+# adjustment of 0.45 and 0.3 on M3 still overflowed after 12 extra passes, so
+# the values stay near the platform's 0.25. The reserved M7 tracks are
+# blockages already.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 
 # route

@@ -26,7 +26,5 @@ summarize_clocks $prefix $summary $reports
 summarize_macro_clocks $prefix $summary
 flush $summary
 summarize_timing $prefix $summary $reports
-foreach corner {slow fast} {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner > $reports/${prefix}_electrical_$corner.txt
-}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${prefix}_electrical.txt
 close $summary

@@ -42,5 +42,23 @@ Timing figures are at the slow corner before the clock tree, with estimated para
      - n/a
      - n/a
      - 12,182 um2 cells, 8,696 um2 macros
+   * - ``route_1`` learning run (unstitched placement of 958fca6)
+     - clock tree with repair
+     - -0.9 ps (slow), +201.1 ps (fast)
+     - +63.5 ps (slow), +170.0 ps (fast)
+     - -0.9 ps (slow, gpu_clk)
+     - +12.1 ps (fast, gpu_clk)
+     - not routed
+     - not routed
+     - not measured
+   * - ``route_1`` stitched run
+     - clock tree repair, still running
+     - not measured
+     - not measured
+     - not measured
+     - -181.9 ps before repair
+     - not routed
+     - not routed
+     - 13,121 um2 cells and taps before repair, 8,696 um2 macros
 
 ``place_3`` is ``.ci/run`` on a clean checkout of commit c3e2388 (register-driven line-state reset, one-hot loader view), in 52 min 51 s with the bench and mutants: 73,443 placed cells and 7,455 taps, 50.9% utilization, SLVT 12.1%, floorplan check and early sign-off passed. It shared the machine with two other placements, so its stage times are not comparable.

@@ -1,0 +1,161 @@
+First clock tree and routing run
+================================
+
+The flow was extended past placement with the project's clock tree, scan shift hold, global route, detailed route, fill, extraction and GDS stages (``flow/cts.tcl``, ``flow/cts_repair.tcl``, ``flow/shift_hold.tcl``, ``flow/global_route.tcl``, ``flow/detail_route.tcl``, ``flow/final.tcl`` and the ``gds`` target of ``flow/flow.mk``).
+Two runs are recorded here.
+The learning run took the unstitched placement of commit 958fca6 through the clock tree in ``build/route_exp3`` on 4 threads.
+The stitched run took the working tree with the stitched scan chains and the spread scan pins from the floorplan on (``make place``, then ``make cts``, 8 threads) in ``build/tile_prefetch``.
+
+Clock tree
+----------
+
+The tree is built by ``clock_tree_synthesis`` from LVT ``BUFx12_ASAP7_75t_L`` buffers, with clock wires estimated on M5 (``set_wire_rc -clock -layer M5``).
+The tree builder puts the 580 clock gates on a tree of their own (516 on gpu_clk, 64 on fabric_clk) and balances it against the register tree.
+On the first tree this left a chain of six delay buffers ahead of the root of the gpu_clk register tree, and the ungated registers arrived about 240 ps after the clock pins of the clock gates that they enable::
+
+   26.0  241.3 ^ delaybuf_43_gpu_clk/Y (BUFx12_ASAP7_75t_L)
+   24.8  266.1 ^ clkbuf_regs_0_gpu_clk/Y (BUFx12_ASAP7_75t_L)
+   ...
+    0.4  547.9 ^ u_miss_tracker.valid[0]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+   ...
+    5.6 1482.5 ^ u_miss_tracker.g_payload[23].u_gate.gate/CLK (ICGx1_ASAP7_75t_L)
+   ...
+         -169.6   slack (VIOLATED)
+
+Before any repair, 430 slow-corner endpoints failed setup, worst -169.6 ps.
+``flow/cts.tcl`` now removes that chain after the tree is built.
+With it removed, the worst setup slack before repair was -69.1 ps, and repair closed it (learning run below).
+``clock_tree_synthesis -delay_buffer_derate 0`` was also tried and still inserted the same 45 delay buffers.
+
+The fourteen SRAM clock pins (twelve on gpu_clk, the two write clocks of the return memories on fabric_clk) are disconnected before the tree is built.
+Each is then driven by its own ``BUFx4_ASAP7_75t_L`` placed beside the macro, fed from the ungated tree net (or, for fabric_clk, the clock port's net) whose measured arrival puts the pin closest to 50 ps ahead of the register mean at the fast corner.
+The feed is chosen again in up to four measured rounds.
+
+Learning run, unstitched placement
+----------------------------------
+
+Figures are at estimated placement parasitics, from ``build/route_exp3/reports/cts_timing.txt`` (``flow/stage_report.tcl``) and ``cts_repair.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - gpu_clk insertion delay, mean of 15,258 register clock pins
+     - 445.0 ps
+     - 274.1 ps
+   * - gpu_clk spread of register arrivals
+     - 157.9 ps
+     - 94.9 ps
+   * - fabric_clk insertion delay, mean of 950 register clock pins
+     - 212.5 ps
+     - 116.9 ps
+   * - fabric_clk spread
+     - 14.8 ps
+     - 8.6 ps
+   * - SRAM clock lead over the register mean, 14 pins
+     - 75.5 to 104.9 ps
+     - 39.9 to 68.3 ps
+   * - gpu_clk setup WNS
+     - -0.9 ps (one endpoint)
+     - +201.1 ps
+   * - fabric_clk setup WNS
+     - +63.5 ps
+     - +170.0 ps
+   * - gpu_clk hold WNS
+     - +17.8 ps
+     - +12.1 ps
+   * - fabric_clk hold WNS
+     - +44.3 ps
+     - +15.3 ps
+
+Setup repair fixed 405 endpoints with 45 resized cells and one buffer in 303 s.
+Hold repair (15 ps margin, both corners loaded) found 2,617 endpoints and inserted 996 hold buffers in 254 s.
+The global route of this database was stopped after 25 minutes in the router's extra overflow iterations, because its scan enable was still one 16,789-pin net, so no routing figure comes from it.
+
+The clock tree picture of the learning run (tree cells, registers and macros, scaled down) is ``runs/route_1_cts_learning.png``.
+
+.. image:: route_1_cts_learning.png
+   :width: 300
+
+Stitched run
+------------
+
+``make place`` ran the floorplan with the scan pins of each chain in one of 16 slots along the west edge, the grid, scan flop replacement, timing-driven global placement (1,321 s), the scan stitch (16 chains of 1,013 flip-flops, one lockup latch, 26,057 um of chain wire, 88 s) and detailed placement (27 s), from 02:57 to 03:24 UTC.
+``make cts`` started at 03:28.
+The tree stage took 596 s and removed five delay buffers ahead of the gpu_clk register tree.
+Before repair, at estimated parasitics, the worst setup slack over both corners was -72.5 ps and the worst hold slack -181.9 ps.
+Setup repair fixed 367 endpoints in 290 s.
+
+Hold repair then found 11,752 endpoints within its 15 ps margin.
+Without margin, 4,224 endpoints failed hold, 2,941 of them scan inputs (worst -181.9 ps, total -63.4 ns) and 1,265 data inputs (worst -82.9 ps)::
+
+  [INFO RSZ-0046] Found 11752 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -181.880 | -72462.766 | u_fill_unit.g_hold[0].data[6]$_DFF_P_/SI
+
+A chain link runs from one flip-flop's QN straight to the next one's SI with no logic between them.
+It fails wherever the next flip-flop is clocked later in the tree, and register arrivals spread by about 158 ps at the slow corner.
+The stitch orders each chain by location only.
+An order that never steps to a later branch of the tree, or chains cut at clock-gate boundaries, would remove most of these repairs.
+That change was not made in this run.
+
+The clock-tree repair was then changed to mend scan-input hold from one timing pass before ``repair_timing -hold`` treats the rest.
+Its first round found 9,336 scan inputs under the 15 ps margin and placed 13,300 buffers (``BUFx2_ASAP7_75t_R``) in 11 s, and the second found 1,843 more, for 15,164 buffers in all (``build/tile_prefetch/cts_repair.log``).
+Three more rounds brought the total to 15,343 scan-input buffers with no scan input left under the margin, and ``repair_timing -hold`` then found 2,419 endpoints and inserted 986 hold buffers in 139 s.
+Of the 16,847 cells added by hold repair in all, 15,926 lie on gpu_clk paths and 921 on fabric_clk paths (``build/tile_prefetch/reports/cts_repair.txt``).
+After detailed placement the worst slack over both corners was +2.10 ps for setup and +7.73 ps for hold, at estimated parasitics.
+The stage report (``flow/stage_report.tcl``, estimated parasitics read back from ``4_cts_slow.spef`` and ``4_cts_fast.spef``) gives, in ``build/tile_prefetch/reports/cts_timing.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - gpu_clk insertion delay, register mean
+     - 441.1 ps
+     - 272.1 ps
+   * - gpu_clk spread of register arrivals
+     - 164.2 ps
+     - 124.2 ps
+   * - fabric_clk insertion delay, register mean
+     - 212.4 ps
+     - 116.8 ps
+   * - fabric_clk spread
+     - 24.3 ps
+     - 10.4 ps
+   * - SRAM clock lead over the register mean, 14 pins
+     - 72.5 to 112.0 ps
+     - 40.6 to 71.6 ps
+   * - gpu_clk setup WNS, TNS
+     - +2.1 ps, 0
+     - +209.4 ps, 0
+   * - fabric_clk setup WNS, TNS
+     - +117.3 ps, 0
+     - +196.6 ps, 0
+   * - gpu_clk hold WNS, TNS
+     - +11.2 ps, 0
+     - +7.7 ps, 0
+   * - fabric_clk hold WNS, TNS
+     - +37.2 ps, 0
+     - +12.8 ps, 0
+
+The stitched run had not reached global route when this record was written, so no routed figure exists yet.
+
+Not run
+-------
+
+At the time of writing, none of these had run on the stitched design: the scan shift hold stage, global route, detailed route, fill, extraction, the GDS merge and ``signoff run``.
+Global route ran on the learning database only and was stopped as described above, so no overflow or congestion figure exists.
+The stage scripts after the clock tree were checked only as far as they ran: ``flow/shift_hold.tcl`` on the learning database (31 hold buffers in shift mode, 11 s), ``flow/final.tcl`` up to extraction on an unrouted copy of that database (it placed 584,143 fillers once fillers of all three threshold voltages were given, after ``DPL-0050 No fillers found for RVTN``), and the GDS merge and its log check on the stitched placed DEF.
+The log check failed when the technology file's LEF paths were counted from another folder (``Warning: Cannot determine routing layers for via: VIA23_1_3_36_36``) and passed with the DEF's own folder.
+
+Outline at 52% utilization
+--------------------------
+
+``flow/outline.tcl`` gives the portrait 3:2 core that puts standard cells, taps and macros at 52% of the core, with fill left out.
+On the stitched clock-tree database before repair (``build/tile_prefetch/4_1_tree.odb``: 13,121 um2 of cells and taps, 8,696 um2 of macros) it gives a core of 167.184 x 250.830 um (41,935 um2, height over width 1.500, 52.03%) and a die of 171.504 x 255.150 um (43,759 um2).
+The present core of 41,055 um2 would be at 53.1%.
+The 15,164 scan-input buffers alone add 1,105 um2 (0.0729 um2 each), and the hold repair adds more, so the figure must be taken again from ``6_final.odb`` (``OUTLINE_STAGE=6_final``) before the outline is fixed.
+With the scan-input buffers counted and nothing else added, the same rule gives a core of about 171.504 x 257.310 um (44,130 um2, 51.9%), which is an estimate by hand and not a run of the script.
