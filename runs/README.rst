@@ -1,7 +1,7 @@
 Runs
 ====
 
-Timing figures are at the slow corner before the clock tree, with estimated parasitics, so they are estimates.
+Timing figures are with estimated parasitics, so they are estimates. The placement runs are at the slow corner with ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -52,13 +52,13 @@ Timing figures are at the slow corner before the clock tree, with estimated para
      - not routed
      - not measured
    * - ``route_1`` stitched run
-     - clock tree repair, still running
-     - not measured
-     - not measured
-     - not measured
-     - -181.9 ps before repair
+     - global route (before its repair)
+     - +2.1 ps after the tree, -84.2 ps at global route (slow)
+     - +117.3 ps after the tree, +109.5 ps at global route (slow)
+     - -24.8 ns at global route (slow, gpu_clk)
+     - +7.7 ps after the tree, -33.1 ps at global route (fast, gpu_clk); shift mode +14.4 ps after the tree (fast)
+     - 0 on every layer
      - not routed
-     - not routed
-     - 13,121 um2 cells and taps before repair, 8,696 um2 macros
+     - 14,351 um2 cells and taps after repair, 8,696 um2 macros
 
 ``place_3`` is ``.ci/run`` on a clean checkout of commit c3e2388 (register-driven line-state reset, one-hot loader view), in 52 min 51 s with the bench and mutants: 73,443 placed cells and 7,455 taps, 50.9% utilization, SLVT 12.1%, floorplan check and early sign-off passed. It shared the machine with two other placements, so its stage times are not comparable.

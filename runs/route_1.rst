@@ -141,12 +141,43 @@ The stage report (``flow/stage_report.tcl``, estimated parasitics read back from
      - +37.2 ps, 0
      - +12.8 ps, 0
 
-The stitched run had not reached global route when this record was written, so no routed figure exists yet.
+The shift-hold stage (``flow/shift_hold.tcl``, ``constraints/shift.sdc``) then added 111 hold buffers and left shift-mode hold at +38.0 ps at the slow corner and +14.4 ps at the fast one (``build/tile_prefetch/reports/shift_hold.txt``).
+The database then holds 94,978 standard cells and 7,455 taps (16,440 of the cells are hold buffers), with SLVT at 9.9% of the cells and 56.1% utilization on the 165.46 x 248.13 um core.
+
+The picture of the stitched clock-tree database (``runs/route_1_cts.png``) shows the most densely packed patches in the north-west quarter. Which cells they hold was not read.
+
+.. image:: route_1_cts.png
+   :width: 300
+
+Global route (``flow/global_route.tcl``, 384 s at 8 threads) ended with no overflow on any layer after 12 of its 50 extra iterations, and 984,889 um of wire on 94,984 nets::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              786657        297441           37.81%             0 /  0 /  0
+  M3             1178177        587238           49.84%             0 /  0 /  0
+  M4             1005963        222057           22.07%             0 /  0 /  0
+  M5             1086864        230211           21.18%             0 /  0 /  0
+  M6              794880         69464            8.74%             0 /  0 /  0
+  M7              564403         12891            2.28%             0 /  0 /  0
+  Total          5416944       1419302           26.20%             0 /  0 /  0
+
+With parasitics estimated from the global routes and before repair (``build/tile_prefetch/reports/grt_timing.txt``), gpu_clk setup fell to -84.2 ps at the slow corner (878 endpoints, TNS -24.8 ns), and gpu_clk hold at the fast corner to -33.1 ps (92 endpoints).
+fabric_clk kept +109.5 ps of setup and +12.2 ps of hold.
+The worst path loses most of its margin to the tree, not to its logic::
+
+    518.5  518.5   clock network delay (propagated)      launch, u_fill_unit.g_hold[1].entry[0]
+     75   69.9   60.4   37.6  634.8 v place7755/Y (BUFx10_ASAP7_75t_SL)
+      1    0.7   26.2  174.4  809.2 v _080594_/Y (OA211x2_ASAP7_75t_R)
+                            1577.4   data arrival time   at u_return_crossing.pop_beat[36]/D
+                      368.2 1544.2   clock network delay (propagated)      capture
+                             -84.2   slack (VIOLATED)
+
+The capture flip-flop is clocked 150 ps before the launch flip-flop, about the spread of the gpu_clk register arrivals.
+The repair after global route was running when this record was last written.
 
 Not run
 -------
 
-At the time of writing, none of these had run on the stitched design: the scan shift hold stage, global route, detailed route, fill, extraction, the GDS merge and ``signoff run``.
+The repair after global route, detailed route, fill, extraction, the GDS merge and ``signoff run`` had not finished on the stitched design when this record was written.
 Global route ran on the learning database only and was stopped as described above, so no overflow or congestion figure exists.
 The stage scripts after the clock tree were checked only as far as they ran: ``flow/shift_hold.tcl`` on the learning database (31 hold buffers in shift mode, 11 s), ``flow/final.tcl`` up to extraction on an unrouted copy of that database (it placed 584,143 fillers once fillers of all three threshold voltages were given, after ``DPL-0050 No fillers found for RVTN``), and the GDS merge and its log check on the stitched placed DEF.
 The log check failed when the technology file's LEF paths were counted from another folder (``Warning: Cannot determine routing layers for via: VIA23_1_3_36_36``) and passed with the DEF's own folder.
@@ -155,7 +186,26 @@ Outline at 52% utilization
 --------------------------
 
 ``flow/outline.tcl`` gives the portrait 3:2 core that puts standard cells, taps and macros at 52% of the core, with fill left out.
-On the stitched clock-tree database before repair (``build/tile_prefetch/4_1_tree.odb``: 13,121 um2 of cells and taps, 8,696 um2 of macros) it gives a core of 167.184 x 250.830 um (41,935 um2, height over width 1.500, 52.03%) and a die of 171.504 x 255.150 um (43,759 um2).
-The present core of 41,055 um2 would be at 53.1%.
-The 15,164 scan-input buffers alone add 1,105 um2 (0.0729 um2 each), and the hold repair adds more, so the figure must be taken again from ``6_final.odb`` (``OUTLINE_STAGE=6_final``) before the outline is fixed.
-With the scan-input buffers counted and nothing else added, the same rule gives a core of about 171.504 x 257.310 um (44,130 um2, 51.9%), which is an estimate by hand and not a run of the script.
+On the stitched clock-tree database after repair (``OUTLINE_STAGE=4_cts``: 14,351.5 um2 of cells and taps, 8,695.5 um2 of macros, 56.14% of the present 41,054.6 um2 core) it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Core
+     - Die
+   * - width x height
+     - 171.936 x 257.850 um
+     - 176.256 x 262.170 um
+   * - area
+     - 44,333.7 um2
+     - 46,209.0 um2
+   * - height over width
+     - 1.4997
+     -
+   * - utilization
+     - 51.99%
+     -
+
+This is taken from the clock-tree database, not from a routed one, since no routed database exists yet.
+The rerun with that core (``make build/outline52/5_1_grt.odb FLOW_BUILD=build/outline52 CORE_OUTLINE="171.936 257.850"``) ran its floorplan (``core 171.936 x 257.850 um``) and had reached global placement at the landing, so whether it routes is not shown.

@@ -4,29 +4,32 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status: not signed off.** Every RTL unit and the top are written, and the testbench's twelve runs pass on the RTL with the mutant bars met. The full design has been synthesized at the slow corner and placed on the planned floorplan with positive setup slack in both clocks (estimated, before the clock tree). There are no scan chains, clock trees, routing or GDS yet, so most sign-off checks have not run.
+**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. The design is synthesized, placed with 16 stitched scan chains, and has clock trees that meet setup and hold at both corners on estimated parasitics (run `route_1`). Routing, fill, GDS and a whole sign-off run (`make signoff`) have not been made yet, so the routed and electrical sign-off checks have no figures.
 
 ![placed design, run place_2](runs/place_2.png)
 
 ## Targets and results
 
-Placement figures come from run `place_2` at commit 50e6266 (see `runs/place_2.rst`; the CI check of commit c3e2388, `place_3`, gave gpu_clk +3.0 ps, fabric_clk +63.5 ps and 73,443 cells); they are at the slow corner with estimated parasitics and ideal clocks, and every SRAM has a typical view only, so they are estimates. Bench figures come from `make test` at commit c3e2388.
+Clock-tree figures come from the stitched run of `route_1` (see `runs/route_1.rst`), at estimated parasitics, and every SRAM has a typical view only, so they are estimates. Bench, coverage and mutant figures come from `make test` at commit d6691e0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| gpu_clk setup, WNS | 0 ps at SS, 35 ps uncertainty | +8.9 ps after placement | `place_2` |
-| fabric_clk setup, WNS | 0 ps at SS, 50 ps uncertainty | +73.0 ps after placement | `place_2` |
-| hold | 0 ps at SS and FF, 8 ps uncertainty | +20.1 ps at SS with ideal clocks; FF not run | `place_2` |
+| gpu_clk setup, WNS | 0 ps at SS and FF, 35 ps uncertainty | +2.1 ps at SS, +209.4 ps at FF after the clock tree | `route_1` |
+| fabric_clk setup, WNS | 0 ps at SS and FF, 50 ps uncertainty | +117.3 ps at SS, +196.6 ps at FF | `route_1` |
+| hold, functional mode | 0 ps at SS and FF, 8 ps uncertainty | gpu_clk +11.2 / +7.7 ps, fabric_clk +37.2 / +12.8 ps (SS / FF) | `route_1` |
+| hold, shift mode | 0 ps | +38.0 ps at SS, +14.4 ps at FF | `route_1` |
 | fill bandwidth (`bench_fill_mbytes_per_s`) | at least 6,800 MB/s | 6,818.7 MB/s at 36 tracker entries | `make test`, run `workload` |
 | hit latency (`bench_max_hit_latency_cycles`) | at most 6 cycles | 5 cycles | `make test`, runs `hit_burst`, `fabric_reset` |
 | hit burst rate (`bench_min_hit_burst_rate_pct`) | 100% | 100% | `make test`, run `hit_burst` |
-| mutants | 26 of 30 overall, 14 of 20 in control logic | 27 of 30, 17 of 20 | `make test` |
-| utilization | 52%, portrait 3:2 | 51.0%, 165.02 x 247.59 um core, height over width 1.50 | `place_2` |
-| SLVT share | at most 35% of cells | 11.8% | `place_2` |
+| coverage | 90% of lines and of branches | 99.5% and 99.4%, 100% with the one exclusion | `make test` |
+| mutants | 26 of 30 overall, 14 of 20 in control logic | 27 of 30, 18 of 20 | `make test` |
+| utilization | 52%, portrait 3:2 | 51.1% after placement, 56.1% after the clock tree and hold repair, on a 165.46 x 248.13 um core | `make test`, `route_1` |
+| SLVT share | at most 35% of cells | 12.0% after placement, 9.9% after the clock tree | `make test`, `route_1` |
 | static IR drop | at most 3% per rail | not run | none |
-| instances | about 50,000 (ceiling 100,000) | 73,539 placed standard cells and 7,445 taps | `place_2` |
+| instances | about 50,000 (ceiling 100,000) | 73,490 synthesized; 94,978 standard cells and 7,455 taps after the clock tree, 16,440 of them hold buffers | `make test`, `route_1` |
 
-The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,488 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
+The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,490 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
+Most hold buffers sit on scan inputs: the chains are ordered by location while the gpu_clk register arrivals spread by 164 ps, so a chain often steps to a flip-flop that is clocked later.
 
 ## Layout of the repository
 
@@ -39,6 +42,10 @@ The planned 50,000 instances are out of reach at any tracker size: the synthesiz
 | `tb/` | testbench and reference model |
 | `signoff/` | sign-off configuration, locked limits, open items (`pending`) |
 | `runs/` | run table and run records |
+| `flow/` | ORFS synthesis settings and the project's Tcl stages |
+| `constraints/` | SDC of the functional and shift modes |
+| `scripts/` | the project's own layout, ECO, scan and reset checks |
+| `tests/` | broken inputs and benches for those checks |
 
 ## Tools
 
