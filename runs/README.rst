@@ -52,12 +52,12 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - not routed
      - not measured
    * - ``route_1`` stitched run
-     - global route (before its repair)
-     - +2.1 ps after the tree, -84.2 ps at global route (slow)
-     - +117.3 ps after the tree, +109.5 ps at global route (slow)
-     - -24.8 ns at global route (slow, gpu_clk)
-     - +7.7 ps after the tree, -33.1 ps at global route (fast, gpu_clk); shift mode +14.4 ps after the tree (fast)
-     - 0 on every layer
+     - global route with repair; detailed route started
+     - -3.1 ps (slow), +173.2 ps (fast)
+     - +109.5 ps (slow), +192.3 ps (fast)
+     - -10.6 ps (slow, gpu_clk, 5 endpoints)
+     - +13.2 ps (fast, gpu_clk); shift mode +14.4 ps after the tree (fast)
+     - 0 on every layer before repair (not reported after the incremental reroutes)
      - not routed
      - 14,351 um2 cells and taps after repair, 8,696 um2 macros
 

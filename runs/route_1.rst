@@ -172,12 +172,47 @@ The worst path loses most of its margin to the tree, not to its logic::
                              -84.2   slack (VIOLATED)
 
 The capture flip-flop is clocked 150 ps before the launch flip-flop, about the spread of the gpu_clk register arrivals.
-The repair after global route was running when this record was last written.
+Repair on the global-route estimates (``repair_design``, then ``repair_timing`` for setup with 208 resized cells and 32 buffers, then hold with 1,109 buffers, each followed by incremental global route) left, in ``build/tile_prefetch/reports/grt_timing.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - gpu_clk setup WNS, TNS
+     - -3.1 ps, -10.6 ps (5 endpoints)
+     - +173.2 ps, 0
+   * - fabric_clk setup WNS
+     - +109.5 ps
+     - +192.3 ps
+   * - gpu_clk hold WNS
+     - +20.7 ps
+     - +13.2 ps
+   * - fabric_clk hold WNS
+     - +40.2 ps
+     - +15.0 ps
+   * - gpu_clk insertion delay, register mean and spread
+     - 459.3 ps, 190.3 ps
+     - 285.3 ps, 148.8 ps
+   * - fabric_clk insertion delay, register mean and spread
+     - 220.5 ps, 28.1 ps
+     - 121.5 ps, 13.9 ps
+   * - antenna violations (check_antennas)
+     - 0
+     -
+
+The congestion picture of the routed estimate (``runs/route_1_grt_congestion.png``) shows the fullest cells in the north-west quarter, near the dense patches of the placement. The incremental reroutes after repair print no overflow figure, so none is claimed for them.
+
+.. image:: route_1_grt_congestion.png
+   :width: 300
+
+Detailed route started at about 06:20 on 12 threads (``make gds DRT_THREADS=12``) and had not finished when this record was last written.
 
 Not run
 -------
 
-The repair after global route, detailed route, fill, extraction, the GDS merge and ``signoff run`` had not finished on the stitched design when this record was written.
+Detailed route, fill, extraction, the GDS merge and ``signoff run`` had not finished on the stitched design when this record was written.
 Global route ran on the learning database only and was stopped as described above, so no overflow or congestion figure exists.
 The stage scripts after the clock tree were checked only as far as they ran: ``flow/shift_hold.tcl`` on the learning database (31 hold buffers in shift mode, 11 s), ``flow/final.tcl`` up to extraction on an unrouted copy of that database (it placed 584,143 fillers once fillers of all three threshold voltages were given, after ``DPL-0050 No fillers found for RVTN``), and the GDS merge and its log check on the stitched placed DEF.
 The log check failed when the technology file's LEF paths were counted from another folder (``Warning: Cannot determine routing layers for via: VIA23_1_3_36_36``) and passed with the DEF's own folder.

@@ -4,20 +4,21 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. The design is synthesized, placed with 16 stitched scan chains, and has clock trees that meet setup and hold at both corners on estimated parasitics (run `route_1`). Routing, fill, GDS and a whole sign-off run (`make signoff`) have not been made yet, so the routed and electrical sign-off checks have no figures.
+**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. The design is synthesized, placed with 16 stitched scan chains, and is globally routed with no overflow, 3.1 ps short of gpu_clk setup at the slow corner on estimated parasitics (run `route_1`). Detailed routing, fill, GDS and a whole sign-off run (`make signoff`) have not been made yet, so the routed and electrical sign-off checks have no figures.
 
 ![placed design, run place_2](runs/place_2.png)
 
 ## Targets and results
 
-Clock-tree figures come from the stitched run of `route_1` (see `runs/route_1.rst`), at estimated parasitics, and every SRAM has a typical view only, so they are estimates. Bench, coverage and mutant figures come from `make test` at commit d6691e0.
+Clock-tree and global-route figures come from the stitched run of `route_1` (see `runs/route_1.rst`), at estimated parasitics, and every SRAM has a typical view only, so they are estimates. Bench, coverage and mutant figures come from `make test` at commit d6691e0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| gpu_clk setup, WNS | 0 ps at SS and FF, 35 ps uncertainty | +2.1 ps at SS, +209.4 ps at FF after the clock tree | `route_1` |
-| fabric_clk setup, WNS | 0 ps at SS and FF, 50 ps uncertainty | +117.3 ps at SS, +196.6 ps at FF | `route_1` |
-| hold, functional mode | 0 ps at SS and FF, 8 ps uncertainty | gpu_clk +11.2 / +7.7 ps, fabric_clk +37.2 / +12.8 ps (SS / FF) | `route_1` |
-| hold, shift mode | 0 ps | +38.0 ps at SS, +14.4 ps at FF | `route_1` |
+| gpu_clk setup, WNS | 0 ps at SS and FF, 35 ps uncertainty | -3.1 ps at SS (5 endpoints), +173.2 ps at FF after global route and repair | `route_1` |
+| fabric_clk setup, WNS | 0 ps at SS and FF, 50 ps uncertainty | +109.5 ps at SS, +192.3 ps at FF after global route | `route_1` |
+| hold, functional mode | 0 ps at SS and FF, 8 ps uncertainty | gpu_clk +20.7 / +13.2 ps, fabric_clk +40.2 / +15.0 ps (SS / FF) after global route | `route_1` |
+| global route overflow | none before detailed routing | 0 on every layer (before the repair and its incremental reroutes) | `route_1` |
+| hold, shift mode | 0 ps | +38.0 ps at SS, +14.4 ps at FF after the clock tree | `route_1` |
 | fill bandwidth (`bench_fill_mbytes_per_s`) | at least 6,800 MB/s | 6,818.7 MB/s at 36 tracker entries | `make test`, run `workload` |
 | hit latency (`bench_max_hit_latency_cycles`) | at most 6 cycles | 5 cycles | `make test`, runs `hit_burst`, `fabric_reset` |
 | hit burst rate (`bench_min_hit_burst_rate_pct`) | 100% | 100% | `make test`, run `hit_burst` |
