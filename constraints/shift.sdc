@@ -18,11 +18,14 @@ source [file join [file dirname [info script]] common.sdc]
 # cross-clock data inputs
 # With the scan enable at 1 every scan flop takes its SI input, so a path from
 # one clock into the D input of a scan flop of the other clock carries no data
-# in shift. Only those D inputs are excluded. The SI inputs and the lockup
-# latches, which carry the chains from one tree to the other, stay timed.
+# in shift. Those paths keep the functional bound of one gpu_clk period
+# without clock latency and lose only their hold check, which the two trees'
+# different insertion delays would fail. The SI inputs and the lockup latches, which carry the
+# chains from one tree to the other, stay timed.
 foreach {launch capture} {gpu_clk fabric_clk fabric_clk gpu_clk} {
   set data_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" [all_registers -clock $capture -cells]] -filter "lib_pin_name == D"]
-  set_false_path -from [get_clocks $launch] -to $data_inputs
+  set_max_delay 1176 -ignore_clock_latency -from [get_clocks $launch] -to $data_inputs
+  set_false_path -hold -from [get_clocks $launch] -to $data_inputs
 }
 
 # loads

@@ -141,7 +141,7 @@ The stage report (``flow/stage_report.tcl``, estimated parasitics read back from
      - +37.2 ps, 0
      - +12.8 ps, 0
 
-The shift-hold stage (``flow/shift_hold.tcl``, ``constraints/shift.sdc``) then added 111 hold buffers and left shift-mode hold at +38.0 ps at the slow corner and +14.4 ps at the fast one (``build/tile_prefetch/reports/shift_hold.txt``).
+The shift-hold stage (``flow/shift_hold.tcl``, ``constraints/shift.sdc`` in the form of commit 9b14432, where the cross-clock D inputs had a full false path) then added 111 hold buffers and left shift-mode hold at +38.0 ps at the slow corner and +14.4 ps at the fast one (``build/tile_prefetch/reports/shift_hold.txt``).
 The database then holds 94,978 standard cells and 7,455 taps (16,440 of the cells are hold buffers), with SLVT at 9.9% of the cells and 56.1% utilization on the 165.46 x 248.13 um core.
 
 The picture of the stitched clock-tree database (``runs/route_1_cts.png``) shows the most densely packed patches in the north-west quarter. Which cells they hold was not read.
@@ -211,6 +211,9 @@ Detailed route started at about 06:20 on 12 threads (``make gds DRT_THREADS=12``
 
 Not run
 -------
+
+Sign-off's early run refused that false path (constrained: a crossing without a bound), so the committed ``shift.sdc`` keeps the functional bound of 1,176 ps without clock latency on those paths and drops only their hold check. The hold repair of shift mode is the same under both forms, and this run was not repeated with the second.
+
 
 Detailed route, fill, extraction, the GDS merge and ``signoff run`` had not finished on the stitched design when this record was written.
 Global route ran on the learning database only and was stopped as described above, so no overflow or congestion figure exists.
