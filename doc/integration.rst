@@ -75,6 +75,8 @@ The static drop budget of the block is 3% of 0.63 V; the top's own drop adds to 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced within one flip-flop.
-The chain order and the inversion of each element are written with the netlist, since the kit's scan flip-flop has only an inverting output.
-In shift mode both clocks run at 100 MHz and are timed together.
+Sixteen chains of 1,013 flip-flops run from ``scan_in[i]`` to ``scan_out[i]`` (run ``route_1``).
+Each pair of scan pins lies in its own slot of the west edge, and chain ``i`` takes the band of flip-flops at the height of its slot.
+The fabric_clk flip-flops come first in the chain order, and the one chain that passes to gpu_clk flip-flops does so through a lockup latch (``scan_lockup_*``).
+The chain order and the inversion of each element are written with the netlist in ``scan_chains.txt``, since the kit's scan flip-flop has only an inverting output.
+In shift mode both clocks run at 100 MHz and are timed together, ``scan_en`` is held at 1, and ``scan_out`` carries each chain's last flip-flop in every mode.
