@@ -25,7 +25,10 @@ own-checks-final: check-layout
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_ODB)
 	$(MAKE) --no-print-directory scan-shift
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory -k own-checks-final; echo "own checks exit $$?" > build/own_checks.status
-	signoff run $(CONFIG) --out build/signoff/full
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full
 	cat build/own_checks.status; grep -qx 'own checks exit 0' build/own_checks.status

@@ -1,5 +1,8 @@
 include = "signoff/tile_prefetch.limits.toml"
 design = "design.json"
+# About 100,000 placed cells: every tool of a whole run gets four times its
+# usual time-out.
+patience = 4
 
 [files]
 synth = "build/tile_prefetch/1_synth.v"
@@ -89,3 +92,11 @@ reason = "synthesis merges arcache bits 1:0 with arburst bit 0, which reset to 0
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock's flops to the other's, transparent while the clock is low"
+
+# power and static drop
+# The requirements judge static drop at the slow corner and state a power for
+# each macro type, which is added to each instance of that type.
+[power]
+mode = "func"
+corner = "SS"
+macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 3.0, fakeram_256x64 = 1.5, fakeregfile_64x64 = 1.5, fakeram7_64x28 = 0.8 }
