@@ -29,9 +29,12 @@ ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR
 	NUM_CORES=$(FLOW_THREADS) TMPDIR=/tmp \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
-# CORE_OUTLINE (core width and height in um) replaces the core that the
-# floorplan derives from the synthesized area.
-CORE_OUTLINE ?=
+# core outline
+# The core is fixed at the portrait 3:2 outline that gives 52% utilization on
+# the globally routed database of run route_1 (14,447.0 um2 of cells and taps,
+# 8,695.5 um2 of macros). CORE_OUTLINE= (empty) on make's command line lets the
+# floorplan derive the core from the synthesized area instead.
+CORE_OUTLINE ?= 172.368 258.660
 STAGE_ENV = env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) CORE_OUTLINE="$(CORE_OUTLINE)"
 STAGE_OPENROAD = $(STAGE_ENV) $(OPENROAD) -no_init -exit
 STAGE_TIME = /usr/bin/time -f '%e s'

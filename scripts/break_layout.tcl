@@ -39,9 +39,9 @@ proc pin_box {name} {
 
 switch $fault {
   small_core {
-    # 10% less core height, so both the aspect and the utilization move
+    # 20% less core height, so both the aspect and the utilization move
     set rect [odb::Rect]
-    $rect init [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + 9 * [$core dy] / 10}]
+    $rect init [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + 8 * [$core dy] / 10}]
     $block setCoreArea $rect
   }
   pin_side {

@@ -4,6 +4,7 @@ proc setting {name default} {
 
 set database [setting LAYOUT_DB build/tile_prefetch/6_final.odb]
 set limits_file [setting LAYOUT_LIMITS signoff/tile_prefetch.limits.toml]
+set stage [setting LAYOUT_STAGE final]
 source [setting FLOW_SETTINGS flow/settings.tcl]
 source scripts/layout_limits.tcl
 
@@ -122,11 +123,21 @@ foreach inst [$block getInsts] {
 }
 
 # utilization
+# Before the clock tree and the hold repair, which add about a sixth of the
+# cell area on this design, the core may be emptier than at the end, so a
+# placed database is held to the upper bound only.
 set utilization [expr {($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
-report utilization [expr {abs($utilization - $spec_utilization) <= $spec_utilization_tolerance + 1e-9}] \
-  [format "%.1f%% (%d cells and %d taps %.0f um2, %d macros %.0f um2, core %.0f um2), limit %.0f%% within %.0f points" \
+if {$stage eq "placed"} {
+  set utilization_met [expr {$utilization <= $spec_utilization + $spec_utilization_tolerance + 1e-9}]
+  set utilization_limit [format "limit at most %.0f%% when placed" [expr {100 * ($spec_utilization + $spec_utilization_tolerance)}]]
+} else {
+  set utilization_met [expr {abs($utilization - $spec_utilization) <= $spec_utilization_tolerance + 1e-9}]
+  set utilization_limit [format "limit %.0f%% within %.0f points" [expr {100 * $spec_utilization}] [expr {100 * $spec_utilization_tolerance}]]
+}
+report utilization $utilization_met \
+  [format "%.1f%% (%d cells and %d taps %.0f um2, %d macros %.0f um2, core %.0f um2), %s" \
     [expr {100 * $utilization}] $cells $taps [expr {$cell_area + $tap_area}] [llength $macros] $macro_area \
-    [expr {$core_width * $core_height}] [expr {100 * $spec_utilization}] [expr {100 * $spec_utilization_tolerance}]]
+    [expr {$core_width * $core_height}] $utilization_limit]
 
 # pin sides
 set die [$block getDieArea]

@@ -19,7 +19,7 @@ check-layout: $(FINAL_ODB)
 
 check-layout-placed: $(PLACED_ODB)
 	@mkdir -p $(CHECKS_BUILD)
-	set -o pipefail; LAYOUT_DB=$< $(CHECK_OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(CHECKS_BUILD)/check_layout_placed.log
+	set -o pipefail; LAYOUT_STAGE=placed LAYOUT_DB=$< $(CHECK_OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(CHECKS_BUILD)/check_layout_placed.log
 
 # kit-update ECO against the frozen database
 check-eco: $(ECO_FROZEN_DB) $(ECO_DB)
@@ -36,11 +36,18 @@ $(LAYOUT_BAD)/%.odb: $(LAYOUT_SOURCE) scripts/break_layout.tcl scripts/layout_li
 	LAYOUT_DB=$< LAYOUT_FAULT=$* LAYOUT_BAD=$@ $(CHECK_OPENROAD) scripts/break_layout.tcl > $(LAYOUT_BAD)/$*.break.log 2>&1
 
 # The check is expected to fail on these, so its exit status is kept in the
-# log and judged by the target below.
+# log and judged by the target below. The copies are of the placed database
+# and are judged as placed.
 $(LAYOUT_BAD)/%.log: $(LAYOUT_BAD)/%.odb $(CHECK_SCRIPTS)
-	LAYOUT_DB=$< $(CHECK_OPENROAD) scripts/check_layout.tcl > $@ 2>&1; echo "exit $$?" >> $@
+	LAYOUT_STAGE=placed LAYOUT_DB=$< $(CHECK_OPENROAD) scripts/check_layout.tcl > $@ 2>&1; echo "exit $$?" >> $@
 
 $(LAYOUT_BAD)/unbroken.log: $(LAYOUT_SOURCE) $(CHECK_SCRIPTS)
+	@mkdir -p $(@D)
+	LAYOUT_STAGE=placed LAYOUT_DB=$< $(CHECK_OPENROAD) scripts/check_layout.tcl > $@ 2>&1; echo "exit $$?" >> $@
+
+# The unbroken placed database judged as final: its core is sized for the
+# routed cell area, so it must miss the lower utilization bound.
+$(LAYOUT_BAD)/placed_as_final.log: $(LAYOUT_SOURCE) $(CHECK_SCRIPTS)
 	@mkdir -p $(@D)
 	LAYOUT_DB=$< $(CHECK_OPENROAD) scripts/check_layout.tcl > $@ 2>&1; echo "exit $$?" >> $@
 
@@ -77,7 +84,7 @@ define expect_error
 endef
 
 LAYOUT_FAULTS := settings small_core pin_side orientation macro_region keep_out pin_layer supply_strap \
-	reserved_track slvt banned no_database no_routing_table
+	reserved_track slvt banned no_database no_routing_table placed_as_final
 
 check-layout-bad: $(LAYOUT_BAD)/unbroken.log $(foreach fault,$(LAYOUT_FAULTS),$(LAYOUT_BAD)/$(fault).log)
 	@grep -q '^check_layout: ' $< || { echo "the check did not run to its end on $(LAYOUT_SOURCE)"; exit 1; }
@@ -85,6 +92,7 @@ check-layout-bad: $(LAYOUT_BAD)/unbroken.log $(foreach fault,$(LAYOUT_FAULTS),$(
 	$(call expect_miss,settings,routing-layers)
 	$(call expect_miss,small_core,outline)
 	$(call expect_miss,small_core,utilization)
+	$(call expect_miss,placed_as_final,utilization)
 	$(call expect_miss,pin_side,pin-sides)
 	$(call expect_miss,orientation,macro-orientation)
 	$(call expect_miss,macro_region,macros)
