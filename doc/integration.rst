@@ -3,7 +3,10 @@ Integration notes
 
 ``tile_prefetch`` is delivered as a flat hard block, one per GPU core.
 The top level receives, for the frozen design and again after the kit-update ECO, the GDS, the LEF abstract, a Liberty timing view for each corner, the final netlist, the SPEF and the constraints of both modes.
-``make views`` writes them under ``build/tile_prefetch/views/``.
+``make views`` writes the LEF, the Liberty views, the netlist, the SPEF and the constraints under ``build/tile_prefetch/views/``, and ``make gds`` writes ``build/tile_prefetch/6_final.gds``.
+The Liberty views are written in functional mode, one corner per session, without the input driving cell of the constraints, so that the top level adds its own drivers once.
+The abstract leaves every reserved M7 track open.
+The constraints set their port budgets from the mean register arrival with the ``at_mean_arrival`` procedure of the sign-off tool's ``sdc.tcl``, and read ``common.sdc`` beside them, so they are read in OpenSTA with that file installed.
 
 Clocks and resets
 -----------------
@@ -78,5 +81,5 @@ Scan
 Sixteen chains of 1,013 flip-flops run from ``scan_in[i]`` to ``scan_out[i]`` (run ``route_1``).
 Each pair of scan pins lies in its own slot of the west edge, and chain ``i`` takes the band of flip-flops at the height of its slot.
 The fabric_clk flip-flops come first in the chain order, and the one chain that passes to gpu_clk flip-flops does so through a lockup latch (``scan_lockup_*``).
-The chain order and the inversion of each element are written with the netlist in ``scan_chains.txt``, since the kit's scan flip-flop has only an inverting output.
+The chain order and the inversion of each element are written by the stitch stage to ``build/tile_prefetch/scan_chains.txt``, since the kit's scan flip-flop has only an inverting output.
 In shift mode both clocks run at 100 MHz and are timed together, ``scan_en`` is held at 1, and ``scan_out`` carries each chain's last flip-flop in every mode.

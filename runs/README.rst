@@ -60,5 +60,23 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - 0 on every layer before repair (not reported after the incremental reroutes)
      - not routed
      - 14,351 um2 cells and taps after repair, 8,696 um2 macros
+   * - ``route_2`` detailed route of the ``route_1`` global route
+     - detailed route, stopped in its second pass
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - n/a
+     - 47,997 router violations after the first pass, 21,043 at 80% of the second
+     - as ``route_1``
+   * - ``route_2`` outline run (core 172.368 x 258.660 um)
+     - global route with repair
+     - +5.0 ps (slow), +165.7 ps (fast)
+     - +161.1 ps (slow), +222.0 ps (fast)
+     - 0
+     - +10.1 ps (fast, gpu_clk); shift mode +14.4 ps after the tree (fast)
+     - 0 on every layer before repair
+     - not routed
+     - 14,227 um2 cells and taps, 8,696 um2 macros, 51.4%
 
 ``place_3`` is ``.ci/run`` on a clean checkout of commit c3e2388 (register-driven line-state reset, one-hot loader view), in 52 min 51 s with the bench and mutants: 73,443 placed cells and 7,455 taps, 50.9% utilization, SLVT 12.1%, floorplan check and early sign-off passed. It shared the machine with two other placements, so its stage times are not comparable.

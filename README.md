@@ -4,33 +4,34 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. The design is synthesized, placed with 16 stitched scan chains, and is globally routed with no overflow, 3.1 ps short of gpu_clk setup at the slow corner on estimated parasitics (run `route_1`). Detailed routing, fill, GDS and a whole sign-off run (`make signoff`) have not been made yet, so the routed and electrical sign-off checks have no figures.
+**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. The design is synthesized, placed with 16 stitched scan chains and globally routed with no overflow. The core is now fixed at the 52% outline (172.368 x 258.660 um), on which the design meets setup and hold after global route at estimated parasitics (run `route_2`). Detailed routing has not converged: on the former, smaller core its first pass left 47,997 violations after 91 minutes and it was stopped in the second pass. Fill, GDS and a whole sign-off run (`make signoff`) have not been made, so the routed and electrical sign-off checks have no figures.
 
 ![placed design, run place_2](runs/place_2.png)
 
 ## Targets and results
 
-Clock-tree and global-route figures come from the stitched run of `route_1` (see `runs/route_1.rst`), at estimated parasitics, and every SRAM has a typical view only, so they are estimates. Bench, coverage and mutant figures come from `make test` at commit d6691e0.
+Clock-tree and global-route figures come from the outline run of `route_2` (see `runs/route_2.rst`; `route_1` for the former core), at estimated parasitics, and every SRAM has a typical view only, so they are estimates. Bench, coverage and mutant figures come from `make test` at commit d6691e0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| gpu_clk setup, WNS | 0 ps at SS and FF, 35 ps uncertainty | -3.1 ps at SS (5 endpoints), +173.2 ps at FF after global route and repair | `route_1` |
-| fabric_clk setup, WNS | 0 ps at SS and FF, 50 ps uncertainty | +109.5 ps at SS, +192.3 ps at FF after global route | `route_1` |
-| hold, functional mode | 0 ps at SS and FF, 8 ps uncertainty | gpu_clk +20.7 / +13.2 ps, fabric_clk +40.2 / +15.0 ps (SS / FF) after global route | `route_1` |
-| global route overflow | none before detailed routing | 0 on every layer (before the repair and its incremental reroutes) | `route_1` |
-| hold, shift mode | 0 ps | +38.0 ps at SS, +14.4 ps at FF after the clock tree | `route_1` |
+| gpu_clk setup, WNS | 0 ps at SS and FF, 35 ps uncertainty | +5.0 ps at SS, +165.7 ps at FF after global route and repair | `route_2` |
+| fabric_clk setup, WNS | 0 ps at SS and FF, 50 ps uncertainty | +161.1 ps at SS, +222.0 ps at FF after global route and repair | `route_2` |
+| hold, functional mode | 0 ps at SS and FF, 8 ps uncertainty | gpu_clk +28.3 / +10.1 ps, fabric_clk +39.8 / +15.0 ps (SS / FF) after global route and repair | `route_2` |
+| global route overflow | none before detailed routing | 0 on every layer | `route_2` |
+| detailed route | no router violation | not converged: 47,997 violations after the first pass on the former core | `route_2` |
+| hold, shift mode | 0 ps | +27.5 ps at SS, +14.4 ps at FF after the clock tree | `route_2` |
 | fill bandwidth (`bench_fill_mbytes_per_s`) | at least 6,800 MB/s | 6,818.7 MB/s at 36 tracker entries | `make test`, run `workload` |
 | hit latency (`bench_max_hit_latency_cycles`) | at most 6 cycles | 5 cycles | `make test`, runs `hit_burst`, `fabric_reset` |
 | hit burst rate (`bench_min_hit_burst_rate_pct`) | 100% | 100% | `make test`, run `hit_burst` |
 | coverage | 90% of lines and of branches | 99.5% and 99.4%, 100% with the one exclusion | `make test` |
 | mutants | 26 of 30 overall, 14 of 20 in control logic | 27 of 30, 18 of 20 | `make test` |
-| utilization | 52%, portrait 3:2 | 51.1% after placement, 56.1% after the clock tree and hold repair, on a 165.46 x 248.13 um core | `make test`, `route_1` |
-| SLVT share | at most 35% of cells | 12.0% after placement, 9.9% after the clock tree | `make test`, `route_1` |
+| utilization | 52%, portrait 3:2 | 47.1% after placement, 51.4% after global route and repair, on the 172.368 x 258.660 um core (height/width 1.501) | `route_2` |
+| SLVT share | at most 35% of cells | 12.0% after placement | `route_2` |
 | static IR drop | at most 3% per rail | not run | none |
-| instances | about 50,000 (ceiling 100,000) | 73,490 synthesized; 94,978 standard cells and 7,455 taps after the clock tree, 16,440 of them hold buffers | `make test`, `route_1` |
+| instances | about 50,000 (ceiling 100,000) | 73,490 synthesized; 92,849 standard cells and 7,835 taps after global route and repair | `make test`, `route_2` |
 
 The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,490 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
-Most hold buffers sit on scan inputs: the chains are ordered by location while the gpu_clk register arrivals spread by 164 ps, so a chain often steps to a flip-flop that is clocked later.
+Most hold buffers sit on scan inputs (13,033 after the clock tree in `route_2`): a direct QN-to-SI link misses the 15 ps hold margin at the fast corner at almost any positive clock skew, and a trial tree with a third less register spread removed only about a tenth of them.
 
 ## Layout of the repository
 
@@ -62,7 +63,7 @@ This is what CI runs on every landing.
 |---|---|
 | `check-rtl` | `signoff run signoff/tile_prefetch.toml --only lock,design,bench,coverage,mutants` |
 | `flow-ci` | ORFS synthesis, then the project's floorplan, grid, scan flop replacement, global placement, scan chain stitching and detailed placement stages, the placed timing report and picture, and `signoff run --early` on the placed database |
-| `check-placed` | the project's layout check (`scripts/check_layout.tcl`: utilization, outline, pin sides, macro places, orientation and keep-outs, routing and supply layers, empty reserved M7 tracks, SLVT share, banned cells) and scan check (`scripts/check_scan.tcl`: 16 chains within one flip-flop, lockup latches, chain ends, clock-gate test enables) on the placed database, the ECO change-share check on a pair of databases, and broken copies that each check must reject |
+| `check-placed` | the project's layout check (`scripts/check_layout.tcl`: utilization, outline, pin sides, macro places, orientation and keep-outs, routing and supply layers, empty reserved M7 tracks, SLVT share, banned cells; a placed database is held to the upper utilization bound only) and scan check (`scripts/check_scan.tcl`: 16 chains within one flip-flop, lockup latches, chain ends, clock-gate test enables) on the placed database, the ECO change-share check on a pair of databases, and broken copies that each check must reject |
 | `check-tb` | a four-state Icarus simulation in which no control output may be unknown after reset, and a copy of the RTL that it must reject |
 
 Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every miss of a full run stands in `signoff/pending` with its reason.
@@ -70,5 +71,10 @@ Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every mis
 
     make signoff
 
-This builds the level from a clean build folder through clock trees, routing, fill and GDS, runs the project's checks on the final database and netlist (layout, scan chains, and a scan shift simulation through every chain at 100 MHz), and then every sign-off check with `signoff run signoff/tile_prefetch.toml`.
+This builds the level from a clean build folder through clock trees, routing, fill and GDS, runs the project's checks on the final database and netlist (layout, scan chains, and a scan shift simulation through every chain at 100 MHz), and then every sign-off check with `signoff run signoff/tile_prefetch.toml` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
+
+    make views
+
+This writes the hand-off views of the final database under `build/tile_prefetch/views/`: the LEF abstract, a Liberty view for each corner, the netlist, the SPEF and the constraints (see `doc/integration.rst`).
+
 The design is flat, so no timing script across levels is needed.
