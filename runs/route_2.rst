@@ -111,6 +111,55 @@ The congestion picture is ``runs/route_2_grt_congestion.png``, fullest west of t
 .. image:: route_2_grt_congestion.png
    :width: 300
 
+Global-route layer adjustments
+------------------------------
+
+The first global route alone (no repair) was repeated by a short script of the stage's first commands on the outline run's shift-hold database with higher adjustments on M2 and M3, 3 threads each.
+Demand by layer, in global-route tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment M2 / M3 / M4 / above
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Wire
+     - Extra passes to no overflow
+   * - 0.30 / 0.25 / 0.15 / 0.15 (outline run)
+     - 299,778
+     - 571,169
+     - 213,670
+     - 206,490
+     - 72,655
+     - 15,544
+     - 962,239 um
+     - 10
+   * - 0.45 / 0.35 / 0.15 / 0.15
+     - 242,571
+     - 488,009
+     - 262,551
+     - 277,069
+     - 85,497
+     - 30,135
+     - 968,827 um
+     - 11
+   * - 0.55 / 0.45 / 0.25 / 0.15
+     - 213,228
+     - 431,021
+     - 284,304
+     - 336,671
+     - 104,717
+     - 38,367
+     - 988,263 um
+     - 38
+
+``flow/global_route.tcl`` now takes 0.45 on M2 and 0.35 on M3, which moves about a sixth of the M2 and M3 demand upwards for 0.7% more wire and one more extra pass.
+Whether it shortens detailed routing has not been measured.
+
 Clock-tree trials
 -----------------
 
