@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_db $build/5_1_grt.odb
+read_db $build/5_2_grt.odb
 if {[info exists ::env(DRT_THREADS)]} {
   set threads $::env(DRT_THREADS)
 }

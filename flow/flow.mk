@@ -1,5 +1,7 @@
 FLOW_BUILD := build/tile_prefetch
-FLOW_THREADS := 8
+# Runs repeat exactly only at a fixed thread count, so the count is pinned.
+# Global placement took 19 minutes at 4 threads and 22 at 8 on this design.
+FLOW_THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -15,6 +17,7 @@ PLACED_PICTURE := $(FLOW_BUILD)/3_place.png
 PLACE_REPORT := $(FLOW_BUILD)/reports/place_timing.txt
 CTS_ODB := $(FLOW_BUILD)/4_cts.odb
 GRT_ODB := $(FLOW_BUILD)/5_1_grt.odb
+GRT_REPAIR_ODB := $(FLOW_BUILD)/5_2_grt.odb
 ROUTE_ODB := $(FLOW_BUILD)/5_route.odb
 FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 FINAL_GDS := $(FLOW_BUILD)/6_final.gds
@@ -75,9 +78,11 @@ $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
 $(FLOW_BUILD)/shift.stamp: $(FLOW_BUILD)/cts.stamp flow-stamps
 	$(call content_stamp,flow/shift_hold.tcl flow/settings.tcl flow/corners.tcl constraints/shift.sdc constraints/common.sdc,$(FLOW_BUILD)/cts.stamp)
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/shift.stamp flow-stamps
-	$(call content_stamp,flow/global_route.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/shift.stamp)
-$(FLOW_BUILD)/drt.stamp: $(FLOW_BUILD)/grt.stamp flow-stamps
-	$(call content_stamp,flow/detail_route.tcl flow/settings.tcl,$(FLOW_BUILD)/grt.stamp)
+	$(call content_stamp,flow/global_route.tcl flow/route_layers.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/shift.stamp)
+$(FLOW_BUILD)/grt_repair.stamp: $(FLOW_BUILD)/grt.stamp flow-stamps
+	$(call content_stamp,flow/grt_repair.tcl flow/route_layers.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/grt.stamp)
+$(FLOW_BUILD)/drt.stamp: $(FLOW_BUILD)/grt_repair.stamp flow-stamps
+	$(call content_stamp,flow/detail_route.tcl flow/settings.tcl,$(FLOW_BUILD)/grt_repair.stamp)
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/drt.stamp flow-stamps
 	$(call content_stamp,flow/final.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/drt.stamp)
 $(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp flow-stamps
@@ -161,10 +166,16 @@ $(FLOW_BUILD)/5_1_grt_congestion.png: $(GRT_ODB)
 	test -s $@
 	grep -E '^grt_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns|^grt_antenna' $(FLOW_BUILD)/reports/grt_timing.txt
 
-# Never two detailed routes at once on this machine: one takes about 20 GB.
+# setup repair again after the global route's hold repair
+$(GRT_REPAIR_ODB): $(FLOW_BUILD)/grt_repair.stamp | $(GRT_ODB)
+	$(STAGE_TIME) -o $(FLOW_BUILD)/grt_repair.time $(STAGE_OPENROAD) flow/grt_repair.tcl > $(FLOW_BUILD)/grt_repair.log 2>&1
+	grep -E '^grt_repair_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns|^grt_repair_antenna' $(FLOW_BUILD)/reports/grt_repair_timing.txt
+
+# Never two detailed routes at once on this machine: one took 37 to 46 GB of
+# its 47 GB (run route_2).
 # DRT_THREADS can give the router more threads than the other stages.
-DRT_THREADS ?= $(FLOW_THREADS)
-$(ROUTE_ODB): $(FLOW_BUILD)/drt.stamp | $(GRT_ODB)
+DRT_THREADS ?= 11
+$(ROUTE_ODB): $(FLOW_BUILD)/drt.stamp | $(GRT_REPAIR_ODB)
 	$(STAGE_TIME) -o $(FLOW_BUILD)/detail_route.time $(STAGE_ENV) DRT_THREADS=$(DRT_THREADS) $(OPENROAD) -no_init -exit flow/detail_route.tcl > $(FLOW_BUILD)/detail_route.log 2>&1
 $(FLOW_BUILD)/reports/drt_iterations.txt: $(ROUTE_ODB)
 	grep -i -E 'completing|number of violations' $(FLOW_BUILD)/detail_route.log > $@
