@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/timing_summary.tcl
-read_db $build/5_route.odb
+read_db $build/5_3_eco.odb
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]

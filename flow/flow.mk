@@ -19,6 +19,7 @@ CTS_ODB := $(FLOW_BUILD)/4_cts.odb
 GRT_ODB := $(FLOW_BUILD)/5_1_grt.odb
 GRT_REPAIR_ODB := $(FLOW_BUILD)/5_2_grt.odb
 ROUTE_ODB := $(FLOW_BUILD)/5_route.odb
+ECO_ODB := $(FLOW_BUILD)/5_3_eco.odb
 FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -68,7 +69,7 @@ $(FLOW_BUILD)/scan.stamp: $(FLOW_BUILD)/floorplan.stamp flow-stamps
 $(FLOW_BUILD)/global.stamp: $(FLOW_BUILD)/scan.stamp flow-stamps
 	$(call content_stamp,flow/global_place.tcl $(FLOW_COMMON) constraints/func.sdc constraints/common.sdc,$(FLOW_BUILD)/scan.stamp)
 $(FLOW_BUILD)/stitch.stamp: $(FLOW_BUILD)/global.stamp flow-stamps
-	$(call content_stamp,flow/scan_stitch.tcl $(FLOW_COMMON),$(FLOW_BUILD)/global.stamp)
+	$(call content_stamp,flow/scan_stitch.tcl $(FLOW_COMMON) constraints/func.sdc constraints/common.sdc,$(FLOW_BUILD)/global.stamp)
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/stitch.stamp flow-stamps
 	$(call content_stamp,flow/detail_place.tcl $(FLOW_COMMON),$(FLOW_BUILD)/stitch.stamp)
 $(FLOW_BUILD)/report.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
@@ -82,9 +83,11 @@ $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/shift.stamp flow-stamps
 $(FLOW_BUILD)/grt_repair.stamp: $(FLOW_BUILD)/grt.stamp flow-stamps
 	$(call content_stamp,flow/grt_repair.tcl flow/route_layers.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/grt.stamp)
 $(FLOW_BUILD)/drt.stamp: $(FLOW_BUILD)/grt_repair.stamp flow-stamps
-	$(call content_stamp,flow/detail_route.tcl flow/settings.tcl,$(FLOW_BUILD)/grt_repair.stamp)
-$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/drt.stamp flow-stamps
-	$(call content_stamp,flow/final.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/drt.stamp)
+	$(call content_stamp,flow/detail_route.tcl flow/settings.tcl,$(FLOW_BUILD)/grt_repair.stamp,DRT_END_ITER=$(DRT_END_ITER))
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/drt.stamp flow-stamps
+	$(call content_stamp,flow/eco.tcl flow/route_layers.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/drt.stamp,ECO_TIMING_ONLY=$(ECO_TIMING_ONLY))
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow-stamps
+	$(call content_stamp,flow/final.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/eco.stamp)
 $(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp flow-stamps
 	$(call content_stamp,flow/flow.mk,$(FLOW_BUILD)/final.stamp)
 
@@ -175,8 +178,10 @@ $(GRT_REPAIR_ODB): $(FLOW_BUILD)/grt_repair.stamp | $(GRT_ODB)
 # its 47 GB (run route_2).
 # DRT_THREADS can give the router more threads than the other stages.
 DRT_THREADS ?= 11
+# DRT_END_ITER bounds the router's passes, for a complete but unfinished route.
+DRT_END_ITER ?=
 $(ROUTE_ODB): $(FLOW_BUILD)/drt.stamp | $(GRT_REPAIR_ODB)
-	$(STAGE_TIME) -o $(FLOW_BUILD)/detail_route.time $(STAGE_ENV) DRT_THREADS=$(DRT_THREADS) $(OPENROAD) -no_init -exit flow/detail_route.tcl > $(FLOW_BUILD)/detail_route.log 2>&1
+	$(STAGE_TIME) -o $(FLOW_BUILD)/detail_route.time $(STAGE_ENV) DRT_THREADS=$(DRT_THREADS) DRT_END_ITER=$(DRT_END_ITER) $(OPENROAD) -no_init -exit flow/detail_route.tcl > $(FLOW_BUILD)/detail_route.log 2>&1
 $(FLOW_BUILD)/reports/drt_iterations.txt: $(ROUTE_ODB)
 	grep -i -E 'completing|number of violations' $(FLOW_BUILD)/detail_route.log > $@
 $(FLOW_BUILD)/5_route.png: $(ROUTE_ODB)
@@ -184,9 +189,15 @@ $(FLOW_BUILD)/5_route.png: $(ROUTE_ODB)
 	$(call ROUTE_PICTURE,5_route)
 	test -s $@
 
+# timing ECO on the routed database (a copy when timing is met)
+ECO_TIMING_ONLY ?= 0
+$(ECO_ODB): $(FLOW_BUILD)/eco.stamp | $(ROUTE_ODB)
+	$(STAGE_TIME) -o $(FLOW_BUILD)/eco.time $(STAGE_ENV) DRT_THREADS=$(DRT_THREADS) ECO_TIMING_ONLY=$(ECO_TIMING_ONLY) $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1
+	grep -E '^eco_changed_instances' $(FLOW_BUILD)/reports/eco_timing.txt
+
 # fill, extraction and final timing
 final: $(FINAL_ODB) $(FLOW_BUILD)/6_final.png
-$(FINAL_ODB): $(FLOW_BUILD)/final.stamp | $(ROUTE_ODB)
+$(FINAL_ODB): $(FLOW_BUILD)/final.stamp | $(ECO_ODB)
 	$(STAGE_TIME) -o $(FLOW_BUILD)/final.time $(STAGE_OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1
 $(FLOW_BUILD)/6_final.png: $(FINAL_ODB)
 	rm -f $(FLOW_BUILD)/6_final*.png
