@@ -6,7 +6,7 @@ CONFIG := signoff/tile_prefetch.toml
 
 include $(wildcard tests/units/units.mk tb/bench.mk model/model.mk flow/flow.mk flow/views.mk scripts/checks.mk scripts/scan.mk)
 
-.PHONY: test check-rtl check-placed signoff own-checks-final
+.PHONY: test check-rtl check-placed signoff own-checks-final check-scan-final
 
 # the test command of the README, run by CI on every landing: the sign-off
 # groups that need only sources, the flow through placement with the early
@@ -21,9 +21,11 @@ check-placed: check-layout-placed check-layout-bad check-eco-bad check-scan chec
 
 # the whole level from a clean checkout: the flow to GDS, the project's own
 # checks on the final database and netlist, then every sign-off check
-own-checks-final: check-layout
+# Each is a prerequisite of its own, so that under make -k a failing check
+# does not keep the others from running.
+own-checks-final: check-layout check-scan-final scan-shift
+check-scan-final:
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_ODB)
-	$(MAKE) --no-print-directory scan-shift
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_JOBS ?= 8
