@@ -78,5 +78,23 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - 0 on every layer before repair
      - not routed
      - 14,227 um2 cells and taps, 8,696 um2 macros, 51.4%
+   * - ``route_3`` global route and its repair stage (``5_2_grt.odb``)
+     - setup repair after global route
+     - +10.0 ps (slow), +177.3 ps (fast)
+     - +161.5 ps (slow), +222.4 ps (fast)
+     - 0
+     - +15.0 ps (fast, gpu_clk)
+     - 0 on every layer
+     - not routed
+     - 14,250 um2 cells and taps, 8,696 um2 macros, 51.5%
+   * - ``route_3`` first router pass (snapshot), fill, GDS, whole sign-off
+     - GDS of an unfinished route
+     - -33.3 ps (slow, 14 endpoints), +189.3 ps (fast), extracted
+     - +172.3 ps (slow), +223.1 ps (fast), extracted
+     - -292.5 ps (slow, gpu_clk)
+     - -1.0 ps (fast, gpu_clk, 1 endpoint)
+     - 0 on every layer
+     - 41,133 router violations after the first pass; second pass stopped at 10%
+     - as above
 
 ``place_3`` is ``.ci/run`` on a clean checkout of commit c3e2388 (register-driven line-state reset, one-hot loader view), in 52 min 51 s with the bench and mutants: 73,443 placed cells and 7,455 taps, 50.9% utilization, SLVT 12.1%, floorplan check and early sign-off passed. It shared the machine with two other placements, so its stage times are not comparable.

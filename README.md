@@ -4,7 +4,7 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. The design is synthesized, placed with 16 stitched scan chains and globally routed with no overflow. The core is now fixed at the 52% outline (172.368 x 258.660 um), on which the design meets setup and hold after global route at estimated parasitics (run `route_2`). Detailed routing has not converged: on the former, smaller core its first pass left 47,997 violations after 91 minutes and it was stopped in the second pass. Fill, GDS and a whole sign-off run (`make signoff`) have not been made, so the routed and electrical sign-off checks have no figures.
+**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. The design is synthesized, placed with 16 stitched scan chains on the 52% outline (172.368 x 258.660 um), globally routed with no overflow and timing met there at estimated parasitics (run `route_3`). Detailed routing has not converged: its first pass left 41,133 violations after 1 h 40 min, and the second pass would take about 2.5 hours more. The first whole sign-off run (`make signoff`, run `route_3`) was made on the layout of that first pass, with fill and GDS, so every check has a figure; its misses stand in `signoff/pending`.
 
 ![placed design, run place_2](runs/place_2.png)
 
