@@ -112,6 +112,86 @@ gpu_clk register arrivals: mean 386.2 ps at SS (spread 131.9 ps) and 241.1 ps at
 The SRAM clock pins arrive 29.9 to 128.7 ps ahead of the register mean, depending on the macro and corner (``reports/final_timing.txt``).
 Slew: 238 pins over their limit of 320 ps at the slow corner, 236 of them the test-enable pins of clock gates in ``u_tile_sequencer`` (up to 432.9 ps), which the scan-enable tree built at placement feeds; the other two are buffer inputs.
 
+Project checks on the final database
+------------------------------------
+
+``make signoff DRT_END_ITER=1 ECO_TIMING_ONLY=1 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record`` started at 19:37 UTC.
+The layout check (``scripts/check_layout.tcl``) on ``6_final.odb`` passed every item but one: 87 of 15,004 M7 shapes lie on reserved M7 tracks, all on clock nets, where the router's first pass left shorts with the tracks' blockages.
+That miss kept the scan chain check and the scan shift simulation from running in this make (fixed in commit a05e10a), so both were run by hand on the same files: the scan chain check passed, and the scan shift simulation of ``6_final.v`` passed on all 16 chains of 1,013 flops at 100 MHz.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/tile_prefetch.toml -j 4 --record --out build/signoff/full`` ran from 19:54 UTC on ``6_final.odb``, ``6_final.gds`` and ``1_synth.v``; the checks and verdicts it printed, with its times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure or first items
+   * - lock, design, size, structure, equiv, grid, crossings, bench, coverage, placement, rtl, gatesim, power, macros, mutants, parasitics, corners, exceptions, constrained, sdc
+     - pass
+     - equiv compared with scan_en = 0; gatesim 24 of 24; power at SS in the functional mode with the stated macro power
+   * - frozen, rebuilt, antenna
+     - N/A
+     - nothing frozen, no rebuilt view, the kit has no antenna rules
+   * - lvs
+     - fail, 5 of 7
+     - 1,573 shorts; 47 M2 shapes of the database missing from the GDS
+   * - drc
+     - fail, 2 of 26 (98 of 486 windows)
+     - 2,159 M3.S.6, 524 M2.S.6, 240 M4.S.2, 224 M4.AUX.3, 196 M4.S.1 and more; 47,435 markers in 17 rules that stock blocks break too are not judged
+   * - ir
+     - fail, 0 of 2
+     - VDD 3.75% (23.6 mV at ``u_tag_way1.macro``), VSS 4.31% (27.1 mV at ``u_tag_way2.macro``), limit 3%
+   * - electrical
+     - fail, 7 of 13
+     - 136 (SS), 139 (TT), 238 (FF) pins over the 320 ps slew limit in each mode, worst 433 ps at clock-gate SE pins in ``u_tile_sequencer``
+   * - slack
+     - fail, 33 of 36
+     - setup func SS -33.3 ps (14 of 34,187 endpoints, -292.5 ps in all); hold func FF and shift FF -1.0 ps (one endpoint)
+   * - clocks
+     - fail, 13 of 16
+     - gpu_clk port-register skew at SS 61.6 ps (limit 58.8 ps; 22 of 1,395 port registers); register clock-pin slew at TT 117.1 ps (limit 60 ps; 48 of 16,209 pins), both modes
+
+The run was stopped at 22:52 UTC, before the landing of this working session: its routing check (the router's own check, tile by tile, from 19:54 and subdividing the tiles with violations since 22:19) had not ended, so routing, goals, faults, levels and record had no verdict, the run printed no final verdict and wrote no ``report.json``, and ``runs/signoff.csv`` was not written.
+The timing reports of its sessions (``build/signoff/full/timing/MODE/CORNER/``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Worst hold
+     - Max slew violators
+   * - func SS
+     - -33.3 ps (5 paths listed)
+     - +10.9 ps
+     - 137
+   * - func FF
+     - +189.5 ps
+     - -1.0 ps (1 path)
+     - 239
+   * - func TT
+     - +150.8 ps
+     - +10.8 ps
+     - 140
+   * - shift SS
+     - +702.9 ps
+     - +10.9 ps
+     - 137
+   * - shift FF
+     - +950.0 ps
+     - -1.0 ps (the same path)
+     - 239
+   * - shift TT
+     - +862.7 ps
+     - +10.8 ps
+     - 140
+
+These agree with the flow's own extracted timing above to 0.2 ps.
+
 The layout picture of the final database is ``runs/route_3_final.png`` (``make build/tile_prefetch/6_final.png``, written by ``flow/route_picture.tcl``).
 
 .. image:: route_3_final.png

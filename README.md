@@ -4,31 +4,33 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. The design is synthesized, placed with 16 stitched scan chains on the 52% outline (172.368 x 258.660 um), globally routed with no overflow and timing met there at estimated parasitics (run `route_3`). Detailed routing has not converged: its first pass left 41,133 violations after 1 h 40 min, and the second pass would take about 2.5 hours more. The first whole sign-off run (`make signoff`, run `route_3`) was made on the layout of that first pass, with fill and GDS, so every check has a figure; its misses stand in `signoff/pending`.
+**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. The design is synthesized, placed with 16 stitched scan chains on the 52% outline (172.368 x 258.660 um), globally routed with no overflow and timing met there at estimated parasitics (run `route_3`). Detailed routing has not converged: its first pass left 41,133 violations after 1 h 40 min, and the second pass would take about 2.5 hours more. The first whole sign-off run (`make signoff`, run `route_3`) was made on the layout of that first pass, with fill and GDS; all but five checks (routing, goals, faults, levels, record) reached a verdict before it was stopped, and its misses stand in `signoff/pending`.
 
 ![placed design, run place_2](runs/place_2.png)
 
 ## Targets and results
 
-Clock-tree and global-route figures come from the outline run of `route_2` (see `runs/route_2.rst`; `route_1` for the former core), at estimated parasitics, and every SRAM has a typical view only, so they are estimates. Bench, coverage and mutant figures come from `make test` at commit d6691e0.
+Routed figures come from run `route_3` (see `runs/route_3.rst`): extracted from the layout of the router's first pass, an unfinished route with 41,133 router violations, and every SRAM has a typical view only, so they are figures of an unfinished layout. Global-route figures are at estimated parasitics. Bench, coverage and mutant figures come from `make test` at commit d6691e0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| gpu_clk setup, WNS | 0 ps at SS and FF, 35 ps uncertainty | +5.0 ps at SS, +165.7 ps at FF after global route and repair | `route_2` |
-| fabric_clk setup, WNS | 0 ps at SS and FF, 50 ps uncertainty | +161.1 ps at SS, +222.0 ps at FF after global route and repair | `route_2` |
-| hold, functional mode | 0 ps at SS and FF, 8 ps uncertainty | gpu_clk +28.3 / +10.1 ps, fabric_clk +39.8 / +15.0 ps (SS / FF) after global route and repair | `route_2` |
-| global route overflow | none before detailed routing | 0 on every layer | `route_2` |
-| detailed route | no router violation | not converged: 47,997 violations after the first pass on the former core | `route_2` |
-| hold, shift mode | 0 ps | +27.5 ps at SS, +14.4 ps at FF after the clock tree | `route_2` |
+| gpu_clk setup, WNS | 0 ps at SS and FF, 35 ps uncertainty | -33.3 ps at SS (14 endpoints), +189.3 ps at FF, extracted; +10.0 ps at SS after global route and repair | `route_3` |
+| fabric_clk setup, WNS | 0 ps at SS and FF, 50 ps uncertainty | +172.3 ps at SS, +223.1 ps at FF, extracted | `route_3` |
+| hold, functional mode | 0 ps at SS and FF, 8 ps uncertainty | gpu_clk +10.9 / -1.0 ps (1 endpoint), fabric_clk +38.7 / +13.7 ps (SS / FF), extracted | `route_3` |
+| global route overflow | none before detailed routing | 0 on every layer | `route_3` |
+| detailed route | no router violation | not converged: 41,133 violations after the first pass; second pass stopped at 10% | `route_3` |
+| DRC (sign-off deck) | none | fails on 98 of 486 windows (2,159 M3.S.6, 524 M2.S.6 and more) | `route_3` |
+| LVS (sign-off trace) | clean | 1,573 shorts | `route_3` |
+| hold, shift mode | 0 ps | -1.0 ps at FF (one D-pin path), extracted; +14.4 ps at FF after the clock tree | `route_3`, `route_2` |
 | fill bandwidth (`bench_fill_mbytes_per_s`) | at least 6,800 MB/s | 6,818.7 MB/s at 36 tracker entries | `make test`, run `workload` |
 | hit latency (`bench_max_hit_latency_cycles`) | at most 6 cycles | 5 cycles | `make test`, runs `hit_burst`, `fabric_reset` |
 | hit burst rate (`bench_min_hit_burst_rate_pct`) | 100% | 100% | `make test`, run `hit_burst` |
 | coverage | 90% of lines and of branches | 99.5% and 99.4%, 100% with the one exclusion | `make test` |
 | mutants | 26 of 30 overall, 14 of 20 in control logic | 27 of 30, 18 of 20 | `make test` |
-| utilization | 52%, portrait 3:2 | 47.1% after placement, 51.4% after global route and repair, on the 172.368 x 258.660 um core (height/width 1.501) | `route_2` |
-| SLVT share | at most 35% of cells | 12.0% after placement | `route_2` |
-| static IR drop | at most 3% per rail | not run | none |
-| instances | about 50,000 (ceiling 100,000) | 73,490 synthesized; 92,849 standard cells and 7,835 taps after global route and repair | `make test`, `route_2` |
+| utilization | 52%, portrait 3:2 | 51.5% on the final database (93,140 cells, 7,835 taps, 12 macros) on the 172.368 x 258.660 um core (height/width 1.501) | `route_3` |
+| SLVT share | at most 35% of cells | 10.3% on the final database | `route_3` |
+| static IR drop | at most 3% per rail | VDD 3.75%, VSS 4.31% at the tag macros | `route_3` |
+| instances | about 50,000 (ceiling 100,000) | 73,490 synthesized; 93,140 standard cells and 7,835 taps on the final database | `make test`, `route_3` |
 
 The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,490 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
 Most hold buffers sit on scan inputs (13,033 after the clock tree in `route_2`): a direct QN-to-SI link misses the 15 ps hold margin at the fast corner at almost any positive clock skew, and a trial tree with a third less register spread removed only about a tenth of them.
@@ -72,6 +74,7 @@ Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every mis
     make signoff
 
 This builds the level from a clean build folder through clock trees, routing, fill and GDS, runs the project's checks on the final database and netlist (layout, scan chains, and a scan shift simulation through every chain at 100 MHz), and then every sign-off check with `signoff run signoff/tile_prefetch.toml` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
+The flow's stages after placement are the clock tree, the shift-mode hold repair, global route, a setup repair after it, detailed route (a snapshot of the layout after every router pass), a timing ECO on the routed database, then fill, extraction and GDS. `DRT_END_ITER=N` bounds the router's passes and `ECO_TIMING_ONLY=1` makes the ECO time the layout without repair; the first whole run (`route_3`) was `make signoff DRT_END_ITER=1 ECO_TIMING_ONLY=1`, on the layout of the router's first pass; it was stopped in its routing check after 3 hours, with routing, goals, faults, levels and record still without a verdict (see `runs/route_3.rst`).
 
     make views
 
