@@ -72,7 +72,7 @@ Detailed route
 
 ``flow/detail_route.tcl`` on ``5_2_grt.odb``, 11 threads, from 17:48 UTC, with a snapshot of the layout written after every pass.
 A first start, without snapshots, was stopped at 60% of its first pass, 36 minutes in, when the snapshots were added; it had 18,827 violations then, as the second start had at the same point.
-The first pass of the second start ended at 19:37 after 1 h 40 min (pin access included; from 18:28 to 19:31 it shared the machine with a CI check and ran at a lower priority) with 41,133 violations, a peak of 38.6 GB::
+The first pass of the second start ended at 19:37 after 1 h 40 min (pin access included; from 18:28 to 19:31 it shared the machine with a CI check, and from 19:04 ran at a lower priority) with 41,133 violations, a peak of 38.6 GB::
 
   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
   CutSpcTbl            0      0      0      0    673      0    807      0     89      0     54      0
