@@ -1,9 +1,11 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 read_db $build/3_3_stitch.odb
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # legalization
 detailed_placement
+improve_placement
 optimize_mirroring
 check_placement -verbose
 

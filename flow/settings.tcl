@@ -24,7 +24,11 @@ set tap_distance 25
 set placement_growth 0.04
 
 # placement
+# A free site either side of every cell at legalization gives the router room
+# to reach the M1 pins of neighbouring cells (run route_3 left 8,916 M2
+# end-of-line and 2,267 M2 short violations after the first pass).
 set place_density 0.60
+set cell_padding 1
 
 # routing
 # Every third M7 track, counted from the first track at the die's west edge,
