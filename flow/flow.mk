@@ -15,6 +15,7 @@ PLACED_ODB := $(FLOW_BUILD)/3_place.odb
 PLACED_DEF := $(FLOW_BUILD)/3_place.def
 PLACED_PICTURE := $(FLOW_BUILD)/3_place.png
 PLACE_REPORT := $(FLOW_BUILD)/reports/place_timing.txt
+TREE_ODB := $(FLOW_BUILD)/4_1_tree.odb
 CTS_ODB := $(FLOW_BUILD)/4_cts.odb
 GRT_ODB := $(FLOW_BUILD)/5_1_grt.odb
 GRT_REPAIR_ODB := $(FLOW_BUILD)/5_2_grt.odb
@@ -74,14 +75,16 @@ $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/stitch.stamp flow-stamps
 	$(call content_stamp,flow/detail_place.tcl $(FLOW_COMMON),$(FLOW_BUILD)/stitch.stamp)
 $(FLOW_BUILD)/report.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
 	$(call content_stamp,flow/report_place.tcl flow/picture.tcl $(FLOW_COMMON) constraints/func.sdc constraints/common.sdc,$(FLOW_BUILD)/place.stamp)
-$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
-	$(call content_stamp,flow/cts.tcl flow/cts_repair.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/place.stamp)
+$(FLOW_BUILD)/tree.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
+	$(call content_stamp,flow/cts.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/place.stamp)
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/tree.stamp flow-stamps
+	$(call content_stamp,flow/cts_repair.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/tree.stamp)
 $(FLOW_BUILD)/shift.stamp: $(FLOW_BUILD)/cts.stamp flow-stamps
-	$(call content_stamp,flow/shift_hold.tcl flow/settings.tcl flow/corners.tcl constraints/shift.sdc constraints/common.sdc,$(FLOW_BUILD)/cts.stamp)
+	$(call content_stamp,flow/shift_hold.tcl flow/margins.tcl flow/settings.tcl flow/corners.tcl constraints/shift.sdc constraints/common.sdc,$(FLOW_BUILD)/cts.stamp)
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/shift.stamp flow-stamps
-	$(call content_stamp,flow/global_route.tcl flow/route_layers.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/shift.stamp)
+	$(call content_stamp,flow/global_route.tcl flow/route_layers.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/shift.stamp)
 $(FLOW_BUILD)/grt_repair.stamp: $(FLOW_BUILD)/grt.stamp flow-stamps
-	$(call content_stamp,flow/grt_repair.tcl flow/route_layers.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/grt.stamp)
+	$(call content_stamp,flow/grt_repair.tcl flow/route_layers.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/grt.stamp)
 $(FLOW_BUILD)/drt.stamp: $(FLOW_BUILD)/grt_repair.stamp flow-stamps
 	$(call content_stamp,flow/detail_route.tcl flow/settings.tcl,$(FLOW_BUILD)/grt_repair.stamp,DRT_END_ITER=$(DRT_END_ITER))
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/drt.stamp flow-stamps
@@ -142,8 +145,9 @@ ROUTE_PICTURE = $(STAGE_ENV) PICTURE_STAGE=$(1) xvfb-run -a $(OPENROAD) -no_init
 
 # clock tree
 cts: $(CTS_ODB) $(FLOW_BUILD)/reports/cts_timing.txt $(FLOW_BUILD)/4_cts.png
-$(CTS_ODB): $(FLOW_BUILD)/cts.stamp | $(PLACED_ODB)
+$(TREE_ODB): $(FLOW_BUILD)/tree.stamp | $(PLACED_ODB)
 	$(STAGE_TIME) -o $(FLOW_BUILD)/cts.time $(STAGE_OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/cts.log 2>&1
+$(CTS_ODB): $(FLOW_BUILD)/cts.stamp | $(TREE_ODB)
 	$(STAGE_TIME) -o $(FLOW_BUILD)/cts_repair.time $(STAGE_OPENROAD) flow/cts_repair.tcl > $(FLOW_BUILD)/cts_repair.log 2>&1
 $(FLOW_BUILD)/reports/cts_timing.txt: $(CTS_ODB)
 	REPORT_STAGE=4_cts REPORT_PREFIX=cts $(STAGE_OPENROAD) flow/stage_report.tcl > $(FLOW_BUILD)/cts_report.log 2>&1
