@@ -1,6 +1,8 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/margins.tcl
 read_db $build/4_1_tree.odb
+set_placement_padding -global -left $cell_padding -right $cell_padding
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
@@ -19,11 +21,19 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair at both corners
-# Hold is repaired with a margin, because the flow's estimate and sign-off's
-# extraction differ and macro inputs need 50 ps of hold at every corner.
 set instances_before [llength [$block getInsts]]
 set start [clock seconds]
 repair_design
+
+# scan enable tree
+# Both modes hold scan_en constant, so repair_design leaves the tree of the
+# scan enable alone, while sign-off judges the slew at its pins (run route_3:
+# up to 433 ps at clock-gate test enables against 320 ps). The case is lifted
+# for one repair with a slew margin, since extraction adds wire.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 puts "repair_timing -setup [expr {[clock seconds] - $start}] s"
 set instances_setup [llength [$block getInsts]]
@@ -36,7 +46,6 @@ foreach inst [$block getInsts] {
 # paths miss hold, and repair_timing mends them one buffer at a time (about
 # 20 s a buffer here). Each round puts delay buffers on every SI pin under the
 # margin at either corner, from one timing pass, with a count from its slack.
-set hold_margin 15
 set si_buffer_delay 20
 set si_buffers 0
 for {set round 1} {$round <= 5} {incr round} {

@@ -10,6 +10,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 source flow/timing_summary.tcl
 read_db $build/5_route.odb
+set_placement_padding -global -left $cell_padding -right $cell_padding
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 if {[info exists ::env(DRT_THREADS)]} {

@@ -1,7 +1,9 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/margins.tcl
 source flow/timing_summary.tcl
 read_db $build/4_2_shift.odb
+set_placement_padding -global -left $cell_padding -right $cell_padding
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
@@ -32,7 +34,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 15 -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt

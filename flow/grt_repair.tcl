@@ -8,8 +8,10 @@
 # detailed router.
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/margins.tcl
 source flow/timing_summary.tcl
 read_db $build/5_1_grt.odb
+set_placement_padding -global -left $cell_padding -right $cell_padding
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
@@ -24,6 +26,16 @@ estimate_parasitics -global_routing
 summarize_timing grt_repair_in $summary $reports
 flush $summary
 
+# scan enable tree on routed estimates, with the case lifted as in the clock
+# tree stage
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_scan_enable.rpt
+estimate_parasitics -global_routing
+
 # Up to three rounds: setup repair with 10 ps of margin (a round's own
 # legalization and rerouting took back up to 75 ps before), a hold repair
 # that keeps setup, then legalization and the incremental route.
@@ -31,7 +43,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set start [clock seconds]
   global_route -start_incremental
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
-  repair_timing -hold -hold_margin 15 -max_utilization 70
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 70
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_grt_repair_$round.rpt
   estimate_parasitics -global_routing

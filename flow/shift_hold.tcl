@@ -1,6 +1,8 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/margins.tcl
 read_db $build/4_cts.odb
+set_placement_padding -global -left $cell_padding -right $cell_padding
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
@@ -17,7 +19,7 @@ report_worst_slack -min
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 set start [clock seconds]
-repair_timing -hold -hold_margin 15 -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 puts "repair_timing -hold [expr {[clock seconds] - $start}] s"
 global_connect
 detailed_placement
