@@ -19,7 +19,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # side of a reserved track (35 and 37 from the die's west edge, then every 36),
 # which scripts/check_layout.tcl confirms.
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.096 -pitch 2.304 -offset 0.096 -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+# M8 repeats at the M6 pitch so that the current of the tag macros reaches M8
+# within a few microns of the narrow M5 to M7 straps, which gave them over 4%
+# of static drop at a 21.6 um pitch. M8 holds no signal tracks.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -96,5 +96,14 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - 0 on every layer
      - 41,133 router violations after the first pass; second pass stopped at 10%
      - as above
+   * - ``grid_1`` supply grid with M8 at 5.4 um, on a placed database
+     - detailed placement, grid rebuilt
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - n/a
+     - n/a
+     - 12,309 um2 cells and taps, 8,696 um2 macros, 47.1%
 
 ``place_3`` is ``.ci/run`` on a clean checkout of commit c3e2388 (register-driven line-state reset, one-hot loader view), in 52 min 51 s with the bench and mutants: 73,443 placed cells and 7,455 taps, 50.9% utilization, SLVT 12.1%, floorplan check and early sign-off passed. It shared the machine with two other placements, so its stage times are not comparable.
