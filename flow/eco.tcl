@@ -23,21 +23,19 @@ file mkdir $reports
 set summary [open $reports/eco_timing.txt w]
 
 # extracted timing
-# The kit has one set of extraction rules, so both corners get the same
-# parasitics, each read into its own corner. The constraints are read with
-# parasitics in place (the port budgets count from the mean register arrival)
-# and the parasitics again after them.
-proc load_extracted {} {
-  global build design platform
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/5_3_eco_in.spef
-  file delete $design.totCap
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own (flow/extract.tcl) and this session reads the
+# SPEF only. Both corners get the same parasitics, each read into its own
+# corner. The constraints are read with parasitics in place (the port budgets
+# count from the mean register arrival) and the parasitics again after them.
+proc load_extracted {odb spef} {
+  global build
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit flow/extract.tcl > $build/[file rootname [file tail $spef]]_extract.log 2>@1
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_3_eco_in.spef
+    read_spef -corner $corner $spef
   }
 }
-load_extracted
+load_extracted $build/5_route.odb $build/5_3_eco_in.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 foreach corner {slow fast} {
@@ -130,10 +128,11 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0)} {
   puts "eco detailed_route [expr {[clock seconds] - $start}] s"
   check_placement -verbose
 
-  load_extracted
+  write_db $build/5_3_eco.odb
+  load_extracted $build/5_3_eco.odb $build/5_3_eco.spef
   summarize_timing eco $summary $reports
+} else {
+  file copy -force $build/5_route.odb $build/5_3_eco.odb
 }
 puts $summary "eco_changed_instances $changed"
 close $summary
-
-write_db $build/5_3_eco.odb
