@@ -13,9 +13,12 @@ LAYOUT_BAD := $(CHECKS_BUILD)/bad
 .PHONY: check-layout check-layout-placed check-layout-bad check-eco check-eco-bad own-checks
 
 # layout of the routed and of the placed database
-check-layout: $(FINAL_ODB)
+# The final database is an order-only prerequisite: the check judges the
+# database that is there, and a make without the routed stages' settings
+# (DRT_END_ITER, ECO_TIMING_ONLY) must not start the router again.
+check-layout: | $(FINAL_ODB)
 	@mkdir -p $(CHECKS_BUILD)
-	set -o pipefail; LAYOUT_DB=$< $(CHECK_OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(CHECKS_BUILD)/check_layout.log
+	set -o pipefail; LAYOUT_DB=$(FINAL_ODB) $(CHECK_OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(CHECKS_BUILD)/check_layout.log
 
 check-layout-placed: $(PLACED_ODB)
 	@mkdir -p $(CHECKS_BUILD)

@@ -15,7 +15,7 @@ SCAN_OPENROAD = env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS
 
 .PHONY: check-scan check-scan-bad scan-shift scan-shift-bad
 
-check-scan: $(SCAN_DB)
+check-scan: | $(SCAN_DB)
 	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) $(SCAN_OPENROAD) scripts/check_scan.tcl
 
 # A copy of the database with a chain two flops short, a bypassed lockup
