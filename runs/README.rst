@@ -96,6 +96,24 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - 0 on every layer
      - 41,133 router violations after the first pass; second pass stopped at 10%
      - as above
+   * - ``route_4`` global route and its repair stage (``5_2_grt.odb``)
+     - setup repair after global route
+     - +10.6 ps (slow), +184.5 ps (fast)
+     - +171.3 ps (slow), +222.6 ps (fast)
+     - 0
+     - +5.0 ps (fast, both clocks)
+     - 0 on every layer
+     - not routed
+     - 13,703 um2 cells and taps, 8,696 um2 macros, 50.2%
+   * - ``route_4`` first router pass (snapshot), fill, GDS, sign-off groups
+     - GDS of an unfinished route
+     - -30.3 ps (slow, 17 endpoints), +197.9 ps (fast), extracted
+     - +175.6 ps (slow), +224.9 ps (fast), extracted
+     - -195.8 ps (slow, gpu_clk)
+     - -10.2 ps (fast, gpu_clk, 60 endpoints)
+     - 0 on every layer
+     - 42,814 router violations after the first pass, 33,409 at 30% of the second; 1,228 deck markers on 98 of 486 windows
+     - as above
    * - ``grid_1`` supply grid with M8 at 5.4 um, on a placed database
      - detailed placement, grid rebuilt
      - not measured

@@ -4,36 +4,36 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. The design is synthesized, placed with 16 stitched scan chains on the 52% outline (172.368 x 258.660 um), globally routed with no overflow and timing met there at estimated parasitics (run `route_3`). Detailed routing has not converged: its first pass left 41,133 violations after 1 h 40 min, and the second pass would take about 2.5 hours more. The first whole sign-off run (`make signoff`, run `route_3`) was made on the layout of that first pass, with fill and GDS; all but five checks (routing, goals, faults, levels, record) reached a verdict before it was stopped, and its misses stand in `signoff/pending`.
+**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. The design is synthesized, placed with 16 stitched scan chains on the 52% outline (172.368 x 258.660 um), and globally routed with no overflow and timing met there at estimated parasitics (run `route_4`). Detailed routing has not converged: its first pass leaves about 42,000 violations after 53 minutes, and each later pass takes longer than an hour on this design, so no working session has yet seen the route end. Runs `route_3` and `route_4` took the layout of that first pass through fill, GDS and sign-off; their misses stand in `signoff/pending`.
 
 ![placed design, run place_2](runs/place_2.png)
 
 ## Targets and results
 
-Routed figures come from run `route_3` (see `runs/route_3.rst`): extracted from the layout of the router's first pass, an unfinished route with 41,133 router violations, and every SRAM has a typical view only, so they are figures of an unfinished layout. Global-route figures are at estimated parasitics. Bench, coverage and mutant figures come from `make test` at commit d6691e0.
+Routed figures come from run `route_4` (see `runs/route_4.rst`) unless a row names `route_3`: extracted from the layout of the router's first pass, an unfinished route with 42,814 router violations, and every SRAM has a typical view only, so they are figures of an unfinished layout. Global-route figures are at estimated parasitics. Bench, coverage and mutant figures come from `make test` at commit d6691e0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| gpu_clk setup, WNS | 0 ps at SS and FF, 35 ps uncertainty | -33.3 ps at SS (14 endpoints), +189.3 ps at FF, extracted; +10.0 ps at SS after global route and repair | `route_3` |
-| fabric_clk setup, WNS | 0 ps at SS and FF, 50 ps uncertainty | +172.3 ps at SS, +223.1 ps at FF, extracted | `route_3` |
-| hold, functional mode | 0 ps at SS and FF, 8 ps uncertainty | gpu_clk +10.9 / -1.0 ps (1 endpoint), fabric_clk +38.7 / +13.7 ps (SS / FF), extracted | `route_3` |
-| global route overflow | none before detailed routing | 0 on every layer | `route_3` |
-| detailed route | no router violation | not converged: 41,133 violations after the first pass; second pass stopped at 10% | `route_3` |
-| DRC (sign-off deck) | none | fails on 98 of 486 windows (2,159 M3.S.6, 524 M2.S.6 and more) | `route_3` |
-| LVS (sign-off trace) | clean | 1,573 shorts | `route_3` |
-| hold, shift mode | 0 ps | -1.0 ps at FF (one D-pin path), extracted; +14.4 ps at FF after the clock tree | `route_3`, `route_2` |
+| gpu_clk setup, WNS | 0 ps at SS and FF, 35 ps uncertainty | -30.3 ps at SS (17 endpoints), +197.9 ps at FF, extracted; +10.6 ps at SS after global route and repair | `route_4` |
+| fabric_clk setup, WNS | 0 ps at SS and FF, 50 ps uncertainty | +175.6 ps at SS, +224.9 ps at FF, extracted | `route_4` |
+| hold, functional mode | 0 ps at SS and FF, 8 ps uncertainty | gpu_clk +5.4 / -10.2 ps (60 endpoints), fabric_clk +18.3 / +3.0 ps (SS / FF), extracted; the ECO stage's repair has not run | `route_4` |
+| global route overflow | none before detailed routing | 0 on every layer | `route_4` |
+| detailed route | no router violation | not converged: 42,814 violations after the first pass (53 min, 11 threads), 33,409 at 30% of the second when it was stopped | `route_4` |
+| DRC (sign-off deck) | none | 1,228 markers on 98 of 486 windows (316 M4.S.2, 246 M4.AUX.3, 234 M4.S.1 and more); every wire of the database is in the GDS | `route_4` |
+| LVS (sign-off trace) | clean | 1,544 shorts, no open | `route_4` |
+| hold, shift mode | 0 ps | -10.2 ps at FF (60 endpoints, the functional mode's paths), extracted; +4.1 ps at FF after the shift-hold stage | `route_4` |
 | fill bandwidth (`bench_fill_mbytes_per_s`) | at least 6,800 MB/s | 6,818.7 MB/s at 36 tracker entries | `make test`, run `workload` |
 | hit latency (`bench_max_hit_latency_cycles`) | at most 6 cycles | 5 cycles | `make test`, runs `hit_burst`, `fabric_reset` |
 | hit burst rate (`bench_min_hit_burst_rate_pct`) | 100% | 100% | `make test`, run `hit_burst` |
 | coverage | 90% of lines and of branches | 99.5% and 99.4%, 100% with the one exclusion | `make test` |
 | mutants | 26 of 30 overall, 14 of 20 in control logic | 27 of 30, 18 of 20 | `make test` |
-| utilization | 52%, portrait 3:2 | 51.5% on the final database (93,140 cells, 7,835 taps, 12 macros) on the 172.368 x 258.660 um core (height/width 1.501) | `route_3` |
-| SLVT share | at most 35% of cells | 10.3% on the final database | `route_3` |
-| static IR drop | at most 3% per rail | VDD 3.75%, VSS 4.31% at the tag macros | `route_3` |
-| instances | about 50,000 (ceiling 100,000) | 73,490 synthesized; 93,140 standard cells and 7,835 taps on the final database | `make test`, `route_3` |
+| utilization | 52%, portrait 3:2 | 50.2% on the final database (85,447 cells, 7,835 taps, 12 macros) on the 172.368 x 258.660 um core (height/width 1.501) | `route_4` |
+| SLVT share | at most 35% of cells | 11.5% on the final database | `route_4` |
+| static IR drop | at most 3% per rail | VDD 2.39%, VSS 1.98% (sign-off, with the M8 straps at 5.4 um) | `route_4` |
+| instances | about 50,000 (ceiling 100,000) | 73,490 synthesized; 85,447 standard cells and 7,835 taps on the final database | `make test`, `route_4` |
 
 The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,490 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
-Most hold buffers sit on scan inputs (13,033 after the clock tree in `route_2`): a direct QN-to-SI link misses the 15 ps hold margin at the fast corner at almost any positive clock skew, and a trial tree with a third less register spread removed only about a tenth of them.
+Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of hold slack at the fast corner at zero skew, so a 15 ps repair margin gave 13,000 to 15,000 of them. The repairs before routing now keep 5 ps over the 8 ps uncertainty (5,412 scan-input buffers in `route_4`), and the ECO stage repairs what extraction moves.
 
 ## Layout of the repository
 
@@ -74,7 +74,7 @@ Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every mis
     make signoff
 
 This builds the level from a clean build folder through clock trees, routing, fill and GDS, runs the project's checks on the final database and netlist (layout, scan chains, and a scan shift simulation through every chain at 100 MHz), and then every sign-off check with `signoff run signoff/tile_prefetch.toml` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
-The flow's stages after placement are the clock tree, the shift-mode hold repair, global route, a setup repair after it, detailed route (a snapshot of the layout after every router pass), a timing ECO on the routed database, then fill, extraction and GDS. `DRT_END_ITER=N` bounds the router's passes and `ECO_TIMING_ONLY=1` makes the ECO time the layout without repair; the first whole run (`route_3`) was `make signoff DRT_END_ITER=1 ECO_TIMING_ONLY=1`, on the layout of the router's first pass; it was stopped in its routing check after 3 hours, with routing, goals, faults, levels and record still without a verdict (see `runs/route_3.rst`).
+The flow's stages after placement are the clock tree, the shift-mode hold repair, global route, a setup repair after it, detailed route (a snapshot of the layout after every router pass), a timing ECO on the routed database, then fill, extraction and GDS. `DRT_END_ITER=N` bounds the router's passes and `ECO_TIMING_ONLY=1` makes the ECO time the layout without repair; the first whole run (`route_3`) was `make signoff DRT_END_ITER=1 ECO_TIMING_ONLY=1`, on the layout of the router's first pass; it was stopped in its routing check after 3 hours, with routing, goals, faults, levels and record still without a verdict (see `runs/route_3.rst`). Run `route_4` ran the sign-off groups ir, power, parasitics, slack, clocks, electrical, lvs and drc on the same kind of layout (see `runs/route_4.rst`).
 
     make views
 
