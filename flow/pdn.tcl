@@ -38,11 +38,49 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# ends of the M7 straps
+# The grid generator ends an M7 strap at the edge of the outermost M8 strap
+# that it meets, which leaves the M7-M8 vias there without the end enclosure
+# of the rules (V7.M7.EN.1, run route_4), so those ends are drawn out by
+# 0.05 um.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set m7 [$tech findLayer M7]
+set m8 [$tech findLayer M8]
+set extension [ord::microns_to_dbu 0.05]
+set extended 0
+foreach supply {VDD VSS} {
+  set strap_edges {}
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8} {
+        dict set strap_edges [$box yMin] 1
+        dict set strap_edges [$box yMax] 1
+      }
+    }
+  }
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+      set y_min [$box yMin]
+      set y_max [$box yMax]
+      if {[dict exists $strap_edges $y_min]} { incr y_min -$extension }
+      if {[dict exists $strap_edges $y_max]} { incr y_max $extension }
+      if {$y_min == [$box yMin] && $y_max == [$box yMax]} continue
+      set x_min [$box xMin]
+      set x_max [$box xMax]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $m7 $x_min $y_min $x_max $y_max $shape
+      incr extended
+    }
+  }
+}
+puts "M7 strap ends drawn out: $extended"
+
 # reserved M7 tracks
 # The blockages go in after the grid, because pdngen keeps its straps and vias
 # well clear of any blockage and then leaves the M6 straps unconnected.
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set reserved [$tech findLayer $reserved_layer]
 set half_width [expr {[$reserved getWidth] / 2}]
 set die [$block getDieArea]
