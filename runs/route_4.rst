@@ -184,4 +184,4 @@ Not run or not met
 - The ECO stage's repair path has still not run; it needs a converged route.
 - The whole sign-off run was not made in this run: only the groups listed above ran.
 - The scan-enable slew at clock-gate test enables still exceeds 320 ps after extraction; the ECO stage does not repair slew.
-- The M7 strap ends at the north edge break V7.M7.EN.1; ``flow/pdn.tcl`` has not been changed for it. Two trials of the grid stage alone on ``2_1_floorplan.odb``: ``-extend_to_boundary`` on the M7 straps carries them past the via to the die edge, but makes M7 supply pins there, which the layout check rejects (the plan has supply pins on M9 only); ``-extend_to_core_ring`` changes nothing without a ring.
+- The M7 strap ends at the north edge break V7.M7.EN.1. Commit 7371f06, after this run, draws the 150 strap ends that stop at an M8 strap out by 0.05 um; the grid stage with it on this run's floorplan passes its connectivity check and the layout check, and the deck has not yet run on a layout with it. Two earlier trials of the grid stage alone on ``2_1_floorplan.odb``: ``-extend_to_boundary`` on the M7 straps carries them past the via to the die edge, but makes M7 supply pins there, which the layout check rejects (the plan has supply pins on M9 only); ``-extend_to_core_ring`` changes nothing without a ring.
