@@ -95,7 +95,7 @@ The first pass took 52 min 56 s (peak 37.5 GB) and left 42,814 violations, about
 The padding and the 8,000 fewer cells did not lower the first pass's count: M2 end-of-line keep-out and shorts stay the largest groups.
 
 After 30% of the second pass the count stood at 33,409, when the route was stopped at 03:39 UTC, 1 h 17 min after its start, so that fill, GDS and the sign-off checks had the machine's memory (the router held 40 GB of 47).
-At that rate the second pass would have taken about 90 minutes.
+The second pass had reached 30% after about 23 minutes, so it would have taken more than an hour.
 
 Layout of the first pass
 ------------------------
