@@ -1,14 +1,7 @@
-# Timing ECO on the detailed-routed database.
-# Reads 5_route.odb, extracts it, and times both corners with the functional
-# constraints. Where setup or hold misses, it repairs on the extracted
-# parasitics, legalizes only the new and resized cells, takes the wires off
-# every net whose pins changed or moved, and routes again incrementally. It
-# writes 5_3_eco.odb in either case, so the final stage always reads the same
-# database; eco_changed_instances in reports/eco_timing.txt says whether
-# anything changed.
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/timing_summary.tcl
+source flow/port_skew.tcl
 read_db $build/5_route.odb
 set_placement_padding -global -left $cell_padding -right $cell_padding
 source $platform/setRC.tcl
@@ -35,6 +28,50 @@ proc load_extracted {odb spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# slew by corner
+# Both modes hold scan_en constant, and the timer still checks the slew on its
+# tree, as sign-off does. The count over every corner is returned.
+proc summarize_slew {stage summary reports} {
+  set over_all 0
+  foreach corner {slow fast} {
+    set report $reports/${stage}_${corner}_slew.txt
+    report_check_types -max_slew -violators -corner $corner > $report
+    set over 0
+    set worst 0.0
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin limit slew]} {
+        incr over
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    close $file
+    incr over_all $over
+    puts $summary [format "%s_%s_slew_over %d" $stage $corner $over]
+    puts $summary [format "%s_%s_slew_worst_ps %.1f" $stage $corner $worst]
+  }
+  return $over_all
+}
+
+# nets of the scan enable tree, from the port through its buffers
+proc scan_enable_nets {block} {
+  set nets {}
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  return $nets
+}
+
 load_extracted $build/5_route.odb $build/5_3_eco_in.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -42,13 +79,17 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/5_3_eco_in.spef
 }
 summarize_timing eco_in $summary $reports
+set slew_over [summarize_slew eco_in $summary $reports]
+set port_pins [port_register_pins]
+set port_measured [measure_arrivals $port_pins]
+set port_over [summarize_port_skew eco_in $summary $port_measured]
 flush $summary
 
 # Margins: setup 5 ps, hold 5 ps; the router's second pass moves slack by a
 # few ps.
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
-puts "eco_in setup_wns [format %.1f $setup_wns] ps hold_wns [format %.1f $hold_wns] ps"
+puts "eco_in setup_wns [format %.1f $setup_wns] ps hold_wns [format %.1f $hold_wns] ps slew_over $slew_over port_skew_over $port_over"
 
 proc cell_state {block} {
   set state {}
@@ -58,24 +99,159 @@ proc cell_state {block} {
   return $state
 }
 
+proc connections {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set found [$inst getName] $nets
+  }
+  return $found
+}
+
+# cells added, resized and removed by one repair step
+# The added cells are renamed after the step, so that every cell of the ECO
+# can be told from the routed database's.
+proc count_step {block step start state summary} {
+  set added 0
+  set index 0
+  set resized 0
+  set seen {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set seen $name 1
+    if {![dict exists $state $name]} {
+      if {![string match ${step}_* $name]} {
+        while {[$block findInst ${step}_$index] ne "NULL"} { incr index }
+        $inst rename ${step}_$index
+      }
+      incr added
+    } elseif {[lindex [dict get $state $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  set removed 0
+  foreach name [dict keys $state] {
+    if {![dict exists $seen $name]} { incr removed }
+  }
+  puts $summary "${step}_added_cells $added"
+  puts $summary "${step}_resized_cells $resized"
+  puts $summary "${step}_removed_cells $removed"
+  puts $summary "${step}_seconds [expr {[clock seconds] - $start}]"
+  flush $summary
+  puts "$step: $added cells added, $resized resized, $removed removed, [expr {[clock seconds] - $start}] s"
+}
+
 # ECO_TIMING_ONLY=1 on make's command line times the database and copies it
 # without repair, for a layout whose route has not ended (its own detailed
 # route would need a second router's memory beside the first).
 set timing_only [expr {[info exists ::env(ECO_TIMING_ONLY)] && $::env(ECO_TIMING_ONLY)}]
 puts $summary "eco_timing_only $timing_only"
 set changed 0
-if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0)} {
+if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port_over > 0)} {
   set before [cell_state $block]
+  set before_connections [connections $block]
   foreach inst [$block getInsts] {
     dict set status [$inst getName] [$inst getPlacementStatus]
   }
 
-  source flow/route_layers.tcl
-  global_route -start_incremental
-  if {$setup_wns < 0} {
+  # The nets that a repair changes get placement estimates, and the others
+  # keep their extracted parasitics. The global router stays out of the
+  # repairs, because its routes of the routed database did not serve them on
+  # run route_4: repair_design stopped on a five-pin net (RSZ-0074, route to 2
+  # pins, expected 4), insert_buffer in the legalizer (SIGFPE in
+  # pointOffMacro) and repair_timing in the incremental route (GRT-0703, no
+  # segment connects to the pin position).
+  est::set_parasitics_src placement
+
+  # scan enable tree
+  # Both modes hold scan_en by case analysis, so repair_design skips its tree.
+  # The case is lifted for this one repair, with a slew margin for the wire
+  # that the router's incremental pass will add.
+  set start [clock seconds]
+  set state [cell_state $block]
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20
+
+  # repair_design's wire model passes scan enable nets of 70 to 80 loads on
+  # one BUFx24, whose extracted slew reached 350 ps at SS and 368 ps at FF on
+  # run route_4. Every load of the tree above 85% of its limit at either corner
+  # therefore moves to a buffer of its own, one for each net, placed at the
+  # centre of those loads.
+  set slew_share 0.85
+  for {set round 1} {$round <= 3} {incr round} {
+    set loads_of_tree {}
+    dict for {net_name net} [scan_enable_nets $block] {
+      foreach pin [get_pins -of_objects [get_nets $net_name]] {
+        if {[get_property $pin direction] eq "input"} { dict set loads_of_tree [get_full_name $pin] [list $net_name $pin] }
+      }
+    }
+    set near {}
+    foreach corner {slow fast} {
+      set report $reports/eco_slew_${round}_$corner.txt
+      report_check_types -max_slew -corner $corner -max_count 5000 > $report
+      set file [open $report]
+      foreach line [split [read $file] \n] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s} $line -> name limit slew]} continue
+        if {$slew <= $slew_share * $limit || ![dict exists $loads_of_tree $name]} continue
+        lassign [dict get $loads_of_tree $name] net_name pin
+        dict set near $net_name $name $pin
+      }
+      close $file
+    }
+    set split 0
+    dict for {net_name loads} $near {
+      if {[dict size $loads] >= [[$block findNet $net_name] getITermCount] - 1} continue
+      set x 0
+      set y 0
+      dict for {name pin} $loads {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      set count [dict size $loads]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [dict values $loads] \
+        -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+        -buffer_name eco_slew_split -net_name eco_slew_net
+      est::estimate_parasitic_net [get_nets $net_name]
+      est::estimate_parasitic_net [get_nets [[[sta::sta_to_db_pin [lindex [dict values $loads] 0]] getNet] getName]]
+      incr split
+    }
+    puts "scan enable round $round: [dict size $near] nets near the slew limit, $split split"
+    if {!$split} break
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  count_step $block eco_slew $start $state $summary
+  summarize_slew eco_slew $summary $reports
+
+  # port registers near the mean
+  set start [clock seconds]
+  set state [cell_state $block]
+  source flow/port_balance.tcl
+  count_step $block eco_port_clkbuf $start $state $summary
+
+  # setup and hold
+  set start [clock seconds]
+  set state [cell_state $block]
+  # repair_timing takes the routed source by itself on a routed database, so
+  # the routing check answers no for these two repairs.
+  rename design_is_routed design_is_routed_checked
+  proc design_is_routed {args} { return 0 }
+  if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
   }
+  count_step $block eco_setup $start $state $summary
+  set start [clock seconds]
+  set state [cell_state $block]
   repair_timing -hold -hold_margin 5 -max_utilization 70
+  rename design_is_routed ""
+  rename design_is_routed_checked design_is_routed
+  count_step $block eco_hold $start $state $summary
 
   # Only new and resized cells move: the rest are locked around legalization
   # and get their status back after it.
@@ -94,19 +270,33 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0)} {
     }
   }
   set after [cell_state $block]
+  set after_connections [connections $block]
 
-  # wires off every net that touches an added, resized or moved cell
+  # wires off every net of an added, resized or moved cell, and off the old
+  # and new net of every pin that was connected elsewhere
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-      continue
+    set nets [dict get $after_connections $name]
+    if {![dict exists $before $name]} {
+      incr changed
+    } elseif {[dict get $before $name] ne [dict get $after $name]} {
+      incr changed
+      lappend nets {*}[dict get $before_connections $name]
+    } else {
+      set old [dict get $before_connections $name]
+      set nets {}
+      foreach pin [lsort -unique [concat [dict keys $old] [dict keys [dict get $after_connections $name]]]] {
+        set old_net [expr {[dict exists $old $pin] ? [dict get $old $pin] : ""}]
+        set new_net [expr {[dict exists $after_connections $name $pin] ? [dict get $after_connections $name $pin] : ""}]
+        if {$old_net ne $new_net} { lappend nets $pin $old_net $pin $new_net }
+      }
     }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
+    foreach {pin net_name} $nets {
+      if {$net_name eq ""} continue
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set touched $net_name $net
       }
     }
   }
@@ -120,7 +310,11 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0)} {
     }
   }
   puts "eco changed instances $changed, nets rerouted [dict size $touched]"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  puts $summary "eco_rerouted_nets [dict size $touched]"
+
+  # The global router takes only the nets without wires.
+  source flow/route_layers.tcl
+  global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
   global_connect
 
   set start [clock seconds]
@@ -131,7 +325,10 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0)} {
   write_db $build/5_3_eco.odb
   load_extracted $build/5_3_eco.odb $build/5_3_eco.spef
   summarize_timing eco $summary $reports
+  summarize_slew eco $summary $reports
+  summarize_port_skew eco $summary [measure_arrivals $port_pins]
 } else {
+  # The final stage always reads 5_3_eco.odb, so it is written in either case.
   file copy -force $build/5_route.odb $build/5_3_eco.odb
 }
 puts $summary "eco_changed_instances $changed"
