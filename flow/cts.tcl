@@ -30,11 +30,60 @@ foreach inst [$block getInsts] {
 puts "macro clock pins [llength $macro_clock_pins]"
 
 # tree
+# The 320 location clock gates of the tile sequencer drive eight registers
+# each, and the tree builder put a tree of three BUFx12 under every one of
+# them. With their gates these buffers filled the sequencer's rows to 80-90%
+# and most of the router's first-pass violations lay there (run route_4), so
+# those nets are left out of the tree and get one buffer each below. No
+# non-default rule is applied, since the double spacing of the root nets took
+# M4 and M5 tracks in the same place.
 set clock_buffer BUFx12_ASAP7_75t_L
 repair_clock_inverters
+set tree_nets {gpu_clk fabric_clk}
+set location_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  if {[string match *location_clk [$net getName]]} {
+    lappend location_nets $net
+  } else {
+    lappend tree_nets [$net getName]
+  }
+}
+puts "clock nets to the tree builder [llength $tree_nets], location gate nets [llength $location_nets]"
+if {![llength $location_nets]} {
+  error "no location clock gate found"
+}
 set start [clock seconds]
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
+  -apply_ndr none -clk_nets [join $tree_nets " "]
 puts "clock_tree_synthesis [expr {[clock seconds] - $start}] s"
+
+# one buffer under each location gate, at the centre of its registers
+set index 0
+foreach net $location_nets {
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    lappend loads [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $loads]
+  insert_buffer -buffer_cell $clock_buffer -load_pins $loads \
+    -location [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] [ord::dbu_to_microns [expr {round($sum_y / $count)}]]] \
+    -buffer_name location_clkbuf_$index -net_name location_clknet_$index
+  incr index
+}
+foreach net [$block getNets] {
+  if {[string match location_clknet_* [$net getName]]} { $net setSigType CLOCK }
+}
+puts "location gate buffers $index"
 
 # delay chain ahead of the register tree
 # The tree builder balances the register tree against the tree of the clock

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 source flow/margins.tcl
 read_db $build/4_1_tree.odb
-set_placement_padding -global -left $cell_padding -right $cell_padding
+source flow/padding.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells

@@ -3,7 +3,7 @@ source flow/corners.tcl
 source flow/timing_summary.tcl
 source flow/port_skew.tcl
 read_db $build/5_route.odb
-set_placement_padding -global -left $cell_padding -right $cell_padding
+source flow/padding.tcl
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 if {[info exists ::env(DRT_THREADS)]} {

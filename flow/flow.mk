@@ -78,17 +78,17 @@ $(FLOW_BUILD)/report.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
 $(FLOW_BUILD)/tree.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
 	$(call content_stamp,flow/cts.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/place.stamp)
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/tree.stamp flow-stamps
-	$(call content_stamp,flow/cts_repair.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/tree.stamp)
+	$(call content_stamp,flow/cts_repair.tcl flow/padding.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/tree.stamp)
 $(FLOW_BUILD)/shift.stamp: $(FLOW_BUILD)/cts.stamp flow-stamps
-	$(call content_stamp,flow/shift_hold.tcl flow/margins.tcl flow/settings.tcl flow/corners.tcl constraints/shift.sdc constraints/common.sdc,$(FLOW_BUILD)/cts.stamp)
+	$(call content_stamp,flow/shift_hold.tcl flow/padding.tcl flow/margins.tcl flow/settings.tcl flow/corners.tcl constraints/shift.sdc constraints/common.sdc,$(FLOW_BUILD)/cts.stamp)
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/shift.stamp flow-stamps
-	$(call content_stamp,flow/global_route.tcl flow/route_layers.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/shift.stamp)
+	$(call content_stamp,flow/global_route.tcl flow/padding.tcl flow/route_layers.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/shift.stamp)
 $(FLOW_BUILD)/grt_repair.stamp: $(FLOW_BUILD)/grt.stamp flow-stamps
-	$(call content_stamp,flow/grt_repair.tcl flow/route_layers.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/grt.stamp)
+	$(call content_stamp,flow/grt_repair.tcl flow/padding.tcl flow/route_layers.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/grt.stamp)
 $(FLOW_BUILD)/drt.stamp: $(FLOW_BUILD)/grt_repair.stamp flow-stamps
 	$(call content_stamp,flow/detail_route.tcl flow/settings.tcl,$(FLOW_BUILD)/grt_repair.stamp,DRT_END_ITER=$(DRT_END_ITER))
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/drt.stamp flow-stamps
-	$(call content_stamp,flow/eco.tcl flow/extract.tcl flow/port_skew.tcl flow/port_balance.tcl flow/route_layers.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/drt.stamp,ECO_TIMING_ONLY=$(ECO_TIMING_ONLY))
+	$(call content_stamp,flow/eco.tcl flow/padding.tcl flow/extract.tcl flow/port_skew.tcl flow/port_balance.tcl flow/route_layers.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/drt.stamp,ECO_TIMING_ONLY=$(ECO_TIMING_ONLY))
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow-stamps
 	$(call content_stamp,flow/final.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/eco.stamp)
 $(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp flow-stamps

@@ -11,7 +11,7 @@ source flow/corners.tcl
 source flow/margins.tcl
 source flow/timing_summary.tcl
 read_db $build/5_1_grt.odb
-set_placement_padding -global -left $cell_padding -right $cell_padding
+source flow/padding.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
