@@ -90,5 +90,5 @@ Clock-tree variants were judged on this run's placed database through global rou
      - 19
      - 912,665 um
 
-Location gates with no buffer at all gave clock-pin slews up to 260 ps, and a placement blockage at 80% density over the band cost 3.7% of wire length, so the flow takes the third variant (commit after a1ba762): the location gate nets are left out of the tree builder and get one BUFx12 each at the centre of their registers, the tree has no non-default rule, and every legalization after the tree keeps three free sites beside ICGx1 and BUFx12.
+Location gates with no buffer at all gave clock-pin slews up to 260 ps, and a placement blockage at 80% density over the band cost 3.7% of wire length, so the flow takes the third variant (commit 9c1aebe): the location gate nets are left out of the tree builder and get one BUFx12 each at the centre of their registers, the tree has no non-default rule, and every legalization after the tree keeps three free sites beside ICGx1 and BUFx12.
 Its unrepaired skew estimate was 22 ps larger than the stock tree's.
