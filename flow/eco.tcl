@@ -374,6 +374,9 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
 } else {
   # The final stage always reads 5_3_eco.odb, so it is written in either case.
   file copy -force $build/5_route.odb $build/5_3_eco.odb
+  # The copy keeps the routed database's date, older than the stage's stamp,
+  # and make would run the stage again.
+  file mtime $build/5_3_eco.odb [clock seconds]
 }
 puts $summary "eco_changed_instances $changed"
 close $summary
