@@ -4,7 +4,7 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. The design is synthesized, placed with 16 stitched scan chains on the 52% outline (172.368 x 258.660 um), and globally routed with no overflow and timing met there at estimated parasitics (run `route_4`). Detailed routing has not converged: its first pass leaves about 42,000 violations after 53 minutes, and the second reached 30% in about 23 minutes (33,409 violations), so no working session has yet seen the route end. Runs `route_3` and `route_4` took the layout of that first pass through fill, GDS and sign-off; their misses stand in `signoff/pending`.
+**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. Run `route_6` routed the design to the end in 26 minutes and went through a whole sign-off run: LVS and the DRC deck are clean, and what stays open is listed in `signoff/pending` (six M4 spacing markers at the joints of stacked macros, setup -45.5 ps at SS, hold up to -19.3 ps, clock-pin slew at TT, utilization 49.9%). The ECO stage's repair of those timing misses has not yet been routed. Routed figures in the table below are still those of `route_4` unless `runs/route_6.rst` gives newer ones.
 
 ![placed design, run place_2](runs/place_2.png)
 
