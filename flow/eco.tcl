@@ -85,8 +85,8 @@ set port_measured [measure_arrivals $port_pins]
 set port_over [summarize_port_skew eco_in $summary $port_measured]
 flush $summary
 
-# Margins: setup 5 ps, hold 5 ps; the router's second pass moves slack by a
-# few ps.
+# The repair below runs when any of these misses; its margins are set at the
+# repairs.
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
 puts "eco_in setup_wns [format %.1f $setup_wns] ps hold_wns [format %.1f $hold_wns] ps slew_over $slew_over port_skew_over $port_over"
@@ -180,10 +180,12 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
 
   # repair_design's wire model passes scan enable nets of 70 to 80 loads on
   # one BUFx24, whose extracted slew reached 350 ps at SS and 368 ps at FF on
-  # run route_4. Every load of the tree above 85% of its limit at either corner
-  # therefore moves to a buffer of its own, one for each net, placed at the
-  # centre of those loads.
-  set slew_share 0.85
+  # run route_4. Every load of the tree above a share of its limit at either
+  # corner therefore moves to a buffer of its own, one for each net, placed at the
+  # centre of those loads. On run route_7 the loads left below 85% of the
+  # limit (272 ps of 320 ps) reached 325.2 ps at FF after a whole reroute
+  # (9 pins), 17% of the limit more, so a load moves above 70%.
+  set slew_share 0.70
   for {set round 1} {$round <= 3} {incr round} {
     set loads_of_tree {}
     dict for {net_name net} [scan_enable_nets $block] {
@@ -245,16 +247,22 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
   # The setup repair works with estimated wires on the nets that it changes,
   # and the rerouted nets are longer: on the gap trial's route the repair
   # ended at +5.2 ps and the extracted route after it read -11.4 ps at SS
-  # (worst path into a sequencer slot's clock-gate enable), so the margin is
-  # 20 ps.
-  set setup_margin 20
+  # (worst path into a sequencer slot's clock-gate enable). On run route_7
+  # the repair with a 20 ps margin, routed again as a whole in a session of
+  # its own, read -7.5 ps at SS: a whole reroute gave back up to 27.5 ps, so
+  # the margin is 35 ps.
+  set setup_margin 35
   if {[worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
   }
   count_step $block eco_setup $start $state $summary
   set start [clock seconds]
   set state [cell_state $block]
-  repair_timing -hold -hold_margin 5 -max_utilization 70
+  # Hold margin: on run route_7 the repair with a 5 ps margin, routed again as
+  # a whole, read -5.8 ps at the flow's fast corner and -6.7 ps at sign-off's
+  # (the typical corner, which the flow does not time, -2.9 ps): up to 11.7 ps
+  # given back, so the margin is 15 ps.
+  repair_timing -hold -hold_margin 15 -max_utilization 70
   rename design_is_routed ""
   rename design_is_routed_checked design_is_routed
   count_step $block eco_hold $start $state $summary
