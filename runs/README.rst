@@ -159,6 +159,15 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - 0
      - 0 router violations; LVS clean
      - 994 cells changed by the ECO
+   * - ``route_8`` whole sign-off from a clean checkout in one invocation, ECO margins 35 / 15 ps
+     - GDS, ECO repair rerouted in a new session
+     - -29.4 ps (slow, 20 endpoints), +176.2 ps (fast), extracted
+     - +175.2 ps (slow), +224.9 ps (fast), extracted
+     - -217.9 ps (slow, gpu_clk)
+     - +10.0 ps (slow), +9.3 ps (typical), +2.4 ps (fast)
+     - 0 on every layer (921,847 um)
+     - 0 router violations; deck clean; LVS clean
+     - 92,888 cells and 7,841 taps, 51.2%
    * - ``grid_1`` supply grid with M8 at 5.4 um, on a placed database
      - detailed placement, grid rebuilt
      - not measured
