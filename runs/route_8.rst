@@ -61,8 +61,11 @@ The three worst setup paths start at ``u_tile_sequencer.walk[5]`` and end at the
 The scan-enable loads had all been below 70% of their limit at estimates, and the whole reroute around the new hold cells lengthened their wires.
 The stage's parent session holds 21 GB while the new session routes (22 GB at its peak). A trial of the same stage, started beside this run on the ``route_7`` routed database, lost its parent session to the kernel's out-of-memory killer (20.5 GB) when this run's detailed route started; its new session went on and routed the design with the same violation counts as this run.
 
-A repair-only trial on the same routed database, not routed: hold margin 10 ps and a 30 ps setup margin for the hold repair (``repair_timing -hold -hold_margin 10 -setup_margin 30``) added 3,658 hold cells for 3,561 endpoints and left setup at +21.9 ps at estimates.
-Whether that survives the whole reroute is not yet known.
+A trial of the whole ECO stage on the same routed database, after this run and outside make, changed only the hold repair to ``repair_timing -hold -hold_margin 10 -setup_margin 30``, so that no hold cell takes a path's setup slack below 30 ps at estimates.
+It added 3,658 hold cells for 3,561 endpoints (3,991 changed cells in all) and left setup at +21.9 ps at estimates.
+The incremental route (11,564 then 1,006 violations) stopped on DRT-1231, and the new session routed the design to no violation (27,205, 3,912, 2,584, 36, 7, 3, 3, 0).
+The flow's extracted timing then read gpu_clk setup -3.2 ps at SS (1 endpoint), hold +9.1 ps at SS and -0.2 ps at FF (1 endpoint), and scan-enable pins over the limit 4 at SS (320.3 ps) and 55 at FF (335.8 ps).
+That layout has not been through fill, GDS or sign-off, and the flow was not changed to it: setup is 26 ps better than this run's, and the scan-enable tree is still short.
 
 Sign-off
 --------
@@ -120,5 +123,5 @@ The project's checks on the final database passed: layout (outline 172.37 x 258.
 Open
 ----
 
-- Setup at SS misses by 29.4 ps and 11 to 30 scan-enable pins are over the slew limit, both from the size of the ECO's hold repair. A hold repair that keeps a setup margin, with a lower hold margin, is the next trial through the whole reroute.
+- Setup at SS misses by 29.4 ps and 11 to 30 scan-enable pins are over the slew limit, both from the size of the ECO's hold repair. The trial above with a setup margin on the hold repair read -3.2 ps of setup and -0.2 ps of hold after its reroute; the scan-enable loads still grow past the limit in a whole reroute, so their repair needs wire estimates closer to the routed ones or a repair after the route.
 - The ECO stage's parent session keeps its database in memory while the reroute runs, so nothing large can run beside it.

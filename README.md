@@ -4,7 +4,7 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. Run `route_8` (`make signoff SIGNOFF_ARGS=--record` from a clean checkout, one invocation, see `runs/route_8.rst`) built the design from synthesis to GDS, with the ECO stage's repair rerouted in a session of its own, and went through a whole sign-off run: routing, the DRC deck, LVS, IR drop, hold at every corner in both modes, clock-pin slew and port skew are clean, and what stays open is listed in `signoff/pending` (gpu_clk setup -29.4 ps at SS on 20 endpoints, and 11 to 30 scan-enable pins over the slew limit, worst 339.5 ps at FF). Both come from the size of the ECO stage's hold repair (7,075 cells); a hold repair that keeps a setup margin is the next trial.
+**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. Run `route_8` (`make signoff SIGNOFF_ARGS=--record` from a clean checkout, one invocation, see `runs/route_8.rst`) built the design from synthesis to GDS, with the ECO stage's repair rerouted in a session of its own, and went through a whole sign-off run: routing, the DRC deck, LVS, IR drop, hold at every corner in both modes, clock-pin slew and port skew are clean, and what stays open is listed in `signoff/pending` (gpu_clk setup -29.4 ps at SS on 20 endpoints, and 11 to 30 scan-enable pins over the slew limit, worst 339.5 ps at FF). Both come from the size of the ECO stage's hold repair (7,075 cells). A trial of the ECO stage on the same routed database with a hold repair that keeps 30 ps of setup margin (3,991 changed cells) read -3.2 ps of setup and -0.2 ps of hold at the flow's own timing after its reroute, with scan-enable pins still over the limit; it is not in the flow and has not been through sign-off.
 
 ![placed design, run place_2](runs/place_2.png)
 
