@@ -1,7 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 50,000 instances
+# ceiling: twice the planned 50,000 instances; synthesis gave 73,490 at
+# TRACKER_ENTRIES = 36, within 1.5 times this setting
 cells = 100000
 
 [timing]
@@ -97,3 +98,20 @@ max = 6
 [[goal]]
 figure = "bench_min_hit_burst_rate_pct"
 min = 100
+
+# outline fixed at RTL freeze: the portrait 3:2 core of 172.368 x 258.660 um
+# that gives 52% utilization, in a 176.688 x 262.980 um die
+[[goal]]
+figure = "die_area_um2"
+min = 46460
+max = 46470
+
+[[goal]]
+figure = "die_width_um"
+min = 176.68
+max = 176.70
+
+[[goal]]
+figure = "die_height_um"
+min = 262.97
+max = 262.99
