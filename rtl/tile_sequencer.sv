@@ -78,6 +78,7 @@ module tile_sequencer
 
   logic       tile_enter;
   logic       walk_skip;
+  logic [SLOTS-1:0] walk_hot;
   logic [4:0] walk_pick;
 
   assign tile_ready = !(tail[6] != head[6] && tail[5:0] == head[5:0]);
@@ -105,7 +106,7 @@ module tile_sequencer
     assign enter = tile_enter && tail[5:0] == 6'(slot);
     assign header = header_written && returned[5:0] == 6'(slot);
     assign parse = parse_write && parsed_up_to[5:0] == 6'(slot);
-    assign skip = walk_skip && walk[5:0] == 6'(slot);
+    assign skip = walk_skip && walk_hot[slot];
     assign record = record_valid && record_slot == 6'(slot);
 
     clock_gate u_entry_gate (
@@ -121,9 +122,17 @@ module tile_sequencer
       bind_mask <= tile_bind;
     end
 
+    // The walk's term of the enable is the registered walk position alone,
+    // not the skip decision: on run route_8 the decode of walk and the slot
+    // select behind the skip decision were the worst setup paths (to these
+    // gates' enables, whose clock pins sit early in the tree). The gate then
+    // also opens while the walk rests on the slot without skipping, and every
+    // state flop takes its own value in such a cycle: error, parsed and
+    // overwritten are written only under header, parse and enter, and
+    // resolved gains no bit without skip or record.
     clock_gate u_state_gate (
       .clk         (gpu_clk),
-      .enable      (enter || header || parse || skip || record),
+      .enable      (enter || header || parse || walk_hot[slot] || record),
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
@@ -337,14 +346,13 @@ module tile_sequencer
   logic       walk_step;
   logic [4:0] walk_mask;
 
-  logic [SLOTS-1:0] walk_hot;
+  logic             walk_advance;
   logic [4:0]       walk_bind;
   logic             walk_parsed;
   logic [4:0]       walk_overwritten;
 
   assign walk_present = walk != tail;
   assign walk_slot = walk[5:0];
-  assign walk_hot = one_hot(walk_slot);
 
   always_comb begin
     walk_column = '0;
@@ -375,17 +383,32 @@ module tile_sequencer
         walk_surface = 3'(surface);
   end
 
+  assign walk_advance = walk_present && (walk_remaining == 5'd0 || walk_step && walk_last);
+
   always_ff @(posedge gpu_clk) begin
     if (!gpu_rst_n) begin
       walk <= '0;
       walk_mask <= '0;
-    end else if (walk_present && (walk_remaining == 5'd0 || walk_step && walk_last)) begin
+    end else if (walk_advance) begin
       walk <= walk + 7'd1;
       walk_mask <= '0;
     end else if (walk_step) begin
       walk_mask <= walk_mask | walk_pick;
     end
   end
+
+  // The walk position is also kept one-hot in a register of its own, which
+  // steps with walk, so the slot selects above and the slots' skip and gate
+  // enables start at a flop instead of behind a 6-to-64 decode.
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n)
+      walk_hot <= SLOTS'(1);
+    else if (walk_advance)
+      walk_hot <= {walk_hot[SLOTS-2:0], walk_hot[SLOTS-1]};
+  end
+
+  walk_hot_matches_walk: assert property (@(posedge gpu_clk)
+    !gpu_rst_n || walk_hot == one_hot(walk[5:0]));
 
   assign walk_done = walk == tail;
 
