@@ -12,7 +12,11 @@ include $(wildcard tests/units/units.mk tb/bench.mk model/model.mk flow/flow.mk 
 # groups that need only sources, the flow through placement with the early
 # sign-off, the project's layout and scan checks on the placed database, and
 # the bench's own checks
-test: check-rtl flow-ci check-placed check-tb
+# They run side by side: the source-only groups need none of the flow, and
+# each check of the placed database waits for its own prerequisites.
+TEST_JOBS ?= 4
+test:
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target check-rtl flow-ci check-placed check-tb
 
 check-rtl:
 	signoff run $(CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/rtl

@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 source flow/timing_summary.tcl
 source flow/port_skew.tcl
+source flow/eco_timing.tcl
 read_db $build/5_route.odb
 source flow/padding.tcl
 source $platform/setRC.tcl
@@ -14,45 +15,7 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 set summary [open $reports/eco_timing.txt w]
-
-# extracted timing
-# Extraction drops the router's patches from the database in memory, so it
-# runs in a session of its own (flow/extract.tcl) and this session reads the
-# SPEF only. Both corners get the same parasitics, each read into its own
-# corner. The constraints are read with parasitics in place (the port budgets
-# count from the mean register arrival) and the parasitics again after them.
-proc load_extracted {odb spef} {
-  global build
-  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit flow/extract.tcl > $build/[file rootname [file tail $spef]]_extract.log 2>@1
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
-# slew by corner
-# Both modes hold scan_en constant, and the timer still checks the slew on its
-# tree, as sign-off does. The count over every corner is returned.
-proc summarize_slew {stage summary reports} {
-  set over_all 0
-  foreach corner {slow fast} {
-    set report $reports/${stage}_${corner}_slew.txt
-    report_check_types -max_slew -violators -corner $corner > $report
-    set over 0
-    set worst 0.0
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-      if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin limit slew]} {
-        incr over
-        set worst [expr {max($worst, $slew)}]
-      }
-    }
-    close $file
-    incr over_all $over
-    puts $summary [format "%s_%s_slew_over %d" $stage $corner $over]
-    puts $summary [format "%s_%s_slew_worst_ps %.1f" $stage $corner $worst]
-  }
-  return $over_all
-}
+file delete $build/5_3_eco_unrouted.odb
 
 # nets of the scan enable tree, from the port through its buffers
 proc scan_enable_nets {block} {
@@ -261,8 +224,10 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
   # Hold margin: on run route_7 the repair with a 5 ps margin, routed again as
   # a whole, read -5.8 ps at the flow's fast corner and -6.7 ps at sign-off's
   # (the typical corner, which the flow does not time, -2.9 ps): up to 11.7 ps
-  # given back, so the margin is 15 ps.
-  repair_timing -hold -hold_margin 15 -max_utilization 70
+  # given back, so the margin is 15 ps. The repair keeps the setup margin of
+  # the setup repair: on run route_8 it had none and put a 37.5 ps buffer on
+  # the worst setup path (-29.4 ps at sign-off).
+  repair_timing -hold -hold_margin 15 -setup_margin $setup_margin -max_utilization 70
   rename design_is_routed ""
   rename design_is_routed_checked design_is_routed
   count_step $block eco_hold $start $state $summary
@@ -372,12 +337,11 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
         incr reopened
       }
     }
+    # This session holds about 21 GB, so it ends here and the reroute
+    # (flow/eco_reroute.tcl) runs after it, from make.
     set attempt 2
     check_placement -verbose
     write_db $build/5_3_eco_unrouted.odb
-    exec env ECO_REROUTE_IN=$build/5_3_eco_unrouted.odb ECO_REROUTE_OUT=$build/5_3_eco.odb \
-      openroad -no_init -exit flow/eco_reroute.tcl > $build/eco_reroute.log 2>@1
-    file delete $build/5_3_eco_unrouted.odb
   } else {
     check_placement -verbose
     write_db $build/5_3_eco.odb
@@ -385,11 +349,6 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
   puts $summary "eco_route_attempts $attempt"
   puts $summary "eco_reopened_nets $reopened"
   puts "eco detailed_route [expr {[clock seconds] - $start}] s"
-
-  load_extracted $build/5_3_eco.odb $build/5_3_eco.spef
-  summarize_timing eco $summary $reports
-  summarize_slew eco $summary $reports
-  summarize_port_skew eco $summary [measure_arrivals $port_pins]
 } else {
   # The final stage always reads 5_3_eco.odb, so it is written in either case.
   file copy -force $build/5_route.odb $build/5_3_eco.odb

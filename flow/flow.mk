@@ -88,7 +88,7 @@ $(FLOW_BUILD)/grt_repair.stamp: $(FLOW_BUILD)/grt.stamp flow-stamps
 $(FLOW_BUILD)/drt.stamp: $(FLOW_BUILD)/grt_repair.stamp flow-stamps
 	$(call content_stamp,flow/detail_route.tcl flow/settings.tcl,$(FLOW_BUILD)/grt_repair.stamp,DRT_END_ITER=$(DRT_END_ITER))
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/drt.stamp flow-stamps
-	$(call content_stamp,flow/eco.tcl flow/eco_reroute.tcl flow/padding.tcl flow/extract.tcl flow/port_skew.tcl flow/port_balance.tcl flow/route_layers.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/drt.stamp,ECO_TIMING_ONLY=$(ECO_TIMING_ONLY))
+	$(call content_stamp,flow/eco.tcl flow/eco_reroute.tcl flow/eco_timing.tcl flow/eco_report.tcl flow/padding.tcl flow/extract.tcl flow/port_skew.tcl flow/port_balance.tcl flow/route_layers.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/drt.stamp,ECO_TIMING_ONLY=$(ECO_TIMING_ONLY))
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow-stamps
 	$(call content_stamp,flow/final.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/eco.stamp)
 $(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp flow-stamps
@@ -197,7 +197,13 @@ $(FLOW_BUILD)/5_route.png: $(ROUTE_ODB)
 ECO_TIMING_ONLY ?= 0
 $(ECO_ODB): $(FLOW_BUILD)/eco.stamp | $(ROUTE_ODB)
 	$(STAGE_TIME) -o $(FLOW_BUILD)/eco.time $(STAGE_ENV) DRT_THREADS=$(DRT_THREADS) ECO_TIMING_ONLY=$(ECO_TIMING_ONLY) $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1
-	grep -E '^eco_changed_instances' $(FLOW_BUILD)/reports/eco_timing.txt
+	if [ -f $(FLOW_BUILD)/5_3_eco_unrouted.odb ]; then \
+	  $(STAGE_TIME) -o $(FLOW_BUILD)/eco_reroute.time $(STAGE_ENV) DRT_THREADS=$(DRT_THREADS) ECO_REROUTE_IN=$(FLOW_BUILD)/5_3_eco_unrouted.odb ECO_REROUTE_OUT=$@ \
+	    $(OPENROAD) -no_init -exit flow/eco_reroute.tcl > $(FLOW_BUILD)/eco_reroute.log 2>&1 && rm $(FLOW_BUILD)/5_3_eco_unrouted.odb; \
+	fi
+	test -s $@
+	$(STAGE_OPENROAD) flow/eco_report.tcl > $(FLOW_BUILD)/eco_report.log 2>&1
+	grep -E '^eco_changed_instances|^eco_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns' $(FLOW_BUILD)/reports/eco_timing.txt
 
 # fill, extraction and final timing
 final: $(FINAL_ODB) $(FLOW_BUILD)/6_final.png
