@@ -63,7 +63,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make test
 
-This is what CI runs on every landing.
+This is what CI runs on every landing. The four steps run side by side (`TEST_JOBS`, 4 by default), each check of the placed database after its placement.
 
 | Step | What it runs |
 |---|---|
