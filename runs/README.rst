@@ -168,6 +168,15 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - 0 on every layer (921,847 um)
      - 0 router violations; deck clean; LVS clean
      - 92,888 cells and 7,841 taps, 51.2%
+   * - ``kit_margin_1`` route_8's final database timed with the kit update's extraction rules
+     - timing only, no change to the layout
+     - -64.7 ps (slow, 59 endpoints), +164.5 ps (fast), extracted; -29.4 ps with the kit's rules
+     - +171.6 ps (slow), +224.1 ps (fast), extracted
+     - -1,416.4 ps (slow, gpu_clk)
+     - +5.7 ps (slow), +3.0 ps (fast); typical not timed
+     - n/a
+     - n/a
+     - as ``route_8``
    * - ``grid_1`` supply grid with M8 at 5.4 um, on a placed database
      - detailed placement, grid rebuilt
      - not measured

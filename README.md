@@ -84,4 +84,10 @@ The flow's stages after placement are the clock tree, the shift-mode hold repair
 
 This writes the hand-off views of the final database under `build/tile_prefetch/views/`: the LEF abstract, a Liberty view for each corner, the netlist, the SPEF and the constraints (see `doc/integration.rst`).
 
+    make kit-update
+
+This derives the kit update from the installed kit into `build/kit_update/`: the banned cells, found in the Liberty by function and drive (60 of 633 cells: every SLVT flip-flop, latch and clock gate, and every buffer and inverter below the x1 inverter's drive), as `dont_use.tcl` for the flow, the layer RC of the estimates (`setRC.tcl`) and the extraction rules (`rcx_patterns.rules`), with wire capacitance 12% higher on M1 to M4 and 8% higher on M5 to M7.
+`make kit-update-check` reads the capacitance ratios back per layer from both layer RC files and both rule sets and extracts one routed net of `KIT_CHECK_ODB` with each rule set, and `make kit-update-check-bad` gives it the kit's own files as the update's, which it must reject.
+`make kit-margin` times `KIT_MARGIN_ODB` in both modes with each rule set (see `runs/kit_margin_1.rst`).
+
 The design is flat, so no timing script across levels is needed.
