@@ -10,8 +10,8 @@ import sys
 CAP_SCALE = {"M1": 1.12, "M2": 1.12, "M3": 1.12, "M4": 1.12, "M5": 1.08, "M6": 1.08, "M7": 1.08}
 
 # The averaged signal and clock wires of the layer RC belong to no layer, so
-# they take the larger factor and estimates before routing never come out
-# lighter than the routed wires.
+# they take the larger factor, to keep estimates before layer assignment from
+# coming out lighter than any layer of the update.
 AVERAGE_SCALE = max(CAP_SCALE.values())
 
 BANNED_SEQUENTIAL_VT = "SLVT"
