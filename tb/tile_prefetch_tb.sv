@@ -651,7 +651,8 @@ module tile_prefetch_tb;
   // sent one cycle later in each of 12 rounds, from before the loader takes X until after, so that in one
   // round Z's lookup finds L in A1 in the cycle in which X's consume takes the count to zero. Z must be answered
   // READ_ERROR in every round. Early rounds hit L, and late ones find it dropped and read it again; the sweep
-  // must see both.
+  // must see both. The fabric holds Z's primitive-list header, so Z keeps its reference while tile W, on L as
+  // well, is sent 60 cycles later. L is referred to, so it must still be in the cache, and W must not read it.
   task automatic errored_line_last_reference();
     int hits;
     int misses;
@@ -661,11 +662,13 @@ module tile_prefetch_tb;
     for (int round = 0; round < 12; round++) begin
       int offset;
       int y;
+      int reads;
       logic [39:0] line;
       offset = round - 11;
       y = 40 + round;
       line = line_address(settings, 12'd0, 12'(y), 0);
       set_error(line, 2'b10, 4'b0001);
+      fabric.release_time[plist_of(1, y)] = 1.0e9;
       loader.enabled = 0;
       send(tile_packet(0, y));
       wait_fabric_idle(100);
@@ -678,6 +681,14 @@ module tile_prefetch_tb;
         wait_cycles(offset);
         send(tile_packet(1, y));
       end
+      wait_cycles(60);
+      reads = line_reads[line];
+      send(tile_packet(2, y));
+      wait_cycles(60);
+      if (line_reads[line] != reads)
+        fail($sformatf("F1: tile (2, %0d) read the errored line %h again while tile (1, %0d), which refers to it, waits for its header",
+                       y, line, y));
+      fabric.release_time.delete(plist_of(1, y));
       wait_done(20);
       if (line_reads[line] == 1) hits++;
       else misses++;
