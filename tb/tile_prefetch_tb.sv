@@ -977,9 +977,18 @@ module tile_prefetch_tb;
 
   // S4: a CONFIG packet behind tiles that wait for free lines outside an empty address pipeline. The last tiles
   // enter one at a time on an idle fabric, so that no allocation is in flight when the throttle stops the walk.
+  // Before them, a tile whose header cancels its only reference leaves its line in way 0 of set 0 valid and
+  // free. Surface 0 of the last tile falls in set 0, so the other 63 tiles take only ways 1 to 3 there, and way
+  // 0 is one of the five free lines that allow the 252nd allocation.
   task automatic run_config();
     int reads;
+    bases[0] = base_in_set(40'h27_0000_0000, 6'd0);
+    configure(bases, 1024, 5'b00001, PLIST_BASE + 40'h300_0000);
+    flag_override[plist_of(0, 0, PLIST_BASE + 40'h300_0000)] = 5'b00001;
+    send(tile_packet(0, 0));
+    wait_done();
     aligned_bases(bases, 0);
+    bases[0] = folded_base(bases[0], 6'd63);
     configure(bases, 1024, 5'b01111);
     wait_commands();
     loader.enabled = 0;
@@ -996,6 +1005,9 @@ module tile_prefetch_tb;
     reads = line_reads_total - reads;
     if (reads < 248 || reads > 254 || command_queue.size() == 0)
       fail($sformatf("S4: %0d of 256 lines read and %0d packets queued when the walk stopped", reads, command_queue.size()));
+    if (reads != 252)
+      fail($sformatf("throttle: the walk stopped after %0d new lines, not 252, with five lines free (way 0 of set 0 among them)",
+                     reads));
     loader.enabled = 1;
     wait_done();
     $display("case S4 (CONFIG behind tiles waiting for free lines, walk stopped after %0d of 256 lines): checked", reads);
