@@ -887,7 +887,7 @@ module tile_prefetch_tb;
     filler_y = 3;
     bases[0] = 40'h5C_0000_0000;
     for (int s = 1; s < 4; s++) bases[s] = 40'h5D_0000_0000 + 40'h0100_0000 * 40'(s);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 12; round++) begin
       int xs[$];
       int ys[$];
       int no_loads;
@@ -946,7 +946,7 @@ module tile_prefetch_tb;
                      line_reads_total - reads, set_probe));
     loader.enabled = 1;
     wait_done();
-    $display("case S2 (slot of a passed tile kept until its last allocation is recorded, 6 rounds, set %0d left free): checked",
+    $display("case S2 (slot of a passed tile kept until its last allocation is recorded, 12 rounds, set %0d left free): checked",
              set_probe);
   endtask
 
