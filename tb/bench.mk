@@ -45,11 +45,12 @@ bench-fault: $(BENCH_DIR)/obj/tile_prefetch_tb
 	@grep 'BENCH FAIL' $(BENCH_DIR)/fault.log && ! grep -q '^BENCH PASS' $(BENCH_DIR)/fault.log
 
 
-# Each directed test against a copy of the RTL with its fault put back: patch, run, and whether the copy keeps
-# the RTL assertions. The mutant runs read the RTL without assertions, so a copy without them shows what the
-# ports alone catch. Outside CI, since every copy is a separate build.
+# Each directed test or port check against a copy of the RTL with its fault put back: patch, run, and whether
+# the copy keeps the RTL assertions. The mutant runs read the RTL without assertions, so a copy without them
+# shows what the ports alone catch. Outside CI, since every copy is a separate build.
 BENCH_FAULTS := slot_release:overwrite:without errored_line_guard:errors:without mutant_97:overwrite:without \
-  mutant_29:config:without
+  mutant_29:config:without cmd_ready_late:config:without cmd_ready_after_handshake:config:without \
+  cmd_ready_ring_full:config:without config_without_headers:config:without
 
 bench-faults: $(BENCH_DIR)/kit_cells.sv
 	@status=0; for entry in $(BENCH_FAULTS); do \

@@ -80,6 +80,16 @@ module tile_prefetch_tb;
   bit gpu_reset_sampled;
   longint first_access_cycle = -1;
 
+  // command port handshake timing
+  bit handshake_before;
+  bit ready_before;
+  int config_tiles = -1;
+  longint config_cycle;
+  longint config_wait_cycles;
+  int handshake_spacing;
+  longint spaced_cycle = -1;
+  int spaced_handshakes;
+
   function automatic logic [63:0] config_packet(int register, int surface, logic [39:0] value);
     return {4'h2, 4'(register), 1'b0, 3'(surface), 12'd0, value};
   endfunction
@@ -116,6 +126,31 @@ module tile_prefetch_tb;
     endcase
   endfunction
 
+  // A packet behind a CONFIG is taken only once the CONFIG has taken effect, which needs the primitive-list
+  // header of every earlier tile. With handshake_spacing set, the block is idle and every packet takes effect
+  // in the cycle after its handshake, so the next one, already valid, is taken exactly that many cycles later.
+  function automatic void handshake_timing(logic [3:0] packet_type);
+    if (config_tiles >= 0) begin
+      for (int t = 0; t < config_tiles && t < tiles.size(); t++)
+        if (!tiles[t].header_done)
+          fail($sformatf("packet taken %0d cycles after a CONFIG, while the primitive-list header of tile %0d (x %0d, y %0d) accepted before it has not returned",
+                         cycle - config_cycle, t, tiles[t].x, tiles[t].y));
+      config_wait_cycles = cycle - config_cycle;
+    end
+    config_tiles = -1;
+    if (packet_type == PACKET_CONFIG) begin
+      config_tiles = tiles.size();
+      config_cycle = cycle;
+    end
+    if (handshake_spacing > 0) begin
+      if (spaced_cycle >= 0 && cycle - spaced_cycle != handshake_spacing)
+        fail($sformatf("on an idle block a packet held on the bus was taken %0d cycles after the one before it, not %0d",
+                       cycle - spaced_cycle, handshake_spacing));
+      spaced_cycle = cycle;
+      spaced_handshakes++;
+    end
+  endfunction
+
   function automatic void drive_command();
     if (!command_hold && command_queue.size() > 0 && $urandom_range(99) < command_percent) begin
       cmd_valid <= 1'b1;
@@ -132,7 +167,18 @@ module tile_prefetch_tb;
       if (gpu_reset_sampled && (cmd_ready !== 1'b0 || ld_req_ready !== 1'b0 || ld_rsp_valid !== 1'b0))
         fail($sformatf("cmd_ready %b ld_req_ready %b ld_rsp_valid %b while gpu_clk is in reset",
                        cmd_ready, ld_req_ready, ld_rsp_valid));
+      if (!gpu_reset_sampled && handshake_before && cmd_ready === 1'b1)
+        fail("cmd_ready high in the cycle after a handshake, before the packet in the register can have taken effect");
+      if (!gpu_reset_sampled && ready_before && !handshake_before && cmd_ready === 1'b0)
+        fail("cmd_ready fell without a handshake");
       gpu_reset_sampled = gpu_rst_n === 1'b0;
+      if (gpu_reset_sampled) begin
+        config_tiles = -1;
+        spaced_cycle = -1;
+      end
+      handshake_before = cmd_valid && cmd_ready === 1'b1;
+      ready_before = cmd_ready === 1'b1;
+      if (handshake_before) handshake_timing(command_queue[0][63:60]);
       // scan_out carries each chain's last flop once the chains are stitched
       foreach (scan_out[index])
         if (scan_out[index] !== 1'b0 && scan_out[index] !== 1'b1) fail($sformatf("scan_out[%0d] unknown", index));
@@ -1049,6 +1095,42 @@ module tile_prefetch_tb;
     if (reads > 254) fail($sformatf("the walk allocated %0d lines, leaving fewer than five free beyond the count's lag", reads));
     loader.enabled = 1;
     wait_done();
+    command_handshake_timing();
+  endtask
+
+  // On an idle block a stream of CONFIG, INVALIDATE, reserved and TILE packets is taken every second cycle.
+  // Then a CONFIG follows a tile whose primitive-list header the fabric holds for 400 cycles, and the packet
+  // behind the CONFIG, valid on the bus all that time, must wait for the header.
+  task automatic command_handshake_timing();
+    logic [39:0] plist;
+    spread_bases(bases, 20);
+    spaced_cycle = -1;
+    spaced_handshakes = 0;
+    handshake_spacing = 2;
+    configure(bases, 1024, 5'h1F);
+    send({4'h3, 60'd0});
+    send({4'hA, 60'd5});
+    send_unique_tiles(0, 4, 9);
+    wait_commands();
+    handshake_spacing = 0;
+    if (spaced_handshakes != 24) fail($sformatf("idle stream set-up: %0d of 24 packets timed", spaced_handshakes));
+    wait_done();
+
+    plist = plist_of(40, 9);
+    fabric.release_time[plist] = 1.0e9;
+    send(tile_packet(40, 9));
+    spread_bases(bases, 21);
+    configure(bases, 1024, 5'h1F);
+    send_unique_tiles(8, 4, 9);
+    wait_cycles(400);
+    if (command_queue.size() != 21)
+      fail($sformatf("held CONFIG set-up: %0d packets queued while the header was held, not 21", command_queue.size()));
+    fabric.release_time.delete(plist);
+    while (command_queue.size() == 21) @(posedge gpu_clk);
+    $display("packet behind a held CONFIG taken %0d cycles after the CONFIG, %0.1f ns after the header's last beat",
+             config_wait_cycles, $realtime - tiles[tile_index_of(plist)].header_time);
+    wait_done();
+    $display("command port handshakes: idle stream every second cycle, packet behind a CONFIG after the held header: checked");
   endtask
 
   // A line whose only reference is cancelled while its fast-clear data is held still fills, so it is no victim.
