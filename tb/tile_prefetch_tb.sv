@@ -80,6 +80,16 @@ module tile_prefetch_tb;
   bit gpu_reset_sampled;
   longint first_access_cycle = -1;
 
+  // command port handshake timing
+  bit handshake_before;
+  bit ready_before;
+  int config_tiles = -1;
+  longint config_cycle;
+  longint config_wait_cycles;
+  int handshake_spacing;
+  longint spaced_cycle = -1;
+  int spaced_handshakes;
+
   function automatic logic [63:0] config_packet(int register, int surface, logic [39:0] value);
     return {4'h2, 4'(register), 1'b0, 3'(surface), 12'd0, value};
   endfunction
@@ -116,6 +126,31 @@ module tile_prefetch_tb;
     endcase
   endfunction
 
+  // A packet behind a CONFIG is taken only once the CONFIG has taken effect, which needs the primitive-list
+  // header of every earlier tile. With handshake_spacing set, the block is idle and every packet takes effect
+  // in the cycle after its handshake, so the next one, already valid, is taken exactly that many cycles later.
+  function automatic void handshake_timing(logic [3:0] packet_type);
+    if (config_tiles >= 0) begin
+      for (int t = 0; t < config_tiles && t < tiles.size(); t++)
+        if (!tiles[t].header_done)
+          fail($sformatf("packet taken %0d cycles after a CONFIG, while the primitive-list header of tile %0d (x %0d, y %0d) accepted before it has not returned",
+                         cycle - config_cycle, t, tiles[t].x, tiles[t].y));
+      config_wait_cycles = cycle - config_cycle;
+    end
+    config_tiles = -1;
+    if (packet_type == PACKET_CONFIG) begin
+      config_tiles = tiles.size();
+      config_cycle = cycle;
+    end
+    if (handshake_spacing > 0) begin
+      if (spaced_cycle >= 0 && cycle - spaced_cycle != handshake_spacing)
+        fail($sformatf("on an idle block a packet held on the bus was taken %0d cycles after the one before it, not %0d",
+                       cycle - spaced_cycle, handshake_spacing));
+      spaced_cycle = cycle;
+      spaced_handshakes++;
+    end
+  endfunction
+
   function automatic void drive_command();
     if (!command_hold && command_queue.size() > 0 && $urandom_range(99) < command_percent) begin
       cmd_valid <= 1'b1;
@@ -132,7 +167,18 @@ module tile_prefetch_tb;
       if (gpu_reset_sampled && (cmd_ready !== 1'b0 || ld_req_ready !== 1'b0 || ld_rsp_valid !== 1'b0))
         fail($sformatf("cmd_ready %b ld_req_ready %b ld_rsp_valid %b while gpu_clk is in reset",
                        cmd_ready, ld_req_ready, ld_rsp_valid));
+      if (!gpu_reset_sampled && handshake_before && cmd_ready === 1'b1)
+        fail("cmd_ready high in the cycle after a handshake, before the packet in the register can have taken effect");
+      if (!gpu_reset_sampled && ready_before && !handshake_before && cmd_ready === 1'b0)
+        fail("cmd_ready fell without a handshake");
       gpu_reset_sampled = gpu_rst_n === 1'b0;
+      if (gpu_reset_sampled) begin
+        config_tiles = -1;
+        spaced_cycle = -1;
+      end
+      handshake_before = cmd_valid && cmd_ready === 1'b1;
+      ready_before = cmd_ready === 1'b1;
+      if (handshake_before) handshake_timing(command_queue[0][63:60]);
       // scan_out carries each chain's last flop once the chains are stitched
       foreach (scan_out[index])
         if (scan_out[index] !== 1'b0 && scan_out[index] !== 1'b1) fail($sformatf("scan_out[%0d] unknown", index));
@@ -651,7 +697,8 @@ module tile_prefetch_tb;
   // sent one cycle later in each of 12 rounds, from before the loader takes X until after, so that in one
   // round Z's lookup finds L in A1 in the cycle in which X's consume takes the count to zero. Z must be answered
   // READ_ERROR in every round. Early rounds hit L, and late ones find it dropped and read it again; the sweep
-  // must see both.
+  // must see both. The fabric holds Z's primitive-list header, so Z keeps its reference while tile W, on L as
+  // well, is sent 60 cycles later. L is referred to, so it must still be in the cache, and W must not read it.
   task automatic errored_line_last_reference();
     int hits;
     int misses;
@@ -661,11 +708,13 @@ module tile_prefetch_tb;
     for (int round = 0; round < 12; round++) begin
       int offset;
       int y;
+      int reads;
       logic [39:0] line;
       offset = round - 11;
       y = 40 + round;
       line = line_address(settings, 12'd0, 12'(y), 0);
       set_error(line, 2'b10, 4'b0001);
+      fabric.release_time[plist_of(1, y)] = 1.0e9;
       loader.enabled = 0;
       send(tile_packet(0, y));
       wait_fabric_idle(100);
@@ -678,6 +727,14 @@ module tile_prefetch_tb;
         wait_cycles(offset);
         send(tile_packet(1, y));
       end
+      wait_cycles(60);
+      reads = line_reads[line];
+      send(tile_packet(2, y));
+      wait_cycles(60);
+      if (line_reads[line] != reads)
+        fail($sformatf("F1: tile (2, %0d) read the errored line %h again while tile (1, %0d), which refers to it, waits for its header",
+                       y, line, y));
+      fabric.release_time.delete(plist_of(1, y));
       wait_done(20);
       if (line_reads[line] == 1) hits++;
       else misses++;
@@ -876,7 +933,7 @@ module tile_prefetch_tb;
     filler_y = 3;
     bases[0] = 40'h5C_0000_0000;
     for (int s = 1; s < 4; s++) bases[s] = 40'h5D_0000_0000 + 40'h0100_0000 * 40'(s);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 12; round++) begin
       int xs[$];
       int ys[$];
       int no_loads;
@@ -935,7 +992,7 @@ module tile_prefetch_tb;
                      line_reads_total - reads, set_probe));
     loader.enabled = 1;
     wait_done();
-    $display("case S2 (slot of a passed tile kept until its last allocation is recorded, 6 rounds, set %0d left free): checked",
+    $display("case S2 (slot of a passed tile kept until its last allocation is recorded, 12 rounds, set %0d left free): checked",
              set_probe);
   endtask
 
@@ -966,9 +1023,18 @@ module tile_prefetch_tb;
 
   // S4: a CONFIG packet behind tiles that wait for free lines outside an empty address pipeline. The last tiles
   // enter one at a time on an idle fabric, so that no allocation is in flight when the throttle stops the walk.
+  // Before them, a tile whose header cancels its only reference leaves its line in way 0 of set 0 valid and
+  // free. Surface 0 of the last tile falls in set 0, so the other 63 tiles take only ways 1 to 3 there, and way
+  // 0 is one of the five free lines that allow the 252nd allocation.
   task automatic run_config();
     int reads;
+    bases[0] = base_in_set(40'h27_0000_0000, 6'd0);
+    configure(bases, 1024, 5'b00001, PLIST_BASE + 40'h300_0000);
+    flag_override[plist_of(0, 0, PLIST_BASE + 40'h300_0000)] = 5'b00001;
+    send(tile_packet(0, 0));
+    wait_done();
     aligned_bases(bases, 0);
+    bases[0] = folded_base(bases[0], 6'd63);
     configure(bases, 1024, 5'b01111);
     wait_commands();
     loader.enabled = 0;
@@ -985,6 +1051,9 @@ module tile_prefetch_tb;
     reads = line_reads_total - reads;
     if (reads < 248 || reads > 254 || command_queue.size() == 0)
       fail($sformatf("S4: %0d of 256 lines read and %0d packets queued when the walk stopped", reads, command_queue.size()));
+    if (reads != 252)
+      fail($sformatf("throttle: the walk stopped after %0d new lines, not 252, with five lines free (way 0 of set 0 among them)",
+                     reads));
     loader.enabled = 1;
     wait_done();
     $display("case S4 (CONFIG behind tiles waiting for free lines, walk stopped after %0d of 256 lines): checked", reads);
@@ -1026,6 +1095,42 @@ module tile_prefetch_tb;
     if (reads > 254) fail($sformatf("the walk allocated %0d lines, leaving fewer than five free beyond the count's lag", reads));
     loader.enabled = 1;
     wait_done();
+    command_handshake_timing();
+  endtask
+
+  // On an idle block a stream of CONFIG, INVALIDATE, reserved and TILE packets is taken every second cycle.
+  // Then a CONFIG follows a tile whose primitive-list header the fabric holds for 400 cycles, and the packet
+  // behind the CONFIG, valid on the bus all that time, must wait for the header.
+  task automatic command_handshake_timing();
+    logic [39:0] plist;
+    spread_bases(bases, 20);
+    spaced_cycle = -1;
+    spaced_handshakes = 0;
+    handshake_spacing = 2;
+    configure(bases, 1024, 5'h1F);
+    send({4'h3, 60'd0});
+    send({4'hA, 60'd5});
+    send_unique_tiles(0, 4, 9);
+    wait_commands();
+    handshake_spacing = 0;
+    if (spaced_handshakes != 24) fail($sformatf("idle stream set-up: %0d of 24 packets timed", spaced_handshakes));
+    wait_done();
+
+    plist = plist_of(40, 9);
+    fabric.release_time[plist] = 1.0e9;
+    send(tile_packet(40, 9));
+    spread_bases(bases, 21);
+    configure(bases, 1024, 5'h1F);
+    send_unique_tiles(8, 4, 9);
+    wait_cycles(400);
+    if (command_queue.size() != 21)
+      fail($sformatf("held CONFIG set-up: %0d packets queued while the header was held, not 21", command_queue.size()));
+    fabric.release_time.delete(plist);
+    while (command_queue.size() == 21) @(posedge gpu_clk);
+    $display("packet behind a held CONFIG taken %0d cycles after the CONFIG, %0.1f ns after the header's last beat",
+             config_wait_cycles, $realtime - tiles[tile_index_of(plist)].header_time);
+    wait_done();
+    $display("command port handshakes: idle stream every second cycle, packet behind a CONFIG after the held header: checked");
   endtask
 
   // A line whose only reference is cancelled while its fast-clear data is held still fills, so it is no victim.
