@@ -109,7 +109,7 @@ Bench runs are named by their ``+test`` argument; the Murphi models are describe
      - A cancel arrives while the allocation is between A0 and A2; nothing is counted yet, then A2 counts a reference that nothing consumes. Four such leaks in one set hang the block.
      - serious
      - A2 re-reads the slot's overwritten flag, including one set in the same cycle, and takes no reference if it is set; the slot stays until its allocations have left the pipeline.
-     - lookup-pipeline model; ``overwrite`` (A2 re-check, and a slot-release window that fails at the ports on an RTL whose slot is released while its allocation is in A0 to A2)
+     - lookup-pipeline model; ``overwrite`` (A2 re-check, and twelve rounds of a slot-release window that fail at the ports on an RTL whose slot is released while its allocation is in A0 to A2)
    * - S3
      - L, M, L: the second L misses in A1 before L's tag write, M holds in A2 for want of a way, L's fill completes and its tracker entry is released, and the second L then allocates L again in another way.
      - serious
@@ -129,4 +129,4 @@ Bench runs are named by their ``+test`` argument; the Murphi models are describe
      - Found by the lookup-pipeline model. An access hits line L in A1 while L, whose fill ended in an error, loses its last reference; the errored line is invalidated at the edge where the access enters A2, and A2 counts a reference on an empty way that can be given to another line.
      - serious
      - An errored line is not invalidated while an access of its set is in A1 or A2, so a hit taken in A1 still finds its line in A2.
-     - lookup-pipeline model (variant without the check gives the counterexample); ``errors`` sweeps the hit across the cycle where the line is dropped, and fails on an RTL without the check only through the assertion ``hit_on_present_line``, because the answers at the ports stay the same
+     - lookup-pipeline model (variant without the check gives the counterexample); ``errors`` sweeps the hit across the cycle where the line is dropped, and a later tile on the errored line must not read it again, so an RTL without the check fails at the ports with its assertions removed
