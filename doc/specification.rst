@@ -126,6 +126,7 @@ An allocation walk visits the slots in tile order and, within a tile, the bound 
 For each it sends an allocation through ``line_address`` into the lookup pipeline, unless the slot's header is already parsed and marks the surface overwritten, in which case it skips the surface.
 The walk advances only while at least five lines are free, where a free line has a zero reference count and is not filling.
 This is the throttle against free cache lines.
+A skip takes no line, so it does not wait for the throttle.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~
