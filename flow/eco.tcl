@@ -214,7 +214,7 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
   # the repair with a 20 ps margin, routed again as a whole in a session of
   # its own, read -7.5 ps at SS: a whole reroute gave back up to 27.5 ps, so
   # the margin is 35 ps.
-  set setup_margin 35
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 35}]
   if {[worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
   }
@@ -227,7 +227,8 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
   # given back, so the margin is 15 ps. The repair keeps the setup margin of
   # the setup repair: on run route_8 it had none and put a 37.5 ps buffer on
   # the worst setup path (-29.4 ps at sign-off).
-  repair_timing -hold -hold_margin 15 -setup_margin $setup_margin -max_utilization 70
+  set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70
   rename design_is_routed ""
   rename design_is_routed_checked design_is_routed
   count_step $block eco_hold $start $state $summary

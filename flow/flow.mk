@@ -88,7 +88,7 @@ $(FLOW_BUILD)/grt_repair.stamp: $(FLOW_BUILD)/grt.stamp flow-stamps
 $(FLOW_BUILD)/drt.stamp: $(FLOW_BUILD)/grt_repair.stamp flow-stamps
 	$(call content_stamp,flow/detail_route.tcl flow/settings.tcl,$(FLOW_BUILD)/grt_repair.stamp,DRT_END_ITER=$(DRT_END_ITER))
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/drt.stamp flow-stamps
-	$(call content_stamp,flow/eco.tcl flow/eco_reroute.tcl flow/eco_timing.tcl flow/eco_report.tcl flow/padding.tcl flow/extract.tcl flow/port_skew.tcl flow/port_balance.tcl flow/route_layers.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/drt.stamp,ECO_TIMING_ONLY=$(ECO_TIMING_ONLY))
+	$(call content_stamp,flow/eco.tcl flow/eco_reroute.tcl flow/eco_timing.tcl flow/eco_report.tcl flow/padding.tcl flow/extract.tcl flow/port_skew.tcl flow/port_balance.tcl flow/route_layers.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/drt.stamp,ECO_TIMING_ONLY=$(ECO_TIMING_ONLY) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow-stamps
 	$(call content_stamp,flow/final.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/eco.stamp)
 $(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp flow-stamps
