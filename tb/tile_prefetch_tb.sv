@@ -1095,7 +1095,150 @@ module tile_prefetch_tb;
     if (reads > 254) fail($sformatf("the walk allocated %0d lines, leaving fewer than five free beyond the count's lag", reads));
     loader.enabled = 1;
     wait_done();
+    skip_at_throttle();
     command_handshake_timing();
+  endtask
+
+  // the surfaces of tile (x, y) whose lines still find a way of their set, at most limit of them
+  function automatic logic [4:0] fitting_surfaces(int x, int y, int space [64], int limit);
+    logic [4:0] mask;
+    mask = '0;
+    for (int s = 0; s < 5; s++) begin
+      logic [5:0] set;
+      set = set_index(line_address(settings, 12'(x), 12'(y), s));
+      if (space[set] > 0 && $countones(mask) < limit) begin
+        space[set]--;
+        mask[s] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  // A skip takes no line, so it does not wait for the throttle. In each round the loader is stopped, line tiles
+  // take 252 new lines, at most four in a set, and leave four of the 256 free, and skip tiles follow with headers
+  // that mark all five surfaces overwritten. The CONFIG behind them must take effect before the loader starts
+  // again: once the reads have returned nothing can free a line, so a walk that waited for the throttle at a
+  // skip would wait for good. The fast-clear reads of the first ten tiles are held until the last header has
+  // returned, so the full tracker stops the walk far from the skip tiles and they are parsed before it reaches
+  // them. Tiles with no bound surface behind the CONFIG move the next round along the ring, until a skip tile has
+  // stood in every one of the 64 slots.
+  task automatic skip_at_throttle();
+    logic [39:0] plist_base;
+    logic [39:0] overridden[$];
+    bit covered [64];
+    int rounds;
+    int positions;
+    plist_base = PLIST_BASE + 40'h400_0000;
+    positions = 0;
+    for (rounds = 0; positions < 64; rounds++) begin
+      int space [64];
+      int xs[$];
+      int ys[$];
+      logic [4:0] masks[$];
+      logic [39:0] held_clears[$];
+      bit used [int];
+      int lines;
+      int skips;
+      int reads;
+      int held_reads;
+      if (rounds == 12) fail($sformatf("skip set-up: %0d of the 64 ring slots held a skip tile after 12 rounds", positions));
+      for (int s = 0; s < 5; s++) bases[s] = 40'h70_0000_0000 + 40'h4000_0000 * 40'(rounds) + 40'h0400_0000 * 40'(s);
+      configure(bases, 1024, 5'h1F, plist_base);
+      wait_commands();
+
+      // line tiles, whole ones first
+      foreach (space[set]) space[set] = 4;
+      lines = 0;
+      for (int k = 0; k < 4096 && lines + 5 <= 252; k++) begin
+        int candidate;
+        candidate = (k * 97) % 4096;
+        if (fitting_surfaces(4 * (candidate % 256), candidate / 256, space, 5) == 5'h1F) begin
+          used[candidate] = 1;
+          xs.push_back(4 * (candidate % 256));
+          ys.push_back(candidate / 256);
+          masks.push_back(5'h1F);
+          for (int s = 0; s < 5; s++) space[set_index(line_address(settings, 12'(xs[$]), 12'(ys[$]), s))]--;
+          lines += 5;
+        end
+      end
+      while (lines < 252) begin
+        int best;
+        logic [4:0] best_mask;
+        best = -1;
+        best_mask = '0;
+        for (int candidate = 0; candidate < 4096; candidate++)
+          if (!used.exists(candidate)) begin
+            logic [4:0] mask;
+            mask = fitting_surfaces(4 * (candidate % 256), candidate / 256, space, 252 - lines);
+            if ($countones(mask) > $countones(best_mask)) begin
+              best = candidate;
+              best_mask = mask;
+            end
+          end
+        if (best < 0) fail("skip set-up: no tile fits the remaining ways");
+        used[best] = 1;
+        xs.push_back(4 * (best % 256));
+        ys.push_back(best / 256);
+        masks.push_back(best_mask);
+        for (int s = 0; s < 5; s++)
+          if (best_mask[s]) space[set_index(line_address(settings, 12'(xs[$]), 12'(ys[$]), s))]--;
+        lines += $countones(best_mask);
+      end
+      skips = 64 - xs.size();
+      if (skips < 1 || masks[9] != 5'h1F)
+        fail($sformatf("skip set-up: %0d line tiles, and the first ten are not all whole", xs.size()));
+
+      foreach (xs[t]) begin
+        overridden.push_back(plist_of(xs[t], ys[t], plist_base));
+        flag_override[overridden[$]] = ~masks[t];
+      end
+      for (int k = 0; k < skips; k++) begin
+        overridden.push_back(plist_of(4 * k, 20, plist_base));
+        flag_override[overridden[$]] = 5'h1F;
+      end
+      for (int t = 0; t < 10; t++)
+        for (int s = 0; s < 5; s++) begin
+          held_clears.push_back(clear_address(settings, 12'(xs[t]), 12'(ys[t]), s));
+          fabric.release_time[held_clears[$]] = 1.0e9;
+        end
+      loader.enabled = 0;
+      reads = line_reads_total;
+      foreach (xs[t]) send(tile_packet(xs[t], ys[t]));
+      for (int k = 0; k < skips; k++) send(tile_packet(4 * k, 20));
+      send(config_packet(5, 0, 40'h00));
+      for (int k = 0; k < skips; k++) send(tile_packet(4 * k, 21));
+
+      // every skip tile taken and its header back, the walk held by the tracker
+      while (command_queue.size() > skips + 1) @(posedge gpu_clk);
+      while (!tiles[tiles.size() - 1].header_done) @(posedge gpu_clk);
+      wait_cycles(100);
+      held_reads = line_reads_total - reads;
+      if (held_reads > tile_prefetch_pkg::TRACKER_ENTRIES)
+        fail($sformatf("skip set-up: %0d lines read while the fast-clear reads were held, more than the tracker's %0d entries",
+                       held_reads, tile_prefetch_pkg::TRACKER_ENTRIES));
+      foreach (held_clears[k]) fabric.release_time.delete(held_clears[k]);
+
+      // the CONFIG has taken effect once the first tile behind it is taken
+      for (int waited = 0; command_queue.size() >= skips && (waited < 60 || fabric.idle_cycles < 300); waited++)
+        @(posedge gpu_clk);
+      if (command_queue.size() >= skips)
+        fail($sformatf("skip: the CONFIG behind %0d tiles whose headers mark every surface overwritten was not taken with four lines free and the loader stopped (round %0d, ring slots %0d to %0d counted from reset)",
+                       skips, rounds, (tiles.size() - skips) % 64, (tiles.size() - 1) % 64));
+      for (int t = tiles.size() - skips; t < tiles.size(); t++)
+        if (!covered[t % 64]) begin
+          covered[t % 64] = 1;
+          positions++;
+        end
+      loader.enabled = 1;
+      wait_done(20);
+      reads = line_reads_total - reads;
+      if (reads != 252) fail($sformatf("skip set-up: %0d lines read in round %0d, not 252", reads, rounds));
+      $display("skip round %0d: %0d line tiles, %0d skip tiles, %0d lines read while the tracker held the walk",
+               rounds, xs.size(), skips, held_reads);
+    end
+    foreach (overridden[k]) flag_override.delete(overridden[k]);
+    $display("case skip at the throttle (the walk passes tiles of overwritten surfaces with four lines free, %0d rounds, every ring slot): checked",
+             rounds);
   endtask
 
   // On an idle block a stream of CONFIG, INVALIDATE, reserved and TILE packets is taken every second cycle.
