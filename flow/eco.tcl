@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 source flow/timing_summary.tcl
 source flow/port_skew.tcl
+source flow/scan_enable.tcl
 read_db $build/5_route.odb
 source flow/padding.tcl
 source $platform/setRC.tcl
@@ -54,24 +55,6 @@ proc summarize_slew {stage summary reports} {
   return $over_all
 }
 
-# nets of the scan enable tree, from the port through its buffers
-proc scan_enable_nets {block} {
-  set nets {}
-  set queue [list [[$block findBTerm scan_en] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    dict set nets [$net getName] $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-      }
-    }
-  }
-  return $nets
-}
-
 load_extracted $build/5_route.odb $build/5_3_eco_in.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -80,6 +63,7 @@ foreach corner {slow fast} {
 }
 summarize_timing eco_in $summary $reports
 set slew_over [summarize_slew eco_in $summary $reports]
+summarize_scan_enable eco_in $summary $reports
 set port_pins [port_register_pins]
 set port_measured [measure_arrivals $port_pins]
 set port_over [summarize_port_skew eco_in $summary $port_measured]
@@ -389,6 +373,7 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
   load_extracted $build/5_3_eco.odb $build/5_3_eco.spef
   summarize_timing eco $summary $reports
   summarize_slew eco $summary $reports
+  summarize_scan_enable eco $summary $reports
   summarize_port_skew eco $summary [measure_arrivals $port_pins]
 } else {
   # The final stage always reads 5_3_eco.odb, so it is written in either case.
