@@ -81,14 +81,16 @@ $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/tree.stamp flow-stamps
 	$(call content_stamp,flow/cts_repair.tcl flow/padding.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/tree.stamp)
 $(FLOW_BUILD)/shift.stamp: $(FLOW_BUILD)/cts.stamp flow-stamps
 	$(call content_stamp,flow/shift_hold.tcl flow/padding.tcl flow/margins.tcl flow/settings.tcl flow/corners.tcl constraints/shift.sdc constraints/common.sdc,$(FLOW_BUILD)/cts.stamp)
-$(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/shift.stamp flow-stamps
-	$(call content_stamp,flow/global_route.tcl flow/padding.tcl flow/route_layers.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/shift.stamp)
+$(FLOW_BUILD)/enable.stamp: $(FLOW_BUILD)/shift.stamp flow-stamps
+	$(call content_stamp,flow/scan_enable_tree.tcl flow/scan_enable.tcl flow/padding.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/shift.stamp)
+$(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/enable.stamp flow-stamps
+	$(call content_stamp,flow/global_route.tcl flow/scan_enable.tcl flow/padding.tcl flow/route_layers.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/enable.stamp)
 $(FLOW_BUILD)/grt_repair.stamp: $(FLOW_BUILD)/grt.stamp flow-stamps
 	$(call content_stamp,flow/grt_repair.tcl flow/padding.tcl flow/route_layers.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/grt.stamp)
 $(FLOW_BUILD)/drt.stamp: $(FLOW_BUILD)/grt_repair.stamp flow-stamps
 	$(call content_stamp,flow/detail_route.tcl flow/settings.tcl,$(FLOW_BUILD)/grt_repair.stamp,DRT_END_ITER=$(DRT_END_ITER))
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/drt.stamp flow-stamps
-	$(call content_stamp,flow/eco.tcl flow/eco_reroute.tcl flow/padding.tcl flow/extract.tcl flow/port_skew.tcl flow/port_balance.tcl flow/route_layers.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/drt.stamp,ECO_TIMING_ONLY=$(ECO_TIMING_ONLY))
+	$(call content_stamp,flow/eco.tcl flow/eco_reroute.tcl flow/scan_enable.tcl flow/padding.tcl flow/extract.tcl flow/port_skew.tcl flow/port_balance.tcl flow/route_layers.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/drt.stamp,ECO_TIMING_ONLY=$(ECO_TIMING_ONLY))
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow-stamps
 	$(call content_stamp,flow/final.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/eco.stamp)
 $(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp flow-stamps
@@ -163,15 +165,21 @@ SHIFT_ODB := $(FLOW_BUILD)/4_2_shift.odb
 $(SHIFT_ODB): $(FLOW_BUILD)/shift.stamp | $(CTS_ODB)
 	$(STAGE_TIME) -o $(FLOW_BUILD)/shift_hold.time $(STAGE_OPENROAD) flow/shift_hold.tcl > $(FLOW_BUILD)/shift_hold.log 2>&1
 
+# scan enable tree, built again as a whole before routing
+SCAN_ENABLE_ODB := $(FLOW_BUILD)/4_3_scan_enable.odb
+$(SCAN_ENABLE_ODB): $(FLOW_BUILD)/enable.stamp | $(SHIFT_ODB)
+	$(STAGE_TIME) -o $(FLOW_BUILD)/scan_enable_tree.time $(STAGE_OPENROAD) flow/scan_enable_tree.tcl > $(FLOW_BUILD)/scan_enable_tree.log 2>&1
+	grep -E '^(scan_enable_(buffers|levels)|tree_scan_enable_)' $(FLOW_BUILD)/reports/scan_enable_tree.txt
+
 # global and detailed routing
 route: $(ROUTE_ODB) $(FLOW_BUILD)/5_1_grt_congestion.png $(FLOW_BUILD)/5_route.png $(FLOW_BUILD)/reports/drt_iterations.txt
-$(GRT_ODB): $(FLOW_BUILD)/grt.stamp | $(SHIFT_ODB)
+$(GRT_ODB): $(FLOW_BUILD)/grt.stamp | $(SCAN_ENABLE_ODB)
 	$(STAGE_TIME) -o $(FLOW_BUILD)/global_route.time $(STAGE_OPENROAD) flow/global_route.tcl > $(FLOW_BUILD)/global_route.log 2>&1
 $(FLOW_BUILD)/5_1_grt_congestion.png: $(GRT_ODB)
 	rm -f $(FLOW_BUILD)/5_1_grt*.png
 	$(call ROUTE_PICTURE,5_1_grt)
 	test -s $@
-	grep -E '^grt_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns|^grt_antenna' $(FLOW_BUILD)/reports/grt_timing.txt
+	grep -E '^grt_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns|^grt_antenna|^grt_scan_enable_(slow|fast)_slew_worst' $(FLOW_BUILD)/reports/grt_timing.txt
 
 # setup repair again after the global route's hold repair
 $(GRT_REPAIR_ODB): $(FLOW_BUILD)/grt_repair.stamp | $(GRT_ODB)

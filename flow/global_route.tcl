@@ -2,7 +2,8 @@ source flow/settings.tcl
 source flow/corners.tcl
 source flow/margins.tcl
 source flow/timing_summary.tcl
-read_db $build/4_2_shift.odb
+source flow/scan_enable.tcl
+read_db $build/4_3_scan_enable.odb
 source flow/padding.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -24,6 +25,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/grt_cong
 puts "global_route [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 summarize_timing grt_routed $summary $reports
+summarize_scan_enable grt_routed $summary $reports
 flush $summary
 
 # repair on routed estimates
@@ -56,6 +58,7 @@ estimate_parasitics -global_routing
 check_placement -verbose
 summarize_clocks grt $summary $reports
 summarize_timing grt $summary $reports
+summarize_scan_enable grt $summary $reports
 close $summary
 
 write_db $build/5_1_grt.odb
