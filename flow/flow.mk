@@ -86,7 +86,7 @@ $(FLOW_BUILD)/enable.stamp: $(FLOW_BUILD)/shift.stamp flow-stamps
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/enable.stamp flow-stamps
 	$(call content_stamp,flow/global_route.tcl flow/scan_enable.tcl flow/padding.tcl flow/route_layers.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/enable.stamp)
 $(FLOW_BUILD)/grt_repair.stamp: $(FLOW_BUILD)/grt.stamp flow-stamps
-	$(call content_stamp,flow/grt_repair.tcl flow/padding.tcl flow/route_layers.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/grt.stamp)
+	$(call content_stamp,flow/grt_repair.tcl flow/scan_enable.tcl flow/padding.tcl flow/route_layers.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/grt.stamp)
 $(FLOW_BUILD)/drt.stamp: $(FLOW_BUILD)/grt_repair.stamp flow-stamps
 	$(call content_stamp,flow/detail_route.tcl flow/settings.tcl,$(FLOW_BUILD)/grt_repair.stamp,DRT_END_ITER=$(DRT_END_ITER))
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/drt.stamp flow-stamps
@@ -184,7 +184,7 @@ $(FLOW_BUILD)/5_1_grt_congestion.png: $(GRT_ODB)
 # setup repair again after the global route's hold repair
 $(GRT_REPAIR_ODB): $(FLOW_BUILD)/grt_repair.stamp | $(GRT_ODB)
 	$(STAGE_TIME) -o $(FLOW_BUILD)/grt_repair.time $(STAGE_OPENROAD) flow/grt_repair.tcl > $(FLOW_BUILD)/grt_repair.log 2>&1
-	grep -E '^grt_repair_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns|^grt_repair_antenna' $(FLOW_BUILD)/reports/grt_repair_timing.txt
+	grep -E '^grt_repair_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns|^grt_repair_antenna|^grt_repair_scan_enable_(slow|fast)_slew_worst' $(FLOW_BUILD)/reports/grt_repair_timing.txt
 
 # Never two detailed routes at once on this machine: one took 37 to 46 GB of
 # its 47 GB (run route_2).

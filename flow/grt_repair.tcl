@@ -10,6 +10,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 source flow/margins.tcl
 source flow/timing_summary.tcl
+source flow/scan_enable.tcl
 read_db $build/5_1_grt.odb
 source flow/padding.tcl
 set ::clock_tree_built 1
@@ -63,6 +64,7 @@ puts $summary "grt_repair_rounds $round"
 puts $summary "grt_repair_antenna_violations $antenna_violations"
 summarize_clocks grt_repair $summary $reports
 summarize_timing grt_repair $summary $reports
+summarize_scan_enable grt_repair $summary $reports
 close $summary
 
 write_db $build/5_2_grt.odb
