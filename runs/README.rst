@@ -168,6 +168,15 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - 0 on every layer (921,847 um)
      - 0 router violations; deck clean; LVS clean
      - 92,888 cells and 7,841 taps, 51.2%
+   * - ``enable_1`` scan-enable tree built again before global route, on ``route_8``'s database
+     - global route with repair
+     - +5.4 ps (slow), +160.2 ps (fast)
+     - +172.4 ps (slow), +223.2 ps (fast)
+     - 0
+     - +4.1 ps (fast, gpu_clk)
+     - 0 on every layer (930,815 um)
+     - not routed
+     - 1,259 scan-enable buffers in place of 239 (162.3 against 104.4 um2)
    * - ``grid_1`` supply grid with M8 at 5.4 um, on a placed database
      - detailed placement, grid rebuilt
      - not measured
