@@ -3,6 +3,7 @@ source flow/corners.tcl
 source flow/timing_summary.tcl
 source flow/port_skew.tcl
 source flow/eco_timing.tcl
+source flow/scan_enable.tcl
 read_db $build/5_route.odb
 source flow/padding.tcl
 source $platform/setRC.tcl
@@ -17,24 +18,6 @@ file mkdir $reports
 set summary [open $reports/eco_timing.txt w]
 file delete $build/5_3_eco_unrouted.odb
 
-# nets of the scan enable tree, from the port through its buffers
-proc scan_enable_nets {block} {
-  set nets {}
-  set queue [list [[$block findBTerm scan_en] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    dict set nets [$net getName] $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-      }
-    }
-  }
-  return $nets
-}
-
 load_extracted $build/5_route.odb $build/5_3_eco_in.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -43,6 +26,7 @@ foreach corner {slow fast} {
 }
 summarize_timing eco_in $summary $reports
 set slew_over [summarize_slew eco_in $summary $reports]
+summarize_scan_enable eco_in $summary $reports
 set port_pins [port_register_pins]
 set port_measured [measure_arrivals $port_pins]
 set port_over [summarize_port_skew eco_in $summary $port_measured]

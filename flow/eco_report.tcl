@@ -3,6 +3,7 @@ source flow/corners.tcl
 source flow/timing_summary.tcl
 source flow/port_skew.tcl
 source flow/eco_timing.tcl
+source flow/scan_enable.tcl
 read_db $build/5_3_eco.odb
 source $platform/setRC.tcl
 
@@ -18,6 +19,7 @@ foreach corner {slow fast} {
 }
 summarize_timing eco $summary $reports
 summarize_slew eco $summary $reports
+summarize_scan_enable eco $summary $reports
 summarize_port_skew eco $summary [measure_arrivals [port_register_pins]]
 close $summary
 
