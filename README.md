@@ -52,7 +52,7 @@ Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of 
 | `runs/` | run table and run records |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `constraints/` | SDC of the functional and shift modes |
-| `scripts/` | the project's own layout, ECO, scan and reset checks |
+| `scripts/` | the project's own layout, ECO, scan and reset checks, and the clock report |
 | `tests/` | broken inputs and benches for those checks |
 
 ## Tools
@@ -83,5 +83,9 @@ The flow's stages after placement are the clock tree, the shift-mode hold repair
     make views
 
 This writes the hand-off views of the final database under `build/tile_prefetch/views/`: the LEF abstract, a Liberty view for each corner, the netlist, the SPEF and the constraints (see `doc/integration.rst`).
+
+    make clock-report CLOCK_STAGE=4_1_tree CLOCK_SPEF=placement
+
+This reports the register clock arrivals of a stage's database (`6_final` with its SPEF pair unless named) for each clock and corner: insertion delay, spread, the spread by leaf driver, clock gates, far-sink buffers, delay buffers, depth and unit, the latest and earliest clock pins with the clock cells before them, and the worst setup and hold paths with their skew. `CLOCK_BUILD` points it at another run's folder; the report is written under the own build folder. `make clock-report-bad` runs it on the placed database, which has no tree, and with a missing SPEF, and passes only if both runs stop with their error.
 
 The design is flat, so no timing script across levels is needed.
