@@ -155,6 +155,11 @@ puts "far sink buffers $far_index for $far_sinks sinks"
 # the first tree this made the ungated registers about 160 ps later than the
 # gated ones at the slow corner, and every clock gate's enable path lost that
 # much, so the chain is taken out and the root fed from the chain's input.
+# The root is found as the driver of the <clock>_regs net. This OpenROAD
+# names it clkbuf_regs_<n>_ without the clock, so a lookup by name has found
+# nothing since route_6 at least, and route_8 kept a delay buffer ahead of
+# the fabric_clk registers (407 fabric_clk hold buffers in the tree's repair,
+# 285 with it taken out).
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -162,8 +167,9 @@ proc driver_of {net} {
   return ""
 }
 foreach clock {gpu_clk fabric_clk} {
-  set root [$block findInst clkbuf_regs_0_$clock]
-  if {$root eq "NULL"} continue
+  set regs [$block findNet ${clock}_regs]
+  if {$regs eq "NULL"} continue
+  set root [[driver_of $regs] getInst]
   set input [$root findITerm A]
   set chain {}
   while 1 {
@@ -187,6 +193,13 @@ foreach clock {gpu_clk fabric_clk} {
   odb::dbNet_destroy $dropped
   $root_input connect $source
   puts "$clock: [llength $chain] delay buffers taken out ahead of [$root getName]"
+}
+
+# A delay buffer that is left anywhere stops the stage.
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    error "delay buffer [$inst getName] is still in the clock tree"
+  }
 }
 
 # Port budgets follow the mean register arrival once the tree exists, so the

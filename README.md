@@ -86,6 +86,6 @@ This writes the hand-off views of the final database under `build/tile_prefetch/
 
     make clock-report CLOCK_STAGE=4_1_tree CLOCK_SPEF=placement
 
-This reports the register clock arrivals of a stage's database (`6_final` with its SPEF pair unless named) for each clock and corner: insertion delay, spread, the spread by leaf driver, clock gates, far-sink buffers, delay buffers, depth and unit, the latest and earliest clock pins with the clock cells before them, and the worst setup and hold paths with their skew. `CLOCK_BUILD` points it at another run's folder; the report is written under the own build folder. `make clock-report-bad` runs it on the placed database, which has no tree, and with a missing SPEF, and passes only if both runs stop with their error.
+This reports the register clock arrivals of a stage's database (`6_final` with its SPEF pair unless named) for each clock and corner: insertion delay, spread, the spread by leaf driver, clock gates, far-sink buffers, delay buffers, depth and unit, the latest and earliest clock pins with the clock cells before them, and the worst setup and hold paths with their skew. `CLOCK_BUILD` points it at another run's folder, and the report is still written under `FLOW_BUILD`. `make clock-report-bad` runs it on the placed database, which has no tree, and with a missing SPEF, and passes only if both runs stop with their error.
 
 The design is flat, so no timing script across levels is needed.
