@@ -168,6 +168,15 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - 0 on every layer (921,847 um)
      - 0 router violations; deck clean; LVS clean
      - 92,888 cells and 7,841 taps, 51.2%
+   * - ``clock_spread_1`` clock report of ``route_8`` and tree trials on its placement
+     - clock tree with repair (trials)
+     - +4.2 ps (slow) after the tree's repair, estimates; gpu_clk spread 211.8 ps at SS on ``route_8``'s final database
+     - +175.6 ps (slow), estimates
+     - not measured
+     - -4.6 ps (fast), estimates
+     - n/a
+     - n/a
+     - not measured
    * - ``grid_1`` supply grid with M8 at 5.4 um, on a placed database
      - detailed placement, grid rebuilt
      - not measured
