@@ -52,7 +52,7 @@ Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of 
 | `runs/` | run table and run records |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `constraints/` | SDC of the functional and shift modes |
-| `scripts/` | the project's own layout, ECO, scan and reset checks |
+| `scripts/` | the project's own layout, ECO, scan and reset checks, and the clock report |
 | `tests/` | broken inputs and benches for those checks |
 
 ## Tools
@@ -89,5 +89,9 @@ This writes the hand-off views of the final database under `build/tile_prefetch/
 This derives the kit update from the installed kit into `build/kit_update/`: the banned cells, found in the Liberty by function and drive (60 of 633 cells: every SLVT flip-flop, latch and clock gate, and every buffer and inverter below the x1 inverter's drive), as `dont_use.tcl` for the flow, the layer RC of the estimates (`setRC.tcl`) and the extraction rules (`rcx_patterns.rules`), with wire capacitance 12% higher on M1 to M4 and 8% higher on M5 to M7.
 `make kit-update-check` reads the capacitance ratios back per layer from both layer RC files and both rule sets and extracts one routed net of `KIT_CHECK_ODB` with each rule set, and `make kit-update-check-bad` gives it the kit's own files as the update's, which it must reject.
 `make kit-margin` times `KIT_MARGIN_ODB` in both modes with each rule set (see `runs/kit_margin_1.rst`).
+
+    make clock-report CLOCK_STAGE=4_1_tree CLOCK_SPEF=placement
+
+This reports the register clock arrivals of a stage's database (`6_final` with its SPEF pair unless named) for each clock and corner: insertion delay, spread, the spread by leaf driver, clock gates, far-sink buffers, delay buffers, depth and unit, the latest and earliest clock pins with the clock cells before them, and the worst setup and hold paths with their skew. `CLOCK_BUILD` points it at another run's folder, and the report is still written under `FLOW_BUILD`. `make clock-report-bad` runs it on the placed database, which has no tree, and with a missing SPEF, and passes only if both runs stop with their error.
 
 The design is flat, so no timing script across levels is needed.
