@@ -168,6 +168,15 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - 0 on every layer (921,847 um)
      - 0 router violations; deck clean; LVS clean
      - 92,888 cells and 7,841 taps, 51.2%
+   * - ``route_9`` registered walk position, ECO stage in three sessions (stage by stage, no sign-off)
+     - GDS, ECO repair rerouted in a new session
+     - -7.2 ps (slow, 4 endpoints), +153.6 ps (fast), extracted
+     - +94.8 ps (slow), +184.0 ps (fast), extracted
+     - -19.8 ps (slow, gpu_clk)
+     - +20.2 ps (slow), +1.2 ps (fast); typical not timed
+     - 0 router violations after the ECO's whole reroute
+     - not run
+     - 92,145 cells and 7,841 taps, 51.2%
    * - ``kit_margin_1`` route_8's final database timed with the kit update's extraction rules
      - timing only, no change to the layout
      - -64.7 ps (slow, 59 endpoints), +164.5 ps (fast), extracted; -29.4 ps with the kit's rules
