@@ -81,5 +81,6 @@ Scan
 Sixteen chains of 1,013 flip-flops run from ``scan_in[i]`` to ``scan_out[i]`` (run ``route_1``).
 Each pair of scan pins lies in its own slot of the west edge, and chain ``i`` takes the band of flip-flops at the height of its slot.
 The fabric_clk flip-flops come first in the chain order, and the one chain that passes to gpu_clk flip-flops does so through a lockup latch (``scan_lockup_*``).
-The chain order and the inversion of each element are written by the stitch stage to ``build/tile_prefetch/scan_chains.txt``, since the kit's scan flip-flop has only an inverting output.
+Within its band a chain is first ordered by placement, and after the clock tree it is ordered again, with the same flip-flops, ends and lockup latch, so that more neighbours in the chain share a clock net and its hold slack.
+The final chain order and the inversion of each element are written to ``build/tile_prefetch/scan_chains.txt``, since the kit's scan flip-flop has only an inverting output.
 In shift mode both clocks run at 100 MHz and are timed together, ``scan_en`` is held at 1, and ``scan_out`` carries each chain's last flip-flop in every mode.

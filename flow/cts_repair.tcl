@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/margins.tcl
-read_db $build/4_1_tree.odb
+read_db $build/4_1_restitch.odb
 source flow/padding.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -16,6 +16,7 @@ PLACED_DEF := $(FLOW_BUILD)/3_place.def
 PLACED_PICTURE := $(FLOW_BUILD)/3_place.png
 PLACE_REPORT := $(FLOW_BUILD)/reports/place_timing.txt
 TREE_ODB := $(FLOW_BUILD)/4_1_tree.odb
+RESTITCH_ODB := $(FLOW_BUILD)/4_1_restitch.odb
 CTS_ODB := $(FLOW_BUILD)/4_cts.odb
 GRT_ODB := $(FLOW_BUILD)/5_1_grt.odb
 GRT_REPAIR_ODB := $(FLOW_BUILD)/5_2_grt.odb
@@ -77,8 +78,10 @@ $(FLOW_BUILD)/report.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
 	$(call content_stamp,flow/report_place.tcl flow/picture.tcl $(FLOW_COMMON) constraints/func.sdc constraints/common.sdc,$(FLOW_BUILD)/place.stamp)
 $(FLOW_BUILD)/tree.stamp: $(FLOW_BUILD)/place.stamp flow-stamps
 	$(call content_stamp,flow/cts.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/place.stamp)
-$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/tree.stamp flow-stamps
-	$(call content_stamp,flow/cts_repair.tcl flow/padding.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/tree.stamp)
+$(FLOW_BUILD)/restitch.stamp: $(FLOW_BUILD)/tree.stamp flow-stamps
+	$(call content_stamp,flow/scan_restitch.tcl constraints/shift.sdc $(ROUTE_COMMON),$(FLOW_BUILD)/tree.stamp)
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/restitch.stamp flow-stamps
+	$(call content_stamp,flow/cts_repair.tcl flow/padding.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/restitch.stamp)
 $(FLOW_BUILD)/shift.stamp: $(FLOW_BUILD)/cts.stamp flow-stamps
 	$(call content_stamp,flow/shift_hold.tcl flow/padding.tcl flow/margins.tcl flow/settings.tcl flow/corners.tcl constraints/shift.sdc constraints/common.sdc,$(FLOW_BUILD)/cts.stamp)
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/shift.stamp flow-stamps
@@ -118,6 +121,7 @@ $(GLOBAL_ODB): $(FLOW_BUILD)/global.stamp | $(SCAN_ODB)
 
 # scan chains, stitched by placement
 $(STITCH_ODB): $(FLOW_BUILD)/stitch.stamp | $(GLOBAL_ODB)
+	rm -f $(FLOW_BUILD)/scan_chains_placed.txt
 	$(STAGE_TIME) -o $(FLOW_BUILD)/scan_stitch.time $(STAGE_OPENROAD) flow/scan_stitch.tcl > $(FLOW_BUILD)/scan_stitch.log 2>&1
 
 place: $(PLACED_ODB)
@@ -147,7 +151,14 @@ ROUTE_PICTURE = $(STAGE_ENV) PICTURE_STAGE=$(1) xvfb-run -a $(OPENROAD) -no_init
 cts: $(CTS_ODB) $(FLOW_BUILD)/reports/cts_timing.txt $(FLOW_BUILD)/4_cts.png
 $(TREE_ODB): $(FLOW_BUILD)/tree.stamp | $(PLACED_ODB)
 	$(STAGE_TIME) -o $(FLOW_BUILD)/cts.time $(STAGE_OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/cts.log 2>&1
-$(CTS_ODB): $(FLOW_BUILD)/cts.stamp | $(TREE_ODB)
+
+# scan chains ordered again by clock net on the tree, which rewrites
+# scan_chains.txt and keeps the stitch stage's order in scan_chains_placed.txt
+$(RESTITCH_ODB): $(FLOW_BUILD)/restitch.stamp | $(TREE_ODB)
+	$(STAGE_TIME) -o $(FLOW_BUILD)/scan_restitch.time $(STAGE_OPENROAD) flow/scan_restitch.tcl > $(FLOW_BUILD)/scan_restitch.log 2>&1
+	grep -E '^scan_restitch_' $(FLOW_BUILD)/reports/scan_restitch.txt
+
+$(CTS_ODB): $(FLOW_BUILD)/cts.stamp | $(RESTITCH_ODB)
 	$(STAGE_TIME) -o $(FLOW_BUILD)/cts_repair.time $(STAGE_OPENROAD) flow/cts_repair.tcl > $(FLOW_BUILD)/cts_repair.log 2>&1
 $(FLOW_BUILD)/reports/cts_timing.txt: $(CTS_ODB)
 	REPORT_STAGE=4_cts REPORT_PREFIX=cts $(STAGE_OPENROAD) flow/stage_report.tcl > $(FLOW_BUILD)/cts_report.log 2>&1

@@ -5,27 +5,31 @@ PYTHON_EXE ?= python3
 
 # The chain check reads the placed database by default, the shift simulation
 # the final netlist. Either can be pointed at another file of the same run.
-# The chain order comes from the stitch stage, and a missing one fails the
-# check rather than the make.
+# The chain order comes from the restitch stage on the clock tree, or from the
+# stitch stage where the flow has not reached it, and a missing one fails the
+# check rather than the make. A database from before the restitch is checked
+# against the stitch stage's order, which the restitch stage keeps.
 SCAN_DB ?= $(FLOW_BUILD)/3_place.odb
 SCAN_NETLIST ?= $(FLOW_BUILD)/6_final.v
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+SCAN_PLACED_CHAINS := $(FLOW_BUILD)/scan_chains_placed.txt
+SCAN_DB_CHAINS = $(if $(and $(wildcard $(SCAN_PLACED_CHAINS)),$(filter %/3_3_stitch.odb %/3_place.odb %/4_1_tree.odb,$(SCAN_DB))),$(SCAN_PLACED_CHAINS),$(SCAN_CHAINS))
 SCAN_BAD := $(FLOW_BUILD)/scan_bad
 SCAN_OPENROAD = env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=4 TMPDIR=/tmp $(OPENROAD) -no_init -exit
 
 .PHONY: check-scan check-scan-bad scan-shift scan-shift-bad
 
 check-scan: | $(SCAN_DB)
-	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) $(SCAN_OPENROAD) scripts/check_scan.tcl
+	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_DB_CHAINS) $(SCAN_OPENROAD) scripts/check_scan.tcl
 
 # A copy of the database with a chain two flops short, a bypassed lockup
 # latch, a synchronizer's stages swapped and a clock gate off scan_en must
 # fail the check with each of those misses.
 check-scan-bad: $(SCAN_DB)
 	mkdir -p $(SCAN_BAD)
-	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAD_DB=$(SCAN_BAD)/scan_bad.odb SCAN_BAD_EXPECTED=$(SCAN_BAD)/expected.txt \
+	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_DB_CHAINS) SCAN_BAD_DB=$(SCAN_BAD)/scan_bad.odb SCAN_BAD_EXPECTED=$(SCAN_BAD)/expected.txt \
 	  $(SCAN_OPENROAD) scripts/check_scan_break.tcl > $(SCAN_BAD)/break.log 2>&1 || (tail -n 20 $(SCAN_BAD)/break.log; exit 1)
-	if SCAN_DB=$(SCAN_BAD)/scan_bad.odb SCAN_CHAINS=$(SCAN_CHAINS) $(SCAN_OPENROAD) scripts/check_scan.tcl > $(SCAN_BAD)/check.log 2>&1; then \
+	if SCAN_DB=$(SCAN_BAD)/scan_bad.odb SCAN_CHAINS=$(SCAN_DB_CHAINS) $(SCAN_OPENROAD) scripts/check_scan.tcl > $(SCAN_BAD)/check.log 2>&1; then \
 	  cat $(SCAN_BAD)/check.log; echo "check_scan passed a broken database"; exit 1; fi
 	grep -q '^check_scan: [0-9]* misses' $(SCAN_BAD)/check.log || (tail -n 20 $(SCAN_BAD)/check.log; echo "check_scan did not finish"; exit 1)
 	while read -r pattern; do grep -E "$$pattern" $(SCAN_BAD)/check.log || { echo "no miss matches $$pattern"; exit 1; }; done < $(SCAN_BAD)/expected.txt

@@ -78,7 +78,7 @@ Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every mis
     make signoff
 
 This builds the level from a clean build folder through clock trees, routing, fill and GDS, runs the project's checks on the final database and netlist (layout, scan chains, and a scan shift simulation through every chain at 100 MHz), and then every sign-off check with `signoff run signoff/tile_prefetch.toml` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
-The flow's stages after placement are the clock tree, the shift-mode hold repair, global route, a setup repair after it, detailed route (a snapshot of the layout after every router pass), a timing ECO on the routed database, then fill, extraction and GDS. `DRT_END_ITER=N` bounds the router's passes and `ECO_TIMING_ONLY=1` makes the ECO time the layout without repair; the first whole run (`route_3`) was `make signoff DRT_END_ITER=1 ECO_TIMING_ONLY=1`, on the layout of the router's first pass; it was stopped in its routing check after 3 hours, with routing, goals, faults, levels and record still without a verdict (see `runs/route_3.rst`). Run `route_4` ran the sign-off groups ir, power, parasitics, slack, clocks, electrical, lvs and drc on the same kind of layout (see `runs/route_4.rst`). Run `route_7` is the first whole run with `--record` on a converged route (see `runs/route_7.rst`), and run `route_8` the first that went from a clean checkout to the sign-off verdict in one invocation (see `runs/route_8.rst`). The ECO stage routes its changes incrementally; if that route stops on DRT-1231 or leaves a violation, it routes the whole design again in an OpenROAD session of its own (`flow/eco_reroute.tcl`); run `route_8` took that path inside a whole `make signoff` (no router violation after the reroute).
+The flow's stages after placement are the clock tree, a new order of each scan chain by the clock nets of that tree (`flow/scan_restitch.tcl`), the repair after the tree, the shift-mode hold repair, global route, a setup repair after it, detailed route (a snapshot of the layout after every router pass), a timing ECO on the routed database, then fill, extraction and GDS. `DRT_END_ITER=N` bounds the router's passes and `ECO_TIMING_ONLY=1` makes the ECO time the layout without repair; the first whole run (`route_3`) was `make signoff DRT_END_ITER=1 ECO_TIMING_ONLY=1`, on the layout of the router's first pass; it was stopped in its routing check after 3 hours, with routing, goals, faults, levels and record still without a verdict (see `runs/route_3.rst`). Run `route_4` ran the sign-off groups ir, power, parasitics, slack, clocks, electrical, lvs and drc on the same kind of layout (see `runs/route_4.rst`). Run `route_7` is the first whole run with `--record` on a converged route (see `runs/route_7.rst`), and run `route_8` the first that went from a clean checkout to the sign-off verdict in one invocation (see `runs/route_8.rst`). The ECO stage routes its changes incrementally; if that route stops on DRT-1231 or leaves a violation, it routes the whole design again in an OpenROAD session of its own (`flow/eco_reroute.tcl`); run `route_8` took that path inside a whole `make signoff` (no router violation after the reroute).
 
     make views
 
