@@ -17,7 +17,7 @@ SCAN_DB_CHAINS = $(if $(and $(wildcard $(SCAN_PLACED_CHAINS)),$(filter %/3_3_sti
 SCAN_BAD := $(FLOW_BUILD)/scan_bad
 SCAN_OPENROAD = env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=4 TMPDIR=/tmp $(OPENROAD) -no_init -exit
 
-.PHONY: check-scan check-scan-bad scan-shift scan-shift-bad
+.PHONY: check-scan check-scan-bad scan-shift scan-shift-bad check-restitch-bad
 
 check-scan: | $(SCAN_DB)
 	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_DB_CHAINS) $(SCAN_OPENROAD) scripts/check_scan.tcl
@@ -47,3 +47,18 @@ scan-shift-bad: $(SCAN_NETLIST)
 	  cat $(FLOW_BUILD)/scan_shift_bad/shift.log; echo "scan_shift passed a netlist with a moved scan wire"; exit 1; fi
 	grep -E '^chain 3 length [0-9]+ compared [0-9]+ mismatches [1-9]' $(FLOW_BUILD)/scan_shift_bad/shift.log
 	grep '^SCAN SHIFT FAIL: 1 chains' $(FLOW_BUILD)/scan_shift_bad/shift.log
+
+# The restitch stage on a tree database broken as above must stop on its own
+# trace of the chains and write no database.
+RESTITCH_BAD := $(FLOW_BUILD)/restitch_bad
+RESTITCH_BAD_SOURCE ?= $(FLOW_BUILD)/4_1_tree.odb
+RESTITCH_BAD_CHAINS = $(or $(wildcard $(SCAN_PLACED_CHAINS)),$(SCAN_CHAINS))
+check-restitch-bad: | $(RESTITCH_BAD_SOURCE)
+	rm -rf $(RESTITCH_BAD)
+	mkdir -p $(RESTITCH_BAD)
+	SCAN_DB=$(RESTITCH_BAD_SOURCE) SCAN_CHAINS=$(RESTITCH_BAD_CHAINS) SCAN_BAD_DB=$(RESTITCH_BAD)/4_1_tree.odb SCAN_BAD_EXPECTED=$(RESTITCH_BAD)/expected.txt \
+	  $(SCAN_OPENROAD) scripts/check_scan_break.tcl > $(RESTITCH_BAD)/break.log 2>&1 || (tail -n 20 $(RESTITCH_BAD)/break.log; exit 1)
+	if env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(RESTITCH_BAD) FLOW_THREADS=4 TMPDIR=/tmp $(OPENROAD) -no_init -exit flow/scan_restitch.tcl \
+	  > $(RESTITCH_BAD)/scan_restitch.log 2>&1; then echo "scan_restitch passed a broken database"; exit 1; fi
+	grep -E '^Error: scan_restitch.tcl, [0-9]+ chain [0-9]+: (synchronizer first stage|.* through [0-9]+ latches|.* has an open scan input)' $(RESTITCH_BAD)/scan_restitch.log
+	test ! -e $(RESTITCH_BAD)/4_1_restitch.odb
