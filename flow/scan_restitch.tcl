@@ -240,7 +240,9 @@ proc chain_figures {chains} {
 }
 
 # Hold slack at the fast corner of the scan inputs fed straight from a flop,
-# counted under 5 and under 15 ps by chain.
+# counted under 5 and under 15 ps by chain, and the scan inputs that have no
+# timed hold path at all. The shift constraints on route_8's tree left 10,543
+# of the 16,208 scan inputs without one.
 proc hold_figures {chains mode} {
   set chain_of {}
   dict for {chain elements} $chains {
@@ -253,7 +255,12 @@ proc hold_figures {chains mode} {
   }
   set figures {}
   dict for {chain elements} $chains {
-    dict set figures $chain [dict create ${mode}_under_5 0 ${mode}_under_15 0]
+    dict set figures $chain [dict create ${mode}_under_5 0 ${mode}_under_15 0 ${mode}_untimed 0]
+  }
+  dict for {name chain} $chain_of {
+    if {[get_property [get_pins $name/SI] slack_min] > 1e20} {
+      dict update figures $chain counts { dict incr counts ${mode}_untimed }
+    }
   }
   foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -endpoint_path_count 1 -slack_max 15] {
     set pin [$path_end pin]
@@ -533,7 +540,7 @@ rewire $restitched
 # report
 set reports $build/reports
 file mkdir $reports
-set columns {links same_leaf si_hpwl_um link_um func_under_5 func_under_15 shift_under_5 shift_under_15}
+set columns {links same_leaf si_hpwl_um link_um func_under_5 func_under_15 func_untimed shift_under_5 shift_under_15 shift_untimed}
 set summary [open $reports/scan_restitch.txt w]
 puts $summary [join [concat chain [lmap column $columns { list ${column}_before ${column}_after }]] " "]
 set totals {}

@@ -38,6 +38,7 @@ Routed figures come from run `route_8` (see `runs/route_8.rst`): its whole sign-
 
 The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,490 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
 Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of hold slack at the fast corner at zero skew, so a 15 ps repair margin gave 13,000 to 15,000 of them. The repairs before routing now keep 5 ps over the 8 ps uncertainty (5,412 scan-input buffers in `route_4`), and the ECO stage repairs what extraction moves.
+On route_8's clock tree, a link between two flops on one clock net had about 22 ps of hold slack at the fast corner at zero skew and a link between two nets about 8 ps, because the derates act on the part of the two clock paths that is not shared. After the tree each chain is therefore ordered again so that flops on one net follow each other (`flow/scan_restitch.tcl`). On route_8's tree database this took the links within one net from 3,974 to 7,655 for 7.6% more link length, and the repair after the tree put 4,698 delay buffers on scan inputs instead of route_8's 7,158. No whole run has been made with this stage yet.
 
 ## Layout of the repository
 
