@@ -30,6 +30,7 @@ close $summary
 # is the first pin past that tree.
 proc path_group {pin} {
   regsub -all {\[[0-9]+\]} [get_full_name $pin] {[*]} name
+  if {[string first / $name] < 0} { return $name }
   return [join [lrange [split $name /] 0 end-1] /]
 }
 proc path_start {path} {
