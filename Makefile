@@ -4,9 +4,9 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/tile_prefetch.toml
 
-include $(wildcard tests/units/units.mk tb/bench.mk model/model.mk flow/flow.mk flow/views.mk flow/kit_update.mk scripts/checks.mk scripts/scan.mk)
+include $(wildcard tests/units/units.mk tb/bench.mk model/model.mk flow/flow.mk flow/views.mk flow/kit_update.mk scripts/checks.mk scripts/scan.mk flow/kit_eco.mk)
 
-.PHONY: test check-rtl check-placed signoff own-checks-final check-scan-final
+.PHONY: test check-rtl check-placed signoff signoff-frozen own-checks-final check-scan-final
 
 # the test command of the README, run by CI on every landing: the sign-off
 # groups that need only sources, the flow through placement with the early
@@ -31,10 +31,17 @@ own-checks-final: check-layout check-scan-final scan-shift
 check-scan-final:
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_ODB)
 
+# both levels from a clean checkout: the frozen design, then the kit update's
+# ECO on its final database (signoff-eco in flow/kit_eco.mk)
+# Under make -k a failing frozen level leaves the ECO level to run, as long as
+# the frozen final database was built, and the exit status covers both.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_GDS)
+signoff:
+	$(MAKE) --no-print-directory -k signoff-frozen signoff-eco
+
+signoff-frozen: $(FINAL_GDS)
 	$(MAKE) --no-print-directory -k own-checks-final; echo "own checks exit $$?" > build/own_checks.status
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full
 	cat build/own_checks.status; grep -qx 'own checks exit 0' build/own_checks.status

@@ -1,0 +1,350 @@
+source flow/settings.tcl
+foreach name {KIT_ECO_MODE KIT_ECO_IN KIT_ECO_OUT KIT_UPDATE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+set mode $::env(KIT_ECO_MODE)
+if {$mode ni {func shift}} {
+  error "KIT_ECO_MODE is $mode, not func or shift"
+}
+set kit_update $::env(KIT_UPDATE)
+foreach file {setRC.tcl dont_use.tcl rcx_patterns.rules} {
+  if {![file isfile $kit_update/$file]} {
+    error "no $file in $kit_update"
+  }
+}
+set spef $build/kit_eco.spef
+file mkdir $build
+
+# extraction with the update's rules
+# The functional pass extracts the frozen wires, which the swaps below leave
+# in place, in a session of its own (flow/extract.tcl). The shift pass reads
+# the same parasitics.
+if {$mode eq "func"} {
+  set start [clock seconds]
+  exec env EXTRACT_ODB=$::env(KIT_ECO_IN) EXTRACT_SPEF=$spef EXTRACT_RULES=$kit_update/rcx_patterns.rules \
+    openroad -no_init -exit flow/extract.tcl > $build/kit_eco_extract.log 2>@1
+  puts "extraction [expr {[clock seconds] - $start}] s"
+}
+
+source flow/kit_eco_timing.tcl
+read_db $::env(KIT_ECO_IN)
+source flow/padding.tcl
+source $kit_update/setRC.tcl
+source $kit_update/dont_use.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+set summary [open $reports/kit_eco_$mode.txt w]
+
+proc cell_state {block} {
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc connections {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set found [$inst getName] $nets
+  }
+  return $found
+}
+
+# Two masters share a layout when their outlines and pin shapes agree, as the
+# threshold-voltage twins of the kit do. A cell swapped to such a twin keeps
+# its place and its wires.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend shapes [list [$mterm getName] [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc same_layout {first second} {
+  global layouts
+  if {$first eq $second} { return 1 }
+  set key "[$first getName] [$second getName]"
+  if {![info exists layouts($key)]} {
+    set layouts($key) [expr {[$first getWidth] == [$second getWidth] && [$first getHeight] == [$second getHeight]
+      && [pin_shapes $first] eq [pin_shapes $second]}]
+  }
+  return $layouts($key)
+}
+
+# cells added, resized and removed by one step
+# Added cells are renamed after the step, so that every cell of the kit
+# update can be told from the frozen database's.
+proc count_step {block step start state summary} {
+  set added 0
+  set index 0
+  set resized 0
+  set in_place 0
+  set seen {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set seen $name 1
+    if {![dict exists $state $name]} {
+      if {![string match ${step}_* $name]} {
+        while {[$block findInst ${step}_$index] ne "NULL"} { incr index }
+        $inst rename ${step}_$index
+      }
+      incr added
+    } elseif {[lindex [dict get $state $name] 0] ne [$inst getMaster]} {
+      incr resized
+      if {[same_layout [lindex [dict get $state $name] 0] [$inst getMaster]]} { incr in_place }
+    }
+  }
+  set removed 0
+  foreach name [dict keys $state] {
+    if {![dict exists $seen $name]} { incr removed }
+  }
+  foreach {figure value} [list added_cells $added resized_cells $resized resized_in_place $in_place removed_cells $removed \
+      seconds [expr {[clock seconds] - $start}]] {
+    puts $summary "${step}_$figure $value"
+  }
+  flush $summary
+  puts "$step: $added cells added, $resized resized ($in_place in place), $removed removed"
+}
+
+# The frozen database is filled, and the final stage fills again.
+if {$mode eq "func"} {
+  remove_fillers
+}
+set before [cell_state $block]
+set before_connections [connections $block]
+foreach inst [$block getInsts] {
+  dict set status [$inst getName] [$inst getPlacementStatus]
+}
+
+# banned cells to their allowed twins
+# The twin has the banned cell's function and pins (the timer's cell
+# equivalence) and its row height. It is chosen by the same width first, so
+# that it takes the banned cell's place, then by the same threshold voltage
+# (a weak buffer or inverter goes to a stronger size), then by how often the
+# design uses it already, then by the smaller area.
+if {$mode eq "func"} {
+  set start [clock seconds]
+  set state [cell_state $block]
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    lappend masters {*}[$lib getMasters]
+  }
+  set used {}
+  foreach inst [$block getInsts] {
+    dict incr used [[$inst getMaster] getName]
+  }
+  set twins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {$name ni $kit_banned_cells} continue
+    if {![dict exists $twins $name]} {
+      set cell [sta::find_liberty_cell $name]
+      set found {}
+      foreach candidate $masters {
+        set candidate_name [$candidate getName]
+        if {$candidate_name in $kit_banned_cells || [$candidate getHeight] != [$master getHeight]} continue
+        set candidate_cell [sta::find_liberty_cell $candidate_name]
+        if {$candidate_cell eq "NULL" || $candidate_cell eq "" || ![sta::equiv_cells $cell $candidate_cell]} continue
+        lappend found [list [expr {[$candidate getWidth] != [$master getWidth]}] [expr {[$candidate getLib] ne [$master getLib]}] \
+          [expr {[dict exists $used $candidate_name] ? -[dict get $used $candidate_name] : 0}] [$candidate getWidth] $candidate]
+      }
+      if {![llength $found]} {
+        error "no allowed twin of $name"
+      }
+      foreach key {3 2 1 0} {
+        set found [lsort -integer -index $key $found]
+      }
+      dict set twins $name [lindex $found 0 end]
+    }
+    $inst swapMaster [dict get $twins $name]
+  }
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set old [lindex [dict get $state $name] 0]
+    if {$old ne [$inst getMaster]} {
+      dict incr swapped "[$old getName] [[$inst getMaster] getName]"
+    }
+  }
+  puts $summary "kit_swap_cells [tcl::mathop::+ 0 {*}[dict values $swapped]]"
+  dict for {pair count} $swapped {
+    puts $summary "kit_swap $pair $count"
+  }
+  count_step $block kit_swap $start $state $summary
+}
+
+# timing of this mode
+# Nets that the functional pass changed have no wires yet in the shift pass,
+# so they take placement estimates, as the repairs below give the nets that
+# they change.
+read_timing $spef constraints/$mode.sdc
+est::set_parasitics_src placement
+set estimated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+  est::estimate_parasitic_net [get_nets [$net getName]]
+  incr estimated
+}
+puts $summary "kit_${mode}_estimated_nets $estimated"
+report_timing_figures kit_${mode}_in $summary $reports
+set electrical_over [report_electrical_figures kit_${mode}_in $summary $reports]
+puts "kit_${mode}_in setup [format %.1f [worst_slack -max]] ps hold [format %.1f [worst_slack -min]] ps, $electrical_over slew, capacitance or fanout misses"
+
+# slew and capacitance
+# Both modes hold scan_en by case analysis, so repair_design would skip its
+# tree. The case is lifted for this repair. The margins are for the wires
+# that the incremental route will add to the changed nets.
+set start [clock seconds]
+set state [cell_state $block]
+if {$electrical_over} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20 -cap_margin 20 -max_utilization 70
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+}
+count_step $block kit_${mode}_design $start $state $summary
+
+# setup and hold
+# repair_timing takes the routed source by itself on a routed database, so
+# the routing check answers no for these repairs.
+if {[info commands design_is_routed] ne ""} {
+  rename design_is_routed design_is_routed_checked
+  proc design_is_routed {args} { return 0 }
+}
+
+# Setup is repaired by threshold voltage and size first, which keeps the
+# wires, and only what that leaves failing gets buffers. The margin covers the
+# wires of the changed nets, which the incremental route makes longer than
+# the estimates: on the gap trial an incremental route lost 16.6 ps against
+# them (flow/eco.tcl).
+set setup_margin 20
+set start [clock seconds]
+set state [cell_state $block]
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup_match,sizeup -repair_tns 100 -max_utilization 70
+}
+count_step $block kit_${mode}_setup_size $start $state $summary
+
+set start [clock seconds]
+set state [cell_state $block]
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
+}
+count_step $block kit_${mode}_setup_buffer $start $state $summary
+
+# Hold gets buffers only. Only the changed nets are routed again, so the
+# margin is small: the frozen ECO stage's 15 ps covered a whole reroute and
+# took 7,075 cells on run route_8.
+set hold_margin 3
+set start [clock seconds]
+set state [cell_state $block]
+if {[worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70
+}
+count_step $block kit_${mode}_hold $start $state $summary
+
+if {[info commands design_is_routed_checked] ne ""} {
+  rename design_is_routed ""
+  rename design_is_routed_checked design_is_routed
+}
+report_timing_figures kit_${mode}_repaired $summary $reports
+report_electrical_figures kit_${mode}_repaired $summary $reports
+
+# legalization
+# Cells that kept their layout are locked around legalization and get their
+# status back after it, so only new cells and cells of another footprint move.
+set after_repair [cell_state $block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [same_layout [lindex [dict get $before $name] 0] [$inst getMaster]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $status $name]} {
+    $inst setPlacementStatus [dict get $status $name]
+  }
+}
+check_placement -verbose
+set after [cell_state $block]
+set after_connections [connections $block]
+
+# wires off every net of an added or moved cell and of a cell of another
+# layout, and off the old and new net of every pin connected elsewhere
+set changed 0
+set moved 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set nets {}
+  if {![dict exists $before $name]} {
+    incr changed
+    set nets [dict get $after_connections $name]
+  } else {
+    lassign [dict get $before $name] old_master old_location old_orient
+    lassign [dict get $after $name] new_master new_location new_orient
+    if {$old_master ne $new_master} { incr changed }
+    if {$old_location ne $new_location || $old_orient ne $new_orient || ![same_layout $old_master $new_master]} {
+      set nets [concat [dict get $before_connections $name] [dict get $after_connections $name]]
+      if {$old_master eq $new_master} { incr moved }
+    } else {
+      set old [dict get $before_connections $name]
+      set new [dict get $after_connections $name]
+      foreach pin [lsort -unique [concat [dict keys $old] [dict keys $new]]] {
+        set old_net [expr {[dict exists $old $pin] ? [dict get $old $pin] : ""}]
+        set new_net [expr {[dict exists $new $pin] ? [dict get $new $pin] : ""}]
+        if {$old_net ne $new_net} { lappend nets $pin $old_net $pin $new_net }
+      }
+    }
+  }
+  foreach {pin net_name} $nets {
+    if {$net_name eq ""} continue
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} { dict set touched $net_name $net }
+  }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr changed
+    incr removed
+  }
+}
+set unrouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts $summary "kit_${mode}_changed_instances $changed"
+puts $summary "kit_${mode}_moved_cells $moved"
+puts $summary "kit_${mode}_removed_cells $removed"
+puts $summary "kit_${mode}_unrouted_nets $unrouted"
+puts "kit $mode: $changed instances changed, $unrouted nets to route again"
+close $summary
+
+write_db $::env(KIT_ECO_OUT)
