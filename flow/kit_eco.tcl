@@ -195,9 +195,12 @@ if {$mode eq "func"} {
 }
 
 # timing of this mode
-# Nets that the functional pass changed have no wires yet in the shift pass,
-# so they take placement estimates, as the repairs below give the nets that
-# they change.
+# Every net is estimated before the SPEF replaces the estimates, because
+# est::estimate_parasitic_net crashes (SIGSEGV in computeAverageCutResistance)
+# until the estimator has run once. Nets that the functional pass changed
+# have no wires yet in the shift pass, so they take placement estimates, as
+# the repairs below give the nets that they change.
+estimate_parasitics -placement
 read_timing $spef constraints/$mode.sdc
 est::set_parasitics_src placement
 set estimated 0
@@ -212,12 +215,124 @@ set electrical_over [report_electrical_figures kit_${mode}_in $summary $reports]
 puts "kit_${mode}_in setup [format %.1f [worst_slack -max]] ps hold [format %.1f [worst_slack -min]] ps, $electrical_over slew, capacitance or fanout misses"
 
 # slew and capacitance
-# Both modes hold scan_en by case analysis, so repair_design would skip its
-# tree. The case is lifted for this repair. The margins are for the wires
-# that the incremental route will add to the changed nets.
+# repair_design estimates every net that it judges, so it passes nets whose
+# extracted slew is over the limit: on this database it buffered 28 nets
+# and left the 23 scan-enable pins over the limit at SS as they were
+# (run kit_eco_1). The nets are therefore judged by the timer on the
+# extracted wires. A load above this share of its limit counts as near it,
+# which leaves room for the rerouted wires.
+set slew_share 0.90
+
+proc usable {name} {
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $name]} { return 0 }
+  }
+  return 1
+}
+
+# {net {pin_name pin}} of the loads near their slew limit at any corner, and
+# the nets over their capacitance limit (with no pins)
+proc near_limits {share reports} {
+  set near {}
+  foreach corner [dict keys $::kit_corners] {
+    set report $reports/kit_near_${corner}_slew.txt
+    report_check_types -max_slew -corner $corner -max_count 5000 > $report
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    foreach line $lines {
+      if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s} $line -> name limit slew] || $slew <= $share * $limit} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+      dict set near [get_full_name [get_nets -of_objects $pin]] $name $pin
+    }
+    set report $reports/kit_near_${corner}_capacitance.txt
+    report_check_types -max_capacitance -violators -corner $corner > $report
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    foreach line $lines {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {![dict exists $near $net]} { dict set near $net {} }
+    }
+  }
+  return $near
+}
+
+proc net_driver {net_name} {
+  set drivers [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {[llength $drivers] != 1} { return NULL }
+  return [sta::sta_to_db_inst [get_cells -of_objects [lindex $drivers 0]]]
+}
+
+# The driver of every such net is sized up to the widest cell of its
+# function and threshold voltage that the flow may use.
 set start [clock seconds]
 set state [cell_state $block]
-if {$electrical_over} {
+set near [near_limits $slew_share $reports]
+set sized 0
+dict for {net_name loads} $near {
+  set inst [net_driver $net_name]
+  if {$inst eq "NULL"} continue
+  set master [$inst getMaster]
+  set cell [sta::find_liberty_cell [$master getName]]
+  if {$cell eq "NULL" || $cell eq ""} continue
+  set widest $master
+  foreach candidate [[$master getLib] getMasters] {
+    set candidate_name [$candidate getName]
+    if {[$candidate getWidth] <= [$widest getWidth] || [$candidate getHeight] != [$master getHeight] || ![usable $candidate_name]} continue
+    set candidate_cell [sta::find_liberty_cell $candidate_name]
+    if {$candidate_cell ne "NULL" && $candidate_cell ne "" && [sta::equiv_cells $cell $candidate_cell]} {
+      set widest $candidate
+    }
+  }
+  if {$widest ne $master} {
+    $inst swapMaster $widest
+    incr sized
+  }
+}
+puts "kit $mode: [dict size $near] nets near a limit, $sized drivers sized up"
+count_step $block kit_${mode}_design_size $start $state $summary
+
+# Loads still near the limit on a buffer's net move to a copy of that buffer
+# placed at their centre, one for each net, as the frozen ECO stage splits
+# the scan enable tree.
+set start [clock seconds]
+set state [cell_state $block]
+for {set round 1} {$round <= 3} {incr round} {
+  set split 0
+  dict for {net_name loads} [near_limits $slew_share $reports] {
+    set inst [net_driver $net_name]
+    if {$inst eq "NULL" || ![dict size $loads] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set x 0
+    set y 0
+    dict for {name pin} $loads {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set count [dict size $loads]
+    insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [dict values $loads] \
+      -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+      -buffer_name kit_split -net_name kit_split_net
+    est::estimate_parasitic_net [get_nets $net_name]
+    est::estimate_parasitic_net [get_nets [[[sta::sta_to_db_pin [lindex [dict values $loads] 0]] getNet] getName]]
+    incr split
+  }
+  puts "kit $mode: split round $round, $split nets"
+  if {!$split} break
+}
+count_step $block kit_${mode}_design_split $start $state $summary
+
+# What is left over a limit goes to repair_design. Both modes hold scan_en by
+# case analysis, so that repair would skip its tree, and the case is lifted
+# for it.
+set start [clock seconds]
+set state [cell_state $block]
+if {[report_electrical_figures kit_${mode}_split $summary $reports]} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 20 -cap_margin 20 -max_utilization 70
   set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
