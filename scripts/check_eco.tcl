@@ -80,6 +80,66 @@ dict for {master names} $banned {
   puts "  [llength $names] $master ([banned_cell $master]), first [lindex $names 0]"
 }
 
+# macros, pins and outline as frozen
+set macros 0
+set moved_macros {}
+foreach inst [$frozen_block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr macros
+  set twin [$eco_block findInst [$inst getName]]
+  if {$twin eq "NULL" || [$twin getLocation] ne [$inst getLocation] || [$twin getOrient] ne [$inst getOrient]} {
+    lappend moved_macros [$inst getName]
+  }
+}
+if {[llength $moved_macros]} {
+  incr misses
+  puts "miss: eco-macros: [llength $moved_macros] of $macros macros moved, turned or gone, first [lindex $moved_macros 0]"
+} else {
+  puts "pass: eco-macros: $macros macros at their frozen place and orientation"
+}
+
+proc pin_shapes {block} {
+  set shapes {}
+  foreach bterm [$block getBTerms] {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set shapes [$bterm getName] [lsort $boxes]
+  }
+  return $shapes
+}
+set frozen_pins [pin_shapes $frozen_block]
+set eco_pins [pin_shapes $eco_block]
+set changed_pins {}
+foreach name [lsort -unique [concat [dict keys $frozen_pins] [dict keys $eco_pins]]] {
+  if {![dict exists $frozen_pins $name] || ![dict exists $eco_pins $name] || [dict get $frozen_pins $name] ne [dict get $eco_pins $name]} {
+    lappend changed_pins $name
+  }
+}
+if {[llength $changed_pins]} {
+  incr misses
+  puts "miss: eco-pins: [llength $changed_pins] pins added, removed or reshaped, first [lindex $changed_pins 0]"
+} else {
+  puts "pass: eco-pins: [dict size $frozen_pins] pins as frozen"
+}
+
+proc outline {block} {
+  set found {}
+  foreach rect [list [$block getDieArea] [$block getCoreArea]] {
+    lappend found [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+  }
+  return $found
+}
+if {[outline $frozen_block] ne [outline $eco_block]} {
+  incr misses
+  puts "miss: eco-outline: die and core [outline $eco_block], frozen [outline $frozen_block]"
+} else {
+  puts "pass: eco-outline: die and core as frozen"
+}
+
 if {$misses} {
   puts "check_eco: $misses misses in $::env(ECO_DB) against $::env(ECO_FROZEN_DB)"
   exit 1

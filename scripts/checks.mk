@@ -108,8 +108,9 @@ check-layout-bad: $(LAYOUT_BAD)/unbroken.log $(foreach fault,$(LAYOUT_FAULTS),$(
 	$(call expect_error,no_database,no database at)
 	$(call expect_error,no_routing_table,has no top_layer)
 
-# ECO check on broken copies: one with 12.5% of the cells resized, one with
-# two banned cells, each against the unbroken database
+# ECO check on broken copies, each against the unbroken database: one with
+# 12.5% of the cells resized, one with two banned cells, one with a moved
+# macro, one with a moved pin and one with a smaller core
 $(LAYOUT_BAD)/eco_%.log: $(LAYOUT_BAD)/%.odb $(LAYOUT_SOURCE) scripts/check_eco.tcl scripts/layout_limits.tcl
 	ECO_FROZEN_DB=$(LAYOUT_SOURCE) ECO_DB=$< $(CHECK_OPENROAD) scripts/check_eco.tcl > $@ 2>&1; echo "exit $$?" >> $@
 
@@ -124,7 +125,12 @@ define expect_eco_miss
 	echo "$(1): $$line"
 endef
 
-check-eco-bad: $(LAYOUT_BAD)/eco_unbroken.log $(LAYOUT_BAD)/eco_eco_resize.log $(LAYOUT_BAD)/eco_banned.log
+ECO_FAULTS := eco_resize banned macro_region pin_side small_core
+
+check-eco-bad: $(LAYOUT_BAD)/eco_unbroken.log $(foreach fault,$(ECO_FAULTS),$(LAYOUT_BAD)/eco_$(fault).log)
 	@grep -q '^pass: eco-change-share: 0.00% ' $< || { echo "the unbroken database differs from itself"; exit 1; }
 	$(call expect_eco_miss,eco_eco_resize,eco-change-share)
 	$(call expect_eco_miss,eco_banned,eco-banned-cells)
+	$(call expect_eco_miss,eco_macro_region,eco-macros)
+	$(call expect_eco_miss,eco_pin_side,eco-pins)
+	$(call expect_eco_miss,eco_small_core,eco-outline)

@@ -69,7 +69,7 @@ This is what CI runs on every landing. The four steps run side by side (`TEST_JO
 |---|---|
 | `check-rtl` | `signoff run signoff/tile_prefetch.toml --only lock,design,bench,coverage,mutants` |
 | `flow-ci` | ORFS synthesis, then the project's floorplan, grid, scan flop replacement, global placement, scan chain stitching and detailed placement stages, the placed timing report and picture, and `signoff run --early` on the placed database |
-| `check-placed` | the project's layout check (`scripts/check_layout.tcl`: utilization, outline, pin sides, macro places, orientation and keep-outs, routing and supply layers, empty reserved M7 tracks, SLVT share, banned cells; a placed database is held to the upper utilization bound only) and scan check (`scripts/check_scan.tcl`: 16 chains within one flip-flop, lockup latches, chain ends, clock-gate test enables) on the placed database, the ECO change-share check on a pair of databases, and broken copies that each check must reject |
+| `check-placed` | the project's layout check (`scripts/check_layout.tcl`: utilization, outline, pin sides, macro places, orientation and keep-outs, routing and supply layers, empty reserved M7 tracks, SLVT share, banned cells; a placed database is held to the upper utilization bound only) and scan check (`scripts/check_scan.tcl`: 16 chains within one flip-flop, lockup latches, chain ends, clock-gate test enables) on the placed database, the ECO check on a pair of databases (change share, banned cells, macros, pins, outline), and broken copies that each check must reject |
 | `check-tb` | a four-state Icarus simulation in which no control output may be unknown after reset, and a copy of the RTL that it must reject |
 
 Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every miss of a full run stands in `signoff/pending` with its reason.
@@ -77,7 +77,7 @@ Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every mis
 
     make signoff
 
-This builds the level from a clean build folder through clock trees, routing, fill and GDS, runs the project's checks on the final database and netlist (layout, scan chains, and a scan shift simulation through every chain at 100 MHz), and then every sign-off check with `signoff run signoff/tile_prefetch.toml` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
+This builds both levels from a clean build folder, the frozen design and then the kit update's ECO on its final database, and runs on each the project's checks and every sign-off check. The frozen level (`signoff-frozen`) goes through clock trees, routing, fill and GDS, its checks read the final database and netlist (layout, scan chains, and a scan shift simulation through every chain at 100 MHz), and its sign-off is `signoff run signoff/tile_prefetch.toml`. The ECO level (`signoff-eco`) is `make kit-eco` below, the same checks on its database and netlist, and `signoff run signoff/tile_prefetch_eco.toml`. The two run under `make -k`, so a miss of the frozen level does not keep the ECO level from running, and the exit status is that of both (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
 The flow's stages after placement are the clock tree, the shift-mode hold repair, global route, a setup repair after it, detailed route (a snapshot of the layout after every router pass), a timing ECO on the routed database, then fill, extraction and GDS. `DRT_END_ITER=N` bounds the router's passes and `ECO_TIMING_ONLY=1` makes the ECO time the layout without repair; the first whole run (`route_3`) was `make signoff DRT_END_ITER=1 ECO_TIMING_ONLY=1`, on the layout of the router's first pass; it was stopped in its routing check after 3 hours, with routing, goals, faults, levels and record still without a verdict (see `runs/route_3.rst`). Run `route_4` ran the sign-off groups ir, power, parasitics, slack, clocks, electrical, lvs and drc on the same kind of layout (see `runs/route_4.rst`). Run `route_7` is the first whole run with `--record` on a converged route (see `runs/route_7.rst`), and run `route_8` the first that went from a clean checkout to the sign-off verdict in one invocation (see `runs/route_8.rst`). The ECO stage routes its changes incrementally; if that route stops on DRT-1231 or leaves a violation, it routes the whole design again in an OpenROAD session of its own (`flow/eco_reroute.tcl`); run `route_8` took that path inside a whole `make signoff` (no router violation after the reroute).
 
     make views
@@ -89,5 +89,23 @@ This writes the hand-off views of the final database under `build/tile_prefetch/
 This derives the kit update from the installed kit into `build/kit_update/`: the banned cells, found in the Liberty by function and drive (60 of 633 cells: every SLVT flip-flop, latch and clock gate, and every buffer and inverter below the x1 inverter's drive), as `dont_use.tcl` for the flow, the layer RC of the estimates (`setRC.tcl`) and the extraction rules (`rcx_patterns.rules`), with wire capacitance 12% higher on M1 to M4 and 8% higher on M5 to M7.
 `make kit-update-check` reads the capacitance ratios back per layer from both layer RC files and both rule sets and extracts one routed net of `KIT_CHECK_ODB` with each rule set, and `make kit-update-check-bad` gives it the kit's own files as the update's, which it must reject.
 `make kit-margin` times `KIT_MARGIN_ODB` in both modes with each rule set (see `runs/kit_margin_1.rst`).
+
+    make kit-eco
+
+This takes the kit update by ECO on a copy of the frozen level's final database (`build/tile_prefetch/6_final.odb`) into `build/tile_prefetch_eco/`, and leaves the frozen level as it is.
+The start is the final database rather than the ECO stage's `5_3_eco.odb` because it is the database that the frozen level signs off and hands over, and the one that `[frozen]` of the ECO's sign-off and `check-eco` compare with, so every difference that they see is the ECO's. Its fill is taken out first and placed again at the end.
+
+| Step | What it does |
+|---|---|
+| functional pass (`flow/kit_eco.tcl`) | swaps every banned cell to an allowed twin (same function and pins by the timer's cell equivalence and the same height, chosen by the same width, then the same threshold voltage, then use in the design), extracts the frozen wires with the update's rules, then repairs at SS, TT and FF in the functional mode: drivers of nets near the slew or capacitance limit sized up, loads still near it split onto a copy of their buffer, setup by threshold voltage and size, buffers only for what those leave, and hold |
+| shift pass | the same repairs in shift mode, on the functional pass's database |
+| legalization | in each pass, only added cells and cells of another footprint move; the others are locked |
+| route (`flow/kit_eco_route.tcl`) | routes the nets that the passes took the wires off (nets of added, moved or resized cells of another footprint, and pins connected elsewhere); if the route stops on DRT-1231 or leaves a violation, the design is routed whole in a session of its own (`flow/eco_reroute.tcl`) |
+| final (`flow/kit_eco_final.tcl`) | fill, database, DEF, netlist, and SPEF with the update's rules |
+| report (`flow/kit_eco_report.tcl`) | timing of the final database in both modes at the three corners; `reports/kit_eco.txt` gathers the counts of every step (cells swapped, sized, added and removed, nets rerouted) |
+| GDS | as the frozen level's |
+| `check-eco` | the share of changed instances (at most 10%), banned cells, and macros, pins and outline against the frozen database |
+
+`make kit-eco-repair` stops before the route. The ECO's own sign-off configuration, `signoff/tile_prefetch_eco.toml`, includes the locked limits of the ECO level, has the frozen level's modes, macros and crossings, times SS, TT and FF with the update's extraction rules, and holds logic, ports, pins, pin order and outline to the frozen database (`[frozen]`).
 
 The design is flat, so no timing script across levels is needed.
