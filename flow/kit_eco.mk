@@ -9,6 +9,7 @@ KIT_ECO_FUNC_ODB := $(KIT_ECO_BUILD)/1_func.odb
 KIT_ECO_SHIFT_ODB := $(KIT_ECO_BUILD)/2_shift.odb
 KIT_ECO_ROUTE_ODB := $(KIT_ECO_BUILD)/3_route.odb
 KIT_ECO_UNROUTED := $(KIT_ECO_BUILD)/3_route_unrouted.odb
+KIT_ECO_ROUTED_ODB := $(KIT_ECO_BUILD)/4_routed.odb
 KIT_ECO_FINAL_ODB := $(KIT_ECO_BUILD)/6_final.odb
 KIT_ECO_GDS := $(KIT_ECO_BUILD)/6_final.gds
 KIT_ECO_REPORT := $(KIT_ECO_BUILD)/reports/kit_eco.txt
@@ -26,8 +27,10 @@ $(KIT_ECO_BUILD)/shift.stamp: $(KIT_ECO_BUILD)/func.stamp flow-stamps
 	$(call content_stamp,flow/kit_eco.tcl flow/padding.tcl $(KIT_ECO_TIMING) constraints/shift.sdc,$(KIT_ECO_BUILD)/func.stamp)
 $(KIT_ECO_BUILD)/route.stamp: $(KIT_ECO_BUILD)/shift.stamp flow-stamps
 	$(call content_stamp,flow/kit_eco_route.tcl flow/eco_reroute.tcl flow/route_layers.tcl flow/settings.tcl,$(KIT_ECO_BUILD)/shift.stamp)
-$(KIT_ECO_BUILD)/final.stamp: $(KIT_ECO_BUILD)/route.stamp flow-stamps
-	$(call content_stamp,flow/kit_eco_final.tcl flow/libraries.tcl flow/settings.tcl,$(KIT_ECO_BUILD)/route.stamp)
+$(KIT_ECO_BUILD)/routed.stamp: $(KIT_ECO_BUILD)/route.stamp flow-stamps
+	$(call content_stamp,flow/kit_eco.tcl flow/extract.tcl flow/libraries.tcl $(KIT_ECO_TIMING) constraints/func.sdc,$(KIT_ECO_BUILD)/route.stamp)
+$(KIT_ECO_BUILD)/final.stamp: $(KIT_ECO_BUILD)/routed.stamp flow-stamps
+	$(call content_stamp,flow/kit_eco_final.tcl flow/libraries.tcl flow/settings.tcl,$(KIT_ECO_BUILD)/routed.stamp)
 $(KIT_ECO_BUILD)/report.stamp: $(KIT_ECO_BUILD)/final.stamp flow-stamps
 	$(call content_stamp,flow/kit_eco_report.tcl flow/port_skew.tcl $(KIT_ECO_TIMING) constraints/func.sdc constraints/shift.sdc,$(KIT_ECO_BUILD)/final.stamp)
 $(KIT_ECO_BUILD)/gds.stamp: $(KIT_ECO_BUILD)/final.stamp flow-stamps
@@ -63,9 +66,16 @@ $(KIT_ECO_ROUTE_ODB): $(KIT_ECO_BUILD)/route.stamp | $(KIT_ECO_SHIFT_ODB)
 	fi
 	test -s $@
 
+# setup on the routed layout, extracted again, by threshold-voltage swaps
+# that keep every wire
+$(KIT_ECO_ROUTED_ODB): $(KIT_ECO_BUILD)/routed.stamp | $(KIT_ECO_ROUTE_ODB)
+	$(STAGE_TIME) -o $(KIT_ECO_BUILD)/kit_eco_routed.time env KIT_ECO_MODE=func KIT_ECO_ROUTED=1 KIT_ECO_IN=$(KIT_ECO_ROUTE_ODB) KIT_ECO_OUT=$@ \
+		$(KIT_ECO_OPENROAD) flow/kit_eco.tcl > $(KIT_ECO_BUILD)/kit_eco_routed.log 2>&1 || \
+		{ tail -n 20 $(KIT_ECO_BUILD)/kit_eco_routed.log; exit 1; }
+
 # fill, views and extraction with the update's rules
-$(KIT_ECO_FINAL_ODB): $(KIT_ECO_BUILD)/final.stamp | $(KIT_ECO_ROUTE_ODB)
-	$(STAGE_TIME) -o $(KIT_ECO_BUILD)/kit_eco_final.time env KIT_ECO_ROUTED=$(KIT_ECO_ROUTE_ODB) $(KIT_ECO_OPENROAD) \
+$(KIT_ECO_FINAL_ODB): $(KIT_ECO_BUILD)/final.stamp | $(KIT_ECO_ROUTED_ODB)
+	$(STAGE_TIME) -o $(KIT_ECO_BUILD)/kit_eco_final.time env KIT_ECO_FINAL_IN=$(KIT_ECO_ROUTED_ODB) $(KIT_ECO_OPENROAD) \
 		flow/kit_eco_final.tcl > $(KIT_ECO_BUILD)/kit_eco_final.log 2>&1
 
 # timing of the final database in both modes, and the counts of every step
@@ -73,9 +83,10 @@ $(KIT_ECO_REPORT): $(KIT_ECO_BUILD)/report.stamp | $(KIT_ECO_FINAL_ODB)
 	for mode in func shift; do \
 	  env KIT_ECO_MODE=$$mode $(KIT_ECO_OPENROAD) flow/kit_eco_report.tcl > $(KIT_ECO_BUILD)/kit_eco_report_$$mode.log 2>&1 || exit 1; \
 	done
-	cd $(KIT_ECO_BUILD)/reports && cat kit_eco_func.txt kit_eco_shift.txt kit_eco_route.txt kit_eco_final_func.txt kit_eco_final_shift.txt > $(notdir $@)
+	cd $(KIT_ECO_BUILD)/reports && cat kit_eco_func.txt kit_eco_shift.txt kit_eco_route.txt kit_eco_func_routed.txt \
+		kit_eco_final_func.txt kit_eco_final_shift.txt > $(notdir $@)
 	grep -E '_(added|resized|removed)_cells|_resized_in_place|_changed_instances|_unrouted_nets|^kit_swap|^kit_route_|^kit_reroute_' $@
-	grep -E '^kit_(func|shift)_in_(gpu|fabric)_clk_(slow|typical|fast)_(setup|hold)_wns|^kit_final_(func|shift)_(gpu|fabric)_clk_(slow|typical|fast)_(setup|hold)_wns|^kit_final_(func|shift)_.*_over ' $@
+	grep -E '^kit_(func|shift|func_routed)_in_(gpu|fabric)_clk_(slow|typical|fast)_(setup|hold)_wns|^kit_final_(func|shift)_(gpu|fabric)_clk_(slow|typical|fast)_(setup|hold)_wns|^kit_final_(func|shift)_.*_over ' $@
 
 # GDS
 # The frozen level's GDS step, on this level's DEF, with the technology

@@ -8,20 +8,25 @@ set mode $::env(KIT_ECO_MODE)
 if {$mode ni {func shift}} {
   error "KIT_ECO_MODE is $mode, not func or shift"
 }
+# KIT_ECO_ROUTED=1 marks a routed input. That pass extracts it again and
+# makes threshold-voltage swaps only, which keep every wire, for the timing
+# that a whole reroute gives back.
+set routed [expr {[info exists ::env(KIT_ECO_ROUTED)] && $::env(KIT_ECO_ROUTED)}]
+set pass [expr {$routed ? "${mode}_routed" : $mode}]
 set kit_update $::env(KIT_UPDATE)
 foreach file {setRC.tcl dont_use.tcl rcx_patterns.rules} {
   if {![file isfile $kit_update/$file]} {
     error "no $file in $kit_update"
   }
 }
-set spef $build/kit_eco.spef
+set spef [expr {$routed ? "$build/kit_eco_routed.spef" : "$build/kit_eco.spef"}]
 file mkdir $build
 
 # extraction with the update's rules
 # The functional pass extracts the frozen wires, which the swaps below leave
 # in place, in a session of its own (flow/extract.tcl). The shift pass reads
 # the same parasitics.
-if {$mode eq "func"} {
+if {$mode eq "func" || $routed} {
   set start [clock seconds]
   exec env EXTRACT_ODB=$::env(KIT_ECO_IN) EXTRACT_SPEF=$spef EXTRACT_RULES=$kit_update/rcx_patterns.rules \
     openroad -no_init -exit flow/extract.tcl > $build/kit_eco_extract.log 2>@1
@@ -38,7 +43,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
-set summary [open $reports/kit_eco_$mode.txt w]
+set summary [open $reports/kit_eco_$pass.txt w]
 
 proc cell_state {block} {
   set state {}
@@ -127,7 +132,7 @@ proc count_step {block step start state summary} {
 }
 
 # The frozen database is filled, and the final stage fills again.
-if {$mode eq "func"} {
+if {$mode eq "func" && !$routed} {
   remove_fillers
 }
 set before [cell_state $block]
@@ -142,7 +147,7 @@ foreach inst [$block getInsts] {
 # that it takes the banned cell's place, then by the same threshold voltage
 # (a weak buffer or inverter goes to a stronger size), then by how often the
 # design uses it already, then by the smaller area.
-if {$mode eq "func"} {
+if {$mode eq "func" && !$routed} {
   set start [clock seconds]
   set state [cell_state $block]
   set masters {}
@@ -209,10 +214,10 @@ foreach net [$block getNets] {
   est::estimate_parasitic_net [get_nets [$net getName]]
   incr estimated
 }
-puts $summary "kit_${mode}_estimated_nets $estimated"
-report_timing_figures kit_${mode}_in $summary $reports
-set electrical_over [report_electrical_figures kit_${mode}_in $summary $reports]
-puts "kit_${mode}_in setup [format %.1f [worst_slack -max]] ps hold [format %.1f [worst_slack -min]] ps, $electrical_over slew, capacitance or fanout misses"
+puts $summary "kit_${pass}_estimated_nets $estimated"
+report_timing_figures kit_${pass}_in $summary $reports
+set electrical_over [report_electrical_figures kit_${pass}_in $summary $reports]
+puts "kit_${pass}_in setup [format %.1f [worst_slack -max]] ps hold [format %.1f [worst_slack -min]] ps, $electrical_over slew, capacitance or fanout misses"
 
 # slew and capacitance
 # repair_design estimates every net that it judges, so it passes nets whose
@@ -220,7 +225,8 @@ puts "kit_${mode}_in setup [format %.1f [worst_slack -max]] ps hold [format %.1f
 # and left the 23 scan-enable pins over the limit at SS as they were
 # (run kit_eco_1). The nets are therefore judged by the timer on the
 # extracted wires. A load above this share of its limit counts as near it,
-# which leaves room for the rerouted wires.
+# which leaves room for the rerouted wires. The routed pass only reports
+# them, since each of these repairs takes wires off.
 set slew_share 0.90
 
 proc usable {name} {
@@ -272,7 +278,7 @@ proc net_driver {net_name} {
 # function and threshold voltage that the flow may use.
 set start [clock seconds]
 set state [cell_state $block]
-set near [near_limits $slew_share $reports]
+set near [expr {$routed ? {} : [near_limits $slew_share $reports]}]
 set sized 0
 dict for {net_name loads} $near {
   set inst [net_driver $net_name]
@@ -294,15 +300,15 @@ dict for {net_name loads} $near {
     incr sized
   }
 }
-puts "kit $mode: [dict size $near] nets near a limit, $sized drivers sized up"
-count_step $block kit_${mode}_design_size $start $state $summary
+puts "kit $pass: [dict size $near] nets near a limit, $sized drivers sized up"
+count_step $block kit_${pass}_design_size $start $state $summary
 
 # Loads still near the limit on a buffer's net move to a copy of that buffer
 # placed at their centre, one for each net, as the frozen ECO stage splits
 # the scan enable tree.
 set start [clock seconds]
 set state [cell_state $block]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 3 && !$routed} {incr round} {
   set split 0
   dict for {net_name loads} [near_limits $slew_share $reports] {
     set inst [net_driver $net_name]
@@ -322,22 +328,22 @@ for {set round 1} {$round <= 3} {incr round} {
     est::estimate_parasitic_net [get_nets [[[sta::sta_to_db_pin [lindex [dict values $loads] 0]] getNet] getName]]
     incr split
   }
-  puts "kit $mode: split round $round, $split nets"
+  puts "kit $pass: split round $round, $split nets"
   if {!$split} break
 }
-count_step $block kit_${mode}_design_split $start $state $summary
+count_step $block kit_${pass}_design_split $start $state $summary
 
 # What is left over a limit goes to repair_design. Both modes hold scan_en by
 # case analysis, so that repair would skip its tree, and the case is lifted
 # for it.
 set start [clock seconds]
 set state [cell_state $block]
-if {[report_electrical_figures kit_${mode}_split $summary $reports]} {
+if {[report_electrical_figures kit_${pass}_split $summary $reports] && !$routed} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 20 -cap_margin 20 -max_utilization 70
   set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 }
-count_step $block kit_${mode}_design $start $state $summary
+count_step $block kit_${pass}_design $start $state $summary
 
 # setup and hold
 # repair_timing takes the routed source by itself on a routed database, so
@@ -351,21 +357,23 @@ if {[info commands design_is_routed] ne ""} {
 # wires, and only what that leaves failing gets buffers. The margin covers the
 # wires of the changed nets, which the incremental route makes longer than
 # the estimates: on the gap trial an incremental route lost 16.6 ps against
-# them (flow/eco.tcl).
-set setup_margin 20
+# them (flow/eco.tcl). The routed pass keeps every wire, and only the nets of
+# the swapped cells take estimates in it, so its margin is smaller.
+set setup_margin [expr {$routed ? 10 : 20}]
 set start [clock seconds]
 set state [cell_state $block]
 if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup_match,sizeup -repair_tns 100 -max_utilization 70
+  repair_timing -setup -setup_margin $setup_margin -sequence [expr {$routed ? "vt_swap" : "vt_swap,sizeup_match,sizeup"}] \
+    -repair_tns 100 -max_utilization 70
 }
-count_step $block kit_${mode}_setup_size $start $state $summary
+count_step $block kit_${pass}_setup_size $start $state $summary
 
 set start [clock seconds]
 set state [cell_state $block]
-if {[worst_slack -max] < 0} {
+if {[worst_slack -max] < 0 && !$routed} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
 }
-count_step $block kit_${mode}_setup_buffer $start $state $summary
+count_step $block kit_${pass}_setup_buffer $start $state $summary
 
 # Hold gets buffers only. Only the changed nets are routed again, so the
 # margin is small: the frozen ECO stage's 15 ps covered a whole reroute and
@@ -373,17 +381,17 @@ count_step $block kit_${mode}_setup_buffer $start $state $summary
 set hold_margin 3
 set start [clock seconds]
 set state [cell_state $block]
-if {[worst_slack -min] < 0} {
+if {[worst_slack -min] < 0 && !$routed} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70
 }
-count_step $block kit_${mode}_hold $start $state $summary
+count_step $block kit_${pass}_hold $start $state $summary
 
 if {[info commands design_is_routed_checked] ne ""} {
   rename design_is_routed ""
   rename design_is_routed_checked design_is_routed
 }
-report_timing_figures kit_${mode}_repaired $summary $reports
-report_electrical_figures kit_${mode}_repaired $summary $reports
+report_timing_figures kit_${pass}_repaired $summary $reports
+report_electrical_figures kit_${pass}_repaired $summary $reports
 
 # legalization
 # Cells that kept their layout are locked around legalization and get their
@@ -455,11 +463,14 @@ dict for {name net} $touched {
     incr unrouted
   }
 }
-puts $summary "kit_${mode}_changed_instances $changed"
-puts $summary "kit_${mode}_moved_cells $moved"
-puts $summary "kit_${mode}_removed_cells $removed"
-puts $summary "kit_${mode}_unrouted_nets $unrouted"
-puts "kit $mode: $changed instances changed, $unrouted nets to route again"
+puts $summary "kit_${pass}_changed_instances $changed"
+puts $summary "kit_${pass}_moved_cells $moved"
+puts $summary "kit_${pass}_removed_cells $removed"
+puts $summary "kit_${pass}_unrouted_nets $unrouted"
+puts "kit $pass: $changed instances changed, $unrouted nets to route again"
 close $summary
+if {$routed && $unrouted} {
+  error "the routed pass took the wires off $unrouted nets"
+}
 
 write_db $::env(KIT_ECO_OUT)

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/libraries.tcl
-foreach name {KIT_ECO_ROUTED KIT_UPDATE} {
+foreach name {KIT_ECO_FINAL_IN KIT_UPDATE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
@@ -9,7 +9,7 @@ set rules $::env(KIT_UPDATE)/rcx_patterns.rules
 if {![file isfile $rules]} {
   error "no extraction rules at $rules"
 }
-read_db $::env(KIT_ECO_ROUTED)
+read_db $::env(KIT_ECO_FINAL_IN)
 source $::env(KIT_UPDATE)/setRC.tcl
 
 # fill

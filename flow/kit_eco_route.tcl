@@ -47,15 +47,16 @@ if {$open_nets} {
     set violations [regexp -all -line {^violation type:} [read $file]]
     close $file
   }
-  puts $summary "kit_route_violations $violations"
   if {$failed || $violations} {
     if {$failed} {
       set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
       if {![llength $pins]} {
         error "kit route: $message"
       }
+      puts $summary "kit_route_pins_without_access [expr {[llength $pins] / 2}]"
       puts "kit route: [expr {[llength $pins] / 2}] pins without access after [expr {[clock seconds] - $start}] s; the design is routed again"
     } else {
+      puts $summary "kit_route_violations $violations"
       puts "kit route: $violations violations after [expr {[clock seconds] - $start}] s; the design is routed again"
     }
     foreach net [$block getNets] {
@@ -67,6 +68,8 @@ if {$open_nets} {
       }
     }
     set attempt 2
+  } else {
+    puts $summary "kit_route_violations 0"
   }
 }
 puts $summary "kit_route_attempts $attempt"

@@ -101,6 +101,7 @@ The start is the final database rather than the ECO stage's `5_3_eco.odb` becaus
 | shift pass | the same repairs in shift mode, on the functional pass's database |
 | legalization | in each pass, only added cells and cells of another footprint move; the others are locked |
 | route (`flow/kit_eco_route.tcl`) | routes the nets that the passes took the wires off (nets of added, moved or resized cells of another footprint, and pins connected elsewhere); if the route stops on DRT-1231 or leaves a violation, the design is routed whole in a session of its own (`flow/eco_reroute.tcl`) |
+| routed pass | extracts the routed layout again and repairs setup in the functional mode by threshold-voltage swaps only, which keep every wire, for what a whole reroute gives back |
 | final (`flow/kit_eco_final.tcl`) | fill, database, DEF, netlist, and SPEF with the update's rules |
 | report (`flow/kit_eco_report.tcl`) | timing of the final database in both modes at the three corners; `reports/kit_eco.txt` gathers the counts of every step (cells swapped, sized, added and removed, nets rerouted) |
 | GDS | as the frozen level's |
