@@ -145,8 +145,8 @@ foreach inst [$block getInsts] {
 # The twin has the banned cell's function and pins (the timer's cell
 # equivalence) and its row height. It is chosen by the same width first, so
 # that it takes the banned cell's place, then by the same threshold voltage
-# (a weak buffer or inverter goes to a stronger size), then by how often the
-# design uses it already, then by the smaller area.
+# (a weak buffer or inverter goes to a stronger size), then by the smaller
+# width, then by how often the design uses it already.
 if {$mode eq "func" && !$routed} {
   set start [clock seconds]
   set state [cell_state $block]
@@ -177,7 +177,7 @@ if {$mode eq "func" && !$routed} {
       if {![llength $found]} {
         error "no allowed twin of $name"
       }
-      foreach key {3 2 1 0} {
+      foreach key {2 3 1 0} {
         set found [lsort -integer -index $key $found]
       }
       dict set twins $name [lindex $found 0 end]

@@ -97,7 +97,7 @@ The start is the final database rather than the ECO stage's `5_3_eco.odb` becaus
 
 | Step | What it does |
 |---|---|
-| functional pass (`flow/kit_eco.tcl`) | swaps every banned cell to an allowed twin (same function and pins by the timer's cell equivalence and the same height, chosen by the same width, then the same threshold voltage, then use in the design), extracts the frozen wires with the update's rules, then repairs at SS, TT and FF in the functional mode: drivers of nets near the slew or capacitance limit sized up, loads still near it split onto a copy of their buffer, setup by threshold voltage and size, buffers only for what those leave, and hold |
+| functional pass (`flow/kit_eco.tcl`) | swaps every banned cell to an allowed twin (same function and pins by the timer's cell equivalence and the same height, chosen by the same width, then the same threshold voltage, then the smaller width, then use in the design), extracts the frozen wires with the update's rules, then repairs at SS, TT and FF in the functional mode: drivers of nets near the slew or capacitance limit sized up, loads still near it split onto a copy of their buffer, setup by threshold voltage and size, buffers only for what those leave, and hold |
 | shift pass | the same repairs in shift mode, on the functional pass's database |
 | legalization | in each pass, only added cells and cells of another footprint move; the others are locked |
 | route (`flow/kit_eco_route.tcl`) | routes the nets that the passes took the wires off (nets of added, moved or resized cells of another footprint, and pins connected elsewhere); if the route stops on DRT-1231 or leaves a violation, the design is routed whole in a session of its own (`flow/eco_reroute.tcl`) |
