@@ -177,6 +177,15 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - n/a
      - n/a
      - as ``route_8``
+   * - ``kit_eco_1`` kit update by ECO on route_8's final database (update's extraction rules)
+     - GDS of the ECO level, reroute in a new session, routed pass
+     - +4.5 ps (slow), +111.0 ps (typical), +157.8 ps (fast), extracted
+     - +174.8 ps (slow), +224.8 ps (fast), extracted
+     - 0
+     - +11.2 ps (slow), +8.0 ps (typical), +3.2 ps (fast)
+     - not reported
+     - 0 router violations; deck and LVS not run
+     - 0.23% of instances changed (3 added, 214 resized), 0 banned cells, SLVT 10.7%
    * - ``grid_1`` supply grid with M8 at 5.4 um, on a placed database
      - detailed placement, grid rebuilt
      - not measured

@@ -107,6 +107,7 @@ The start is the final database rather than the ECO stage's `5_3_eco.odb` becaus
 | GDS | as the frozen level's |
 | `check-eco` | the share of changed instances (at most 10%), banned cells, and macros, pins and outline against the frozen database |
 
+Run `kit_eco_1` took the ECO level through on route_8's final database. Its incremental route stopped on DRT-1231 and the whole reroute gave back 36.6 ps, and the routed pass then closed gpu_clk setup at +4.5 ps at SS with 56 swaps. At the flow's own timing every corner and mode meets setup, hold and slew, with 0.23% of instances changed and no banned cell. The ECO level has not been through a whole sign-off run (see `runs/kit_eco_1.rst`).
 `make kit-eco-repair` stops before the route. The ECO's own sign-off configuration, `signoff/tile_prefetch_eco.toml`, includes the locked limits of the ECO level, has the frozen level's modes, macros and crossings, times SS, TT and FF with the update's extraction rules, and holds logic, ports, pins, pin order and outline to the frozen database (`[frozen]`).
 
 The design is flat, so no timing script across levels is needed.
