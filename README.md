@@ -70,7 +70,7 @@ This is what CI runs on every landing. The four steps run side by side (`TEST_JO
 |---|---|
 | `check-rtl` | `signoff run signoff/tile_prefetch.toml --only lock,design,bench,coverage,mutants` |
 | `flow-ci` | ORFS synthesis, then the project's floorplan, grid, scan flop replacement, global placement, scan chain stitching and detailed placement stages, the placed timing report and picture, and `signoff run --early` on the placed database |
-| `check-placed` | the project's layout check (`scripts/check_layout.tcl`: utilization, outline, pin sides, macro places, orientation and keep-outs, routing and supply layers, empty reserved M7 tracks, SLVT share, banned cells; a placed database is held to the upper utilization bound only) and scan check (`scripts/check_scan.tcl`: 16 chains within one flip-flop, lockup latches, chain ends, clock-gate test enables) on the placed database, the ECO change-share check on a pair of databases, and broken copies that each check must reject |
+| `check-placed` | the project's layout check (`scripts/check_layout.tcl`: utilization, outline, pin sides, macro places, orientation and keep-outs, routing and supply layers, empty reserved M7 tracks, SLVT share, banned cells; a placed database is held to the upper utilization bound only) and scan check (`scripts/check_scan.tcl`: 16 chains within one flip-flop, lockup latches, chain ends, clock-gate test enables) on the placed database, the ECO check on a pair of databases (change share, banned cells, macros, pins, outline), and broken copies that each check must reject |
 | `check-tb` | a four-state Icarus simulation in which no control output may be unknown after reset, and a copy of the RTL that it must reject |
 
 Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every miss of a full run stands in `signoff/pending` with its reason.
@@ -78,7 +78,7 @@ Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every mis
 
     make signoff
 
-This builds the level from a clean build folder through clock trees, routing, fill and GDS, runs the project's checks on the final database and netlist (layout, scan chains, and a scan shift simulation through every chain at 100 MHz), and then every sign-off check with `signoff run signoff/tile_prefetch.toml` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
+This builds both levels from a clean build folder, the frozen design and then the kit update's ECO on its final database, and runs on each the project's checks and every sign-off check. The frozen level (`signoff-frozen`) goes through clock trees, routing, fill and GDS, its checks read the final database and netlist (layout, scan chains, and a scan shift simulation through every chain at 100 MHz), and its sign-off is `signoff run signoff/tile_prefetch.toml`. The ECO level (`signoff-eco`) is `make kit-eco` below, the same checks on its database and netlist, and `signoff run signoff/tile_prefetch_eco.toml`. The two run under `make -k`, so a miss of the frozen level does not keep the ECO level from running, and the exit status is that of both (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
 The flow's stages after placement are the clock tree, a new order of each scan chain by the clock nets of that tree (`flow/scan_restitch.tcl`), the repair after the tree, the shift-mode hold repair, the scan-enable tree (built again as a whole from the port, see `runs/enable_1.rst`), global route, a setup repair after it, detailed route (a snapshot of the layout after every router pass), a timing ECO on the routed database, then fill, extraction and GDS. `DRT_END_ITER=N` bounds the router's passes and `ECO_TIMING_ONLY=1` makes the ECO time the layout without repair; the first whole run (`route_3`) was `make signoff DRT_END_ITER=1 ECO_TIMING_ONLY=1`, on the layout of the router's first pass; it was stopped in its routing check after 3 hours, with routing, goals, faults, levels and record still without a verdict (see `runs/route_3.rst`). Run `route_4` ran the sign-off groups ir, power, parasitics, slack, clocks, electrical, lvs and drc on the same kind of layout (see `runs/route_4.rst`). Run `route_7` is the first whole run with `--record` on a converged route (see `runs/route_7.rst`), and run `route_8` the first that went from a clean checkout to the sign-off verdict in one invocation (see `runs/route_8.rst`). The ECO stage routes its changes incrementally; if that route stops on DRT-1231 or leaves a violation, it routes the whole design again in an OpenROAD session of its own (`flow/eco_reroute.tcl`); run `route_8` took that path inside a whole `make signoff` (no router violation after the reroute).
 
     make views
@@ -94,5 +94,25 @@ This derives the kit update from the installed kit into `build/kit_update/`: the
     make clock-report CLOCK_STAGE=4_1_tree CLOCK_SPEF=placement
 
 This reports the register clock arrivals of a stage's database (`6_final` with its SPEF pair unless named) for each clock and corner: insertion delay, spread, the spread by leaf driver, clock gates, far-sink buffers, delay buffers, depth and unit, the latest and earliest clock pins with the clock cells before them, and the worst setup and hold paths with their skew. `CLOCK_BUILD` points it at another run's folder, and the report is still written under `FLOW_BUILD`. `make clock-report-bad` runs it on the placed database, which has no tree, and with a missing SPEF, and passes only if both runs stop with their error.
+
+    make kit-eco
+
+This takes the kit update by ECO on a copy of the frozen level's final database (`build/tile_prefetch/6_final.odb`) into `build/tile_prefetch_eco/`, and leaves the frozen level as it is.
+The start is the final database rather than the ECO stage's `5_3_eco.odb` because it is the database that the frozen level signs off and hands over, and the one that `[frozen]` of the ECO's sign-off and `check-eco` compare with, so every difference that they see is the ECO's. Its fill is taken out first and placed again at the end.
+
+| Step | What it does |
+|---|---|
+| functional pass (`flow/kit_eco.tcl`) | swaps every banned cell to an allowed twin (same function and pins by the timer's cell equivalence and the same height, chosen by the same width, then the same threshold voltage, then the smaller width, then use in the design), extracts the frozen wires with the update's rules, then repairs at SS, TT and FF in the functional mode: drivers of nets near the slew or capacitance limit sized up, loads still near it split onto a copy of their buffer, setup by threshold voltage and size, buffers only for what those leave, and hold |
+| shift pass | the same repairs in shift mode, on the functional pass's database |
+| legalization | in each pass, only added cells and cells of another footprint move; the others are locked |
+| route (`flow/kit_eco_route.tcl`) | routes the nets that the passes took the wires off (nets of added, moved or resized cells of another footprint, and pins connected elsewhere); if the route stops on DRT-1231 or leaves a violation, the design is routed whole in a session of its own (`flow/eco_reroute.tcl`) |
+| routed pass | extracts the routed layout again and repairs setup in the functional mode by threshold-voltage swaps only, which keep every wire, for what a whole reroute gives back |
+| final (`flow/kit_eco_final.tcl`) | fill, database, DEF, netlist, and SPEF with the update's rules |
+| report (`flow/kit_eco_report.tcl`) | timing of the final database in both modes at the three corners; `reports/kit_eco.txt` gathers the counts of every step (cells swapped, sized, added and removed, nets rerouted) |
+| GDS | as the frozen level's |
+| `check-eco` | the share of changed instances (at most 10%), banned cells, and macros, pins and outline against the frozen database |
+
+Run `kit_eco_1` took the ECO level through on route_8's final database. Its incremental route stopped on DRT-1231 and the whole reroute gave back 36.6 ps, and the routed pass then closed gpu_clk setup at +4.5 ps at SS with 56 swaps. At the flow's own timing every corner and mode meets setup, hold and slew, with 0.23% of instances changed and no banned cell. The ECO level has not been through a whole sign-off run (see `runs/kit_eco_1.rst`).
+`make kit-eco-repair` stops before the route. The ECO's own sign-off configuration, `signoff/tile_prefetch_eco.toml`, includes the locked limits of the ECO level, has the frozen level's modes, macros and crossings, times SS, TT and FF with the update's extraction rules, and holds logic, ports, pins, pin order and outline to the frozen database (`[frozen]`).
 
 The design is flat, so no timing script across levels is needed.
