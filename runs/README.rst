@@ -177,6 +177,15 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - 0 router violations after the ECO's whole reroute
      - not run
      - 92,145 cells and 7,841 taps, 51.2%
+   * - ``route_10`` designed scan-enable tree, no fabric_clk delay buffer (stage by stage, sign-off without record)
+     - GDS, ECO repair rerouted in a new session, sign-off command
+     - +30.5 ps (slow), +128.7 ps (typical), +173.7 ps (fast), sign-off
+     - +123.3 ps (slow), +198.2 ps (fast), extracted
+     - 0
+     - +20.1 ps (slow), +10.4 ps (typical), +1.7 ps (fast), sign-off
+     - 0 on every layer (927,629 um)
+     - 0 router violations; deck clean; LVS clean
+     - 92,911 cells and 7,841 taps, 51.2%
    * - ``kit_margin_1`` route_8's final database timed with the kit update's extraction rules
      - timing only, no change to the layout
      - -64.7 ps (slow, 59 endpoints), +164.5 ps (fast), extracted; -29.4 ps with the kit's rules

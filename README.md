@@ -4,37 +4,37 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. Run `route_8` (`make signoff SIGNOFF_ARGS=--record` from a clean checkout, one invocation, see `runs/route_8.rst`) built the design from synthesis to GDS, with the ECO stage's repair rerouted in a session of its own, and went through a whole sign-off run: routing, the DRC deck, LVS, IR drop, hold at every corner in both modes, clock-pin slew and port skew are clean, and what stays open is listed in `signoff/pending` (gpu_clk setup -29.4 ps at SS on 20 endpoints, and 11 to 30 scan-enable pins over the slew limit, worst 339.5 ps at FF). Both come from the size of the ECO stage's hold repair (7,075 cells). A trial of the ECO stage on the same routed database with a hold repair that keeps 30 ps of setup margin (3,991 changed cells) read -3.2 ps of setup and -0.2 ps of hold at the flow's own timing after its reroute, with scan-enable pins still over the limit; it is not in the flow and has not been through sign-off.
+**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. The last whole run from a clean checkout, `route_8` (`make signoff SIGNOFF_ARGS=--record`, see `runs/route_8.rst`), gave SIGNOFF FAIL on gpu_clk setup at SS (-29.4 ps, the walk pointer's decode into the sequencer's slot clock gates) and on scan-enable slew (11 to 30 pins over). Since then the walk position is also held one-hot in a register (5935f88), the scan-enable tree is built as a whole before global route (stage `4_3_scan_enable`), the fabric_clk delay buffer is removed from the tree, and the ECO stage ends its repair session before its whole reroute. Run `route_10` (stage by stage from the tree in one build folder, see `runs/route_10.rst`) then went through the whole sign-off command without `--record`: every check of its layout passed (setup +30.5 ps at SS, hold +1.7 ps at FF, no slew miss, DRC and LVS clean), and the verdict was SIGNOFF FAIL only because route_8's two pending rows no longer had a miss under them and `runs/signoff.csv` is still route_8's. The rows are removed, so `signoff/pending` is empty. A clean `make signoff SIGNOFF_ARGS=--record` has not been run on the present main, which also orders the scan chains again after the tree (928a6b0) and adds the kit-update ECO level; neither has been through a routed sign-off run of the frozen level.
 
-![placed design, run place_2](runs/place_2.png)
+![final routed layout, run route_10](runs/route_10_final.png)
 
 ## Targets and results
 
-Routed figures come from run `route_8` (see `runs/route_8.rst`): its whole sign-off run, on the layout that went through the ECO stage's repair and its reroute. Every SRAM has a typical view only. Global-route figures are at estimated parasitics. Bench, coverage and mutant figures come from the same sign-off run.
+Routed figures come from run `route_10` (see `runs/route_10.rst`): the sign-off command on its final layout, made stage by stage and without `--record`; figures that this run did not give still come from run `route_8`, the last whole run from a clean checkout. Every SRAM has a typical view only. Global-route figures are at estimated parasitics. Bench, coverage and mutant figures come from the same sign-off run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| gpu_clk setup, WNS | 0 ps at SS and FF, 35 ps uncertainty | -29.4 ps at SS (20 endpoints), +127.9 ps at TT, +176.2 ps at FF, extracted; +10.3 ps at SS after global route and repair | `route_8` |
-| fabric_clk setup, WNS | 0 ps at SS and FF, 50 ps uncertainty | +175.2 ps at SS, +224.9 ps at FF, extracted (flow's final timing) | `route_8` |
-| hold, functional mode | 0 ps at SS, TT and FF, 8 ps uncertainty | +10.0 ps at SS, +9.3 ps at TT, +2.4 ps at FF | `route_8` |
-| hold, shift mode | 0 ps | as the functional mode (the same paths) | `route_8` |
-| global route overflow | none before detailed routing | 0 on every layer, 921,847 um | `route_8` |
-| detailed route | no router violation | 0 after 8 passes (22.6 min, 11 threads, 17.2 GB); the ECO's reroute in a new session 0 after 7 passes (21 min) | `route_8` |
-| DRC (sign-off deck) | none | clean (258 rules); every wire of the database is in the GDS | `route_8` |
-| LVS (sign-off trace) | clean | clean: no short, no open | `route_8` |
-| clock-pin slew | 60 ps at TT | no pin over, worst 39.7 ps | `route_8` |
-| port-register skew | 5% of the period from the mean | 42.5 ps at SS for gpu_clk (limit 58.8 ps), 19.2 ps for fabric_clk (limit 83.3 ps) | `route_8` |
-| signal slew | 320 ps | 11 scan-enable pins over at SS and TT, 30 at FF (worst 339.5 ps) | `route_8` |
+| gpu_clk setup, WNS | 0 ps at SS and FF, 35 ps uncertainty | +30.5 ps at SS, +128.7 ps at TT, +173.7 ps at FF, extracted; +8.6 ps at SS after global route and repair | `route_10` |
+| fabric_clk setup, WNS | 0 ps at SS and FF, 50 ps uncertainty | +123.3 ps at SS, +198.2 ps at FF, extracted (flow's final timing) | `route_10` |
+| hold, functional mode | 0 ps at SS, TT and FF, 8 ps uncertainty | +20.1 ps at SS, +10.4 ps at TT, +1.7 ps at FF | `route_10` |
+| hold, shift mode | 0 ps | +20.1 ps at SS, +10.4 ps at TT, +1.7 ps at FF (the same paths) | `route_10` |
+| global route overflow | none before detailed routing | 0 on every layer, 927,629 um | `route_10` |
+| detailed route | no router violation | 0 after 7 passes (22.9 min, 11 threads); the ECO's reroute in a new session 0 after 7 passes (20.7 min) | `route_10` |
+| DRC (sign-off deck) | none | clean on the deck's 98 windows | `route_10` |
+| LVS (sign-off trace) | clean | clean | `route_10` |
+| clock-pin slew | 60 ps at TT | no pin over (clocks 16 of 16) | `route_10` |
+| port-register skew | 5% of the period from the mean | none over (clocks 16 of 16); 44.3 ps at SS for gpu_clk before the ECO at the flow's timing (limit 58.8 ps) | `route_10` |
+| signal slew | 320 ps | no pin over at any corner; scan-enable tree at most 107.7 ps (SS) and 93.9 ps (FF) at the flow's extraction | `route_10` |
 | fill bandwidth (`bench_fill_mbytes_per_s`) | at least 6,800 MB/s | 6,818.7 MB/s at 36 tracker entries | `route_8` sign-off, run `workload` |
 | hit latency (`bench_max_hit_latency_cycles`) | at most 6 cycles | 5 cycles | `route_8` sign-off |
 | hit burst rate (`bench_min_hit_burst_rate_pct`) | 100% | 100% | `route_8` sign-off |
 | coverage | 90% of lines and of branches | 100% and 100% (852 lines, 306 branches), with the one exclusion | `route_8` sign-off |
 | mutants | 85% overall, 70% in control logic | 27 of 30, 18 of 20 | `route_8` sign-off |
-| utilization | 52% within 2 points, portrait 3:2 | 51.2% on the final database (92,888 cells, 7,841 taps, 12 macros) on the 172.368 x 258.660 um core (height/width 1.501), the outline measured for 52% in run `route_2` | `route_8` |
-| SLVT share | at most 35% of cells | 10.5% on the final database | `route_8` |
-| static IR drop | at most 3% per rail | VDD 2.36%, VSS 1.96% | `route_8` |
-| power | reported | 73.2 mW (workload, SS) | `route_8` |
-| instances | about 50,000 (ceiling 100,000) | 73,490 synthesized; 92,888 standard cells and 7,841 taps on the final database | `route_8` |
+| utilization | 52% within 2 points, portrait 3:2 | 51.2% on the final database (92,911 cells, 7,841 taps, 12 macros) on the 172.368 x 258.660 um core (height/width 1.501), the outline measured for 52% in run `route_2` | `route_10` |
+| SLVT share | at most 35% of cells | 11.4% on the final database | `route_10` |
+| static IR drop | at most 3% per rail | VDD 2.37%, VSS 1.96% | `route_10` |
+| power | reported | 73.2 mW (workload, SS) | `route_10` |
+| instances | about 50,000 (ceiling 100,000) | 73,778 synthesized; 92,911 standard cells and 7,841 taps on the final database | `route_10` |
 
 The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,490 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
 Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of hold slack at the fast corner at zero skew, so a 15 ps repair margin gave 13,000 to 15,000 of them. The repairs before routing now keep 5 ps over the 8 ps uncertainty (5,412 scan-input buffers in `route_4`), and the ECO stage repairs what extraction moves.
