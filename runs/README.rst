@@ -195,6 +195,15 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - n/a
      - n/a
      - as ``route_8``
+   * - ``kit_margin_2`` route_10's final database timed with the kit update's extraction rules
+     - timing only, no change to the layout
+     - -6.8 ps (slow, 10 endpoints), +161.6 ps (fast), extracted; +30.1 ps with the kit's rules
+     - +120.3 ps (slow), +196.8 ps (fast), extracted
+     - -27.9 ps (slow, gpu_clk)
+     - +19.6 ps (slow), +0.8 ps (fast); typical not timed
+     - n/a
+     - n/a
+     - as ``route_10``
    * - ``enable_1`` scan-enable tree built again before global route, on ``route_8``'s database
      - global route with repair
      - +5.4 ps (slow), +160.2 ps (fast)
