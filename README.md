@@ -4,41 +4,43 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status: not signed off.** The RTL and the testbench are complete, with the coverage and mutant bars met. The last whole run from a clean checkout, `route_8` (`make signoff SIGNOFF_ARGS=--record`, see `runs/route_8.rst`), gave SIGNOFF FAIL on gpu_clk setup at SS (-29.4 ps, the walk pointer's decode into the sequencer's slot clock gates) and on scan-enable slew (11 to 30 pins over). Since then the walk position is also held one-hot in a register (5935f88), the scan-enable tree is built as a whole before global route (stage `4_3_scan_enable`), the fabric_clk delay buffer is removed from the tree, and the ECO stage ends its repair session before its whole reroute. Run `route_10` (stage by stage from the tree in one build folder, see `runs/route_10.rst`) then went through the whole sign-off command without `--record`: every check of its layout passed (setup +30.5 ps at SS, hold +1.7 ps at FF, no slew miss, DRC and LVS clean), and the verdict was SIGNOFF FAIL only because route_8's two pending rows no longer had a miss under them and `runs/signoff.csv` is still route_8's. The rows are removed, so `signoff/pending` is empty. A clean `make signoff SIGNOFF_ARGS=--record` has not been run on the present main, which also orders the scan chains again after the tree (928a6b0) and adds the kit-update ECO level; neither has been through a routed sign-off run of the frozen level.
+**Status.** The frozen level is signed off: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f680553 (run `route_11`, see `runs/route_11.rst`) gave SIGNOFF PASS for `tile_prefetch`, with every project check passing on the final database and `signoff/pending` empty. Its setup slack at SS is +0.7 ps, so that corner has no margin. The kit-update ECO level (`tile_prefetch_eco`) of the same run is reported below. The hand-off views, their acceptance check and release 1.0 are open.
 
-![final routed layout, run route_10](runs/route_10_final.png)
+![final routed layout, run route_11](runs/route_11_final.png)
 
 ## Targets and results
 
-Routed figures come from run `route_10` (see `runs/route_10.rst`): the sign-off command on its final layout, made stage by stage and without `--record`; figures that this run did not give still come from run `route_8`, the last whole run from a clean checkout. Every SRAM has a typical view only. Global-route figures are at estimated parasitics. Bench, coverage and mutant figures come from the same sign-off run.
+Every figure below comes from run `route_11`, commit f680553, unless the table names another run: the sign-off command's report for the final layout, and the flow's own reports for the stages before it. Every SRAM has a typical view only. Global-route figures are at estimated parasitics.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| gpu_clk setup, WNS | 0 ps at SS and FF, 35 ps uncertainty | +30.5 ps at SS, +128.7 ps at TT, +173.7 ps at FF, extracted; +8.6 ps at SS after global route and repair | `route_10` |
-| fabric_clk setup, WNS | 0 ps at SS and FF, 50 ps uncertainty | +123.3 ps at SS, +198.2 ps at FF, extracted (flow's final timing) | `route_10` |
-| hold, functional mode | 0 ps at SS, TT and FF, 8 ps uncertainty | +20.1 ps at SS, +10.4 ps at TT, +1.7 ps at FF | `route_10` |
-| hold, shift mode | 0 ps | +20.1 ps at SS, +10.4 ps at TT, +1.7 ps at FF (the same paths) | `route_10` |
-| global route overflow | none before detailed routing | 0 on every layer, 927,629 um | `route_10` |
-| detailed route | no router violation | 0 after 7 passes (22.9 min, 11 threads); the ECO's reroute in a new session 0 after 7 passes (20.7 min) | `route_10` |
-| DRC (sign-off deck) | none | clean on the deck's 98 windows | `route_10` |
-| LVS (sign-off trace) | clean | clean | `route_10` |
-| clock-pin slew | 60 ps at TT | no pin over (clocks 16 of 16) | `route_10` |
-| port-register skew | 5% of the period from the mean | none over (clocks 16 of 16); 44.3 ps at SS for gpu_clk before the ECO at the flow's timing (limit 58.8 ps) | `route_10` |
-| signal slew | 320 ps | no pin over at any corner; scan-enable tree at most 107.7 ps (SS) and 93.9 ps (FF) at the flow's extraction | `route_10` |
-| fill bandwidth (`bench_fill_mbytes_per_s`) | at least 6,800 MB/s | 6,818.7 MB/s at 36 tracker entries | `route_8` sign-off, run `workload` |
-| hit latency (`bench_max_hit_latency_cycles`) | at most 6 cycles | 5 cycles | `route_8` sign-off |
-| hit burst rate (`bench_min_hit_burst_rate_pct`) | 100% | 100% | `route_8` sign-off |
-| coverage | 90% of lines and of branches | 100% and 100% (852 lines, 306 branches), with the one exclusion | `route_8` sign-off |
-| mutants | 85% overall, 70% in control logic | 27 of 30, 18 of 20 | `route_8` sign-off |
-| utilization | 52% within 2 points, portrait 3:2 | 51.2% on the final database (92,911 cells, 7,841 taps, 12 macros) on the 172.368 x 258.660 um core (height/width 1.501), the outline measured for 52% in run `route_2` | `route_10` |
-| SLVT share | at most 35% of cells | 11.4% on the final database | `route_10` |
-| static IR drop | at most 3% per rail | VDD 2.37%, VSS 1.96% | `route_10` |
-| power | reported | 73.2 mW (workload, SS) | `route_10` |
-| instances | about 50,000 (ceiling 100,000) | 73,778 synthesized; 92,911 standard cells and 7,841 taps on the final database | `route_10` |
+| Target | Limit | Frozen level, `route_11` |
+|---|---|---|
+| gpu_clk setup, WNS | 0 ps at SS with OCV, 35 ps uncertainty (sign-off also times TT and FF) | +0.7 ps at SS, +114.9 ps at TT, +160.2 ps at FF |
+| fabric_clk setup, WNS | 0 ps at SS with OCV, 50 ps uncertainty | +122.9 ps at SS, +198.0 ps at FF (flow's extraction) |
+| hold, functional and shift mode | 0 ps at SS and FF, 8 ps uncertainty (sign-off also times TT) | +19.0 ps at SS, +12.8 ps at TT, +3.3 ps at FF |
+| setup, shift mode | 0 ps at 100 MHz | +769.1 ps at SS, +904.6 ps at TT, +976.2 ps at FF |
+| signal slew | 320 ps | no pin over; worst 277.8 ps at SS, 256.5 ps at TT, 265.7 ps at FF |
+| clock-pin slew | 60 ps at TT | 32.7 ps |
+| port-register skew | 5% of the period from the mean | gpu_clk 44.9 ps at SS (limit 58.8 ps), fabric_clk 33.5 ps (limit 83.3 ps) |
+| gpu_clk arrival spread | reported | 197.9 ps at SS, mean insertion 374.4 ps |
+| global route overflow | none before detailed routing | 0 on every layer, 928,675 um |
+| detailed route | no router violation | 0 after 7 passes; the ECO's whole reroute 0 |
+| DRC (sign-off deck) | none | clean (258 rules) |
+| LVS (sign-off trace) | clean | clean |
+| static IR drop | at most 3% per rail | VDD 2.37%, VSS 1.96% |
+| power | reported | 73.2 mW (workload, SS) |
+| utilization | 52% within 2 points, portrait 3:2 | 50.5% (88,879 cells, 7,841 taps, 12 macros) on the 172.368 x 258.660 um core (height/width 1.501) |
+| SLVT share | at most 35% of cells | 11.8% |
+| hold cells | reported | tree repair 4,721 (gpu_clk) and 189 (fabric_clk), shift-mode repair 106, ECO 5,018 |
+| instances | about 50,000 (ceiling 100,000) | 73,778 synthesized; 88,879 standard cells and 7,841 taps on the final database |
+| fill bandwidth (`bench_fill_mbytes_per_s`) | at least 6,800 MB/s | 6,818.7 MB/s at 36 tracker entries |
+| hit latency (`bench_max_hit_latency_cycles`) | at most 6 cycles | 5 cycles |
+| hit burst rate (`bench_min_hit_burst_rate_pct`) | 100% | 100% |
+| coverage | 90% of lines and of branches | 100% and 100%, with the one exclusion |
+| mutants | 85% overall, 70% in control logic | 28 of 30, 19 of 20 |
+| kit-update cost, frozen layout | reported | gpu_clk setup at SS -36.9 ps with the update's extraction on route_10's layout (run `kit_margin_2`, commit 062c809) |
 
-The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,490 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
-Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of hold slack at the fast corner at zero skew, so a 15 ps repair margin gave 13,000 to 15,000 of them. The repairs before routing now keep 5 ps over the 8 ps uncertainty (5,412 scan-input buffers in `route_4`), and the ECO stage repairs what extraction moves.
-On route_8's clock tree, a link between two flops on one clock net had about 22 ps of hold slack at the fast corner at zero skew and a link between two nets about 8 ps, because the derates act on the part of the two clock paths that is not shared. After the tree each chain is therefore ordered again so that flops on one net follow each other (`flow/scan_restitch.tcl`). On route_8's tree database this took the links within one net from 3,974 to 7,655 for 7.6% more link length, and the repair after the tree put 4,698 delay buffers on scan inputs instead of route_8's 7,158. No whole run has been made with this stage yet.
+The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,778 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
+Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of hold slack at the fast corner at zero skew. After the tree each chain is therefore ordered again so that flops on one clock net follow each other (`flow/scan_restitch.tcl`), which in `route_11` took the links within one net from 3,993 to 7,788 of 16,255 and the tree repair's hold buffers from route_10's 6,893 to 4,721.
 
 ## Layout of the repository
 
