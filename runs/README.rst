@@ -186,6 +186,15 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - 0 on every layer (927,629 um)
      - 0 router violations; deck clean; LVS clean
      - 92,911 cells and 7,841 taps, 51.2%
+   * - ``route_11`` make signoff with record from a clean checkout of f680553, frozen level
+     - whole sign-off, SIGNOFF PASS
+     - +0.7 ps (slow), +114.9 ps (typical), +160.2 ps (fast), sign-off
+     - +122.9 ps (slow), +198.0 ps (fast), extracted
+     - 0
+     - +19.0 ps (slow), +12.8 ps (typical), +3.3 ps (fast), sign-off
+     - 0 on every layer (928,675 um)
+     - 0 router violations; deck clean; LVS clean
+     - 88,879 cells and 7,841 taps, 50.5%
    * - ``kit_margin_1`` route_8's final database timed with the kit update's extraction rules
      - timing only, no change to the layout
      - -64.7 ps (slow, 59 endpoints), +164.5 ps (fast), extracted; -29.4 ps with the kit's rules
