@@ -122,3 +122,45 @@ The setup slack at SS is 0.7 ps, so the frozen level has no margin at that corne
 
 .. image:: route_11_final.png
    :width: 600
+
+ECO level
+---------
+
+The ECO level started at 11:48 on the frozen level's final database and stopped at 11:55 in its functional pass, so ``make signoff`` ended with exit status 2 and the ECO level has no verdict from this run:
+
+::
+
+   kit_swap: 0 cells added, 0 resized (0 in place), 0 removed
+   kit_func_in setup -36.3 ps hold 2.9 ps, 0 slew, capacitance or fanout misses
+   kit func: 3 nets near a limit, 2 drivers sized up
+   kit func: split round 1, 0 nets
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: kit_eco.tcl, 345 EST-0104
+
+The pass sized up the drivers of the nets whose loads were near the slew limit with ``swapMaster``, which takes the extracted parasitics of their nets away without estimating them again.
+The timer then read 8 loads of one of them (the OR3x1 ``_089582_``, sized to OR3x4) at 379.2 ps at SS, over the limit, so ``repair_design`` was called, and it stops on nets whose parasitics are invalid (EST-0104).
+Run ``kit_eco_1`` sized no driver, so it never reached this state.
+The fix estimates the nets of each sized cell at once and keeps the wider cell only where the worst slew of the net's loads falls (``flow/kit_eco.tcl``).
+
+The pass's first timing is the kit update's cost on this layout, at the flow's timing with the update's extraction rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen level, flow's extraction
+     - Update's extraction rules
+   * - gpu_clk setup SS / TT / FF
+     - +0.7 ps / not timed / +160.3 ps
+     - -36.3 ps / +98.0 ps / +147.1 ps
+   * - gpu_clk hold SS / TT / FF
+     - +19.0 ps / not timed / +3.3 ps
+     - +13.1 ps / +12.3 ps / +2.9 ps
+   * - fabric_clk setup SS / FF
+     - +122.9 ps / +198.0 ps
+     - +119.8 ps / +196.6 ps
+   * - pins over the slew, capacitance or fanout limit
+     - 0
+     - 0
+
+The update costs gpu_clk 37.0 ps of setup at SS on this layout, where route_10 lost 36.9 ps (run ``kit_margin_2``), and the frozen level keeps none of it.
