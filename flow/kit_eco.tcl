@@ -274,12 +274,29 @@ proc net_driver {net_name} {
   return [sta::sta_to_db_inst [get_cells -of_objects [lindex $drivers 0]]]
 }
 
+proc estimate_instance_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+}
+
+proc worst_load_slew {net_name} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
 # The driver of every such net is sized up to the widest cell of its
 # function and threshold voltage that the flow may use.
 set start [clock seconds]
 set state [cell_state $block]
 set near [expr {$routed ? {} : [near_limits $slew_share $reports]}]
-set sized 0
+set sized_insts {}
 dict for {net_name loads} $near {
   set inst [net_driver $net_name]
   if {$inst eq "NULL"} continue
@@ -295,9 +312,34 @@ dict for {net_name loads} $near {
       set widest $candidate
     }
   }
-  if {$widest ne $master} {
-    $inst swapMaster $widest
-    incr sized
+  if {$widest eq $master} continue
+
+  # The wider cell is kept only if the worst slew on the net's loads falls.
+  # On run route_11 the loads of an OR3x1 sized to OR3x4 read 379 ps at SS
+  # after the swap, where they had read under 300 ps.
+  set before [worst_load_slew $net_name]
+  $inst swapMaster $widest
+  estimate_instance_nets $inst
+  if {[worst_load_slew $net_name] < $before} {
+    lappend sized_insts $inst
+  } else {
+    $inst swapMaster $master
+    estimate_instance_nets $inst
+  }
+}
+set sized [llength $sized_insts]
+
+# est::estimate_parasitic_net leaves the swapped nets marked invalid, so the
+# whole design is estimated and its extraction read again, as at the start of
+# the pass, and the sized cells' nets are estimated once more.
+if {$sized} {
+  estimate_parasitics -placement
+  foreach corner [dict keys $::kit_corners] {
+    read_spef -corner $corner $spef
+  }
+  est::set_parasitics_src placement
+  foreach inst $sized_insts {
+    estimate_instance_nets $inst
   }
 }
 puts "kit $pass: [dict size $near] nets near a limit, $sized drivers sized up"
