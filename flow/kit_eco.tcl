@@ -317,10 +317,10 @@ dict for {net_name loads} $near {
   # The wider cell is kept only if the worst slew on the net's loads falls.
   # On run route_11 the loads of an OR3x1 sized to OR3x4 read 379 ps at SS
   # after the swap, where they had read under 300 ps.
-  set before [worst_load_slew $net_name]
+  set slew_before [worst_load_slew $net_name]
   $inst swapMaster $widest
   estimate_instance_nets $inst
-  if {[worst_load_slew $net_name] < $before} {
+  if {[worst_load_slew $net_name] < $slew_before} {
     lappend sized_insts $inst
   } else {
     $inst swapMaster $master
