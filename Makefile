@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/tile_prefetch.toml
 
-include $(wildcard tests/units/units.mk tb/bench.mk model/model.mk flow/flow.mk flow/views.mk flow/kit_update.mk scripts/checks.mk scripts/scan.mk scripts/clock.mk flow/kit_eco.mk)
+include $(wildcard tests/units/units.mk tb/bench.mk model/model.mk flow/flow.mk flow/kit_update.mk scripts/checks.mk scripts/scan.mk scripts/clock.mk flow/kit_eco.mk flow/views.mk scripts/views.mk)
 
 .PHONY: test check-rtl check-placed signoff signoff-frozen own-checks-final check-scan-final
 

@@ -6,7 +6,10 @@ switch $::env(VIEWS_STEP) {
   lef {
     read_db $::env(VIEWS_DB)
     set block [ord::get_db_block]
-    set reserved [[[ord::get_db] getTech] findLayer $reserved_layer]
+    set tech [[ord::get_db] getTech]
+    set reserved [$tech findLayer $reserved_layer]
+    set units [$block getDbUnitsPerMicron]
+    proc microns {value} { format %.11g [expr {double($value) / $::units}] }
 
     # The routing blockages on the reserved M7 tracks keep the block's router
     # off them, but in the abstract they would close the tracks to the top
@@ -14,7 +17,7 @@ switch $::env(VIEWS_STEP) {
     # written.
     set blockages 0
     foreach obstruction [$block getObstructions] {
-      if {[[[$obstruction getBBox] getTechLayer] getName] eq $reserved_layer} {
+      if {[[$obstruction getBBox] getTechLayer] eq $reserved} {
         odb::dbObstruction_destroy $obstruction
         incr blockages
       }
@@ -25,10 +28,13 @@ switch $::env(VIEWS_STEP) {
 
     # reserved M7 tracks
     # The abstract bloats the shapes of each layer by a few pitches and merges
-    # them, so M7 comes out as one obstruction over the whole block. That
-    # obstruction is replaced by strips that cover every M7 track except the reserved ones,
-    # each strip ending on the edge of a wire on the track next to a reserved
-    # track. Nothing of the block lies on a reserved track.
+    # them, so M7 would come out as one obstruction over the whole block. It
+    # is replaced by strips that cover every M7 track except the reserved
+    # ones, each strip ending on the edge of a wire on the track next to a
+    # reserved track. Nothing of the block lies on a reserved track. The
+    # strips carry the layer's wire width as their design-rule width, since a
+    # router would otherwise hold a wire on a reserved track to the wide-metal
+    # spacing of 72 nm from them, which no track leaves.
     set die [$block getDieArea]
     set tracks [[$block findTrackGrid $reserved] getGridX]
     set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
@@ -38,92 +44,81 @@ switch $::env(VIEWS_STEP) {
       lappend edges [lindex $tracks $track]
     }
     lappend edges [expr {[$die xMax] + $pitch}]
-    set units [$block getDbUnitsPerMicron]
     set strips {}
     foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
       set low [expr {max([$die xMin], $left + $pitch - $half_width)}]
       set high [expr {min([$die xMax], $right - $pitch + $half_width)}]
       if {$high <= $low} continue
-      lappend strips [format "       RECT  %.11g %.11g %.11g %.11g ;" \
-        [expr {double($low) / $units}] [expr {double([$die yMin]) / $units}] \
-        [expr {double($high) / $units}] [expr {double([$die yMax]) / $units}]]
+      lappend strips "     RECT  [microns $low] [microns [$die yMin]] [microns $high] [microns [$die yMax]] ;"
     }
     puts "views_reserved_tracks [expr {[llength $edges] - 2}]"
     puts "views_m7_strips [llength $strips]"
 
+    # supply pins
+    # Every shape of the block on M8 and M9 is a strap of the supply mesh, so
+    # the straps of both layers are the supply pins and those layers carry no
+    # obstruction. The top level can join the mesh on either layer.
+    set supply_layers {M8 M9}
+    set supply_ports {}
+    foreach net {VDD VSS} {
+      set port {}
+      foreach layer $supply_layers {
+        lappend port "      LAYER $layer ;"
+        foreach swire [[$block findNet $net] getSWires] {
+          foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+            lappend port "        RECT  [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] ;"
+          }
+        }
+      }
+      dict set supply_ports $net $port
+    }
+
+    # obstructions
+    # Only the signal layers below M7 keep the abstract's own obstructions.
+    # The threshold-voltage implants and the supply layers are left out.
+    set signal_layers {}
+    for {set level 1} {$level < [$reserved getRoutingLevel]} {incr level} {
+      lappend signal_layers [[$tech findRoutingLayer $level] getName]
+    }
+
     set source [open $lef.full]
     set target [open $lef w]
+    set pin ""
     set section ""
-    set layer ""
-    while {[gets $source line] >= 0} {
-      if {[regexp {^  (OBS|PIN \S+)$} $line -> section]} {
-        set layer ""
-      } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
-        if {$section eq "OBS" && $layer eq $reserved_layer} {
-          puts $target $line
-          puts $target [join $strips \n]
-          continue
-        }
-      } elseif {[regexp {^  END} $line]} {
-        set section ""
-      }
-      if {$section eq "OBS" && $layer eq $reserved_layer} continue
-      puts $target $line
-    }
-    close $source
-    close $target
-    file delete $lef.full
-
-    # pins against the database
-    set pins {}
-    set layers {obs {}}
-    set pin_layers {}
-    set source [open $lef]
+    set keep 1
     while {[gets $source line] >= 0} {
       if {[regexp {^  PIN (\S+)$} $line -> pin]} {
         set section pin
       } elseif {[regexp {^  OBS$} $line]} {
         set section obs
-      } elseif {[regexp {^\s+USE (\S+) ;} $line -> use] && $section eq "pin"} {
-        dict set pins $pin $use
-      } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
-        dict lappend layers $section $layer
-        if {$section eq "pin"} { dict lappend pin_layers $pin $layer }
+      } elseif {$section eq "pin" && [dict exists $supply_ports $pin] && $line eq "    PORT"} {
+        puts $target $line
+        puts $target [join [dict get $supply_ports $pin] \n]
+        set keep 0
+        continue
+      } elseif {$section eq "pin" && !$keep && $line eq "    END"} {
+        set keep 1
+      } elseif {$section eq "obs" && [regexp {^    LAYER (\S+) ;} $line -> layer]} {
+        set keep [expr {$layer in $signal_layers}]
+      } elseif {$section eq "obs" && $line eq "  END"} {
+        puts $target "    LAYER $reserved_layer DESIGNRULEWIDTH [microns [$reserved getWidth]] ;"
+        puts $target [join $strips \n]
+        set section ""
+        set keep 1
       }
+      if {$keep} { puts $target $line }
     }
     close $source
-    set failures {}
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {![dict exists $pins $name]} { lappend failures "pin $name is missing" }
-    }
-    if {[dict size $pins] != [llength [$block getBTerms]]} {
-      lappend failures "[dict size $pins] pins for [llength [$block getBTerms]] ports"
-    }
-    foreach {net use} {VDD POWER VSS GROUND} {
-      if {![dict exists $pins $net] || [dict get $pins $net] ne $use} {
-        lappend failures "$net is not a $use pin"
-      } elseif {[lsort -unique [dict get $pin_layers $net]] ne "M9"} {
-        lappend failures "$net has pins on [lsort -unique [dict get $pin_layers $net]], not on M9 alone"
-      }
-    }
-    dict for {pin pin_layer} $pin_layers {
-      if {$reserved_layer in $pin_layer} { lappend failures "pin $pin lies on $reserved_layer under the strips" }
-    }
-    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-      if {$layer ni [dict get $layers obs]} { lappend failures "no obstruction on $layer" }
-    }
-    puts "views_lef_pins [dict size $pins]"
-    puts "views_lef_obstruction_layers [llength [lsort -unique [dict get $layers obs]]]"
-    if {[llength $failures]} { error "abstract check: [join $failures {; }]" }
+    close $target
+    file delete $lef.full
   }
 
   liberty {
     set corner $::env(VIEWS_CORNER)
-    set process [dict get {slow SS fast FF} $corner]
-    set parasitics $::env(VIEWS_PARASITICS)
+    set process [dict get {slow SS typical TT fast FF} $corner]
 
-    # One corner alone is loaded. With both corners in one session the fast
+    # One corner alone is loaded. With several corners in one session every
     # model takes the slow clock-to-output, which hides hold misses at the top.
     set_thread_count $threads
     source $platform/liberty_suppressions.tcl
@@ -137,27 +132,14 @@ switch $::env(VIEWS_STEP) {
       read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
     }
     read_db $::env(VIEWS_DB)
-    source $platform/setRC.tcl
-
-    # Extracted parasitics are read from the corner's SPEF. The estimate from
-    # the global routes serves a database that has no SPEF yet, and then
-    # writes its own SPEF as the corner's view.
-    switch $parasitics {
-      spef {
-        set spef $::env(VIEWS_SPEF)
-        if {![file exists $spef] || [file size $spef] == 0} { error "no SPEF at $spef" }
-        proc load_parasitics {} { read_spef -corner $::corner $::spef }
-      }
-      global_route {
-        proc load_parasitics {} { estimate_parasitics -global_routing -spef_file $::views/${::design}_${::corner}.spef }
-      }
-      default { error "VIEWS_PARASITICS is $parasitics, not spef or global_route" }
-    }
+    source $::env(VIEWS_RC)
 
     # The port budgets count from the mean register arrival, so the
     # constraints are read with parasitics in place, and the parasitics again
     # after them.
-    load_parasitics
+    set spef $::env(VIEWS_SPEF)
+    if {![file isfile $spef] || [file size $spef] == 0} { error "no SPEF at $spef" }
+    read_spef -corner $corner $spef
     set ::clock_tree_built 1
 
     # write_timing_model counts the clock port's driving cell into every arc
@@ -176,66 +158,22 @@ switch $::env(VIEWS_STEP) {
       puts "views_skipped_driving_cells $skipped_drivers"
       if {!$skipped_drivers} { error "constraints/func.sdc set no driving cell, so the model may still hold one" }
     }
-    load_parasitics
+    read_spef -corner $corner $spef
 
     write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+    # clock reference
+    # The port budgets count from the mean clock arrival at the registers,
+    # which the model does not carry, so it is written beside the model for
+    # the top level's clock tree.
+    set reference [open $views/${design}_$corner.clocks w]
+    foreach clock {gpu_clk fabric_clk} {
+      set line [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+      puts $reference $line
+      puts "views_${corner}_mean_arrival $line"
+    }
+    close $reference
   }
 
-  check {
-    # every view present and not empty
-    set expected [list $lef $views/$design.v]
-    foreach corner {slow fast} {
-      lappend expected $views/${design}_$corner.lib $views/${design}_$corner.spef
-    }
-    foreach mode {common func shift} {
-      lappend expected $views/constraints/$mode.sdc
-    }
-    set failures {}
-    foreach file $expected {
-      if {![file exists $file]} {
-        lappend failures "$file is missing"
-      } elseif {[file size $file] == 0} {
-        lappend failures "$file is empty"
-      } else {
-        puts "views_bytes [file size $file] $file"
-      }
-    }
-    if {[llength $failures]} { error "views: [join $failures {; }]" }
-
-    set pins {}
-    set source [open $lef]
-    while {[gets $source line] >= 0} {
-      if {[regexp {^  PIN (\S+)$} $line -> pin]} { lappend pins $pin }
-    }
-    close $source
-    set pins [lsort $pins]
-
-    # Liberty read back, ports against the abstract
-    foreach corner {slow fast} {
-      read_liberty $views/${design}_$corner.lib
-      set cell [get_lib_cells ${design}_$corner/$design]
-      set ports {}
-      set iterator [$cell liberty_port_iterator]
-      while {[$iterator has_next]} {
-        set port [$iterator next]
-        if {[$port is_bus]} {
-          set members [$port member_iterator]
-          while {[$members has_next]} { lappend ports [[$members next] name] }
-          $members finish
-        } else {
-          lappend ports [$port name]
-        }
-      }
-      $iterator finish
-      set arcs [llength [$cell timing_arc_sets]]
-      puts "views_${corner}_liberty_ports [llength $ports]"
-      puts "views_${corner}_liberty_arc_sets $arcs"
-      if {[lsort $ports] ne $pins} {
-        error "${design}_$corner.lib: its [llength $ports] ports differ from the [llength $pins] pins of the abstract"
-      }
-      if {!$arcs} { error "${design}_$corner.lib has no timing arcs" }
-    }
-  }
-
-  default { error "VIEWS_STEP is $::env(VIEWS_STEP), not lef, liberty or check" }
+  default { error "VIEWS_STEP is $::env(VIEWS_STEP), not lef or liberty" }
 }
