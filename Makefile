@@ -24,10 +24,11 @@ check-rtl:
 check-placed: check-layout-placed check-layout-bad check-eco-bad check-scan check-scan-bad
 
 # the whole level from a clean checkout: the flow to GDS, the project's own
-# checks on the final database and netlist, then every sign-off check
+# checks on the final database and netlist, the hand-off views and their
+# acceptance, then every sign-off check
 # Each is a prerequisite of its own, so that under make -k a failing check
 # does not keep the others from running.
-own-checks-final: check-layout check-scan-final scan-shift
+own-checks-final: check-layout check-scan-final scan-shift views-accept-frozen
 check-scan-final:
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_ODB)
 

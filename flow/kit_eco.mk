@@ -107,9 +107,10 @@ $(KIT_ECO_GDS): $(KIT_ECO_BUILD)/gds.stamp | $(KIT_ECO_FINAL_ODB)
 # frozen database
 kit-eco: $(KIT_ECO_GDS) $(KIT_ECO_REPORT) check-eco
 
-# the project's checks on the ECO database and netlist
+# the project's checks on the ECO database and netlist, and its hand-off
+# views
 # The scan chains are the frozen level's, which the ECO keeps.
-own-checks-eco: check-eco check-layout-eco check-scan-eco scan-shift-eco
+own-checks-eco: check-eco check-layout-eco check-scan-eco scan-shift-eco views-accept-eco
 check-layout-eco: | $(KIT_ECO_FINAL_ODB)
 	@mkdir -p $(CHECKS_BUILD)
 	set -o pipefail; LAYOUT_DB=$(KIT_ECO_FINAL_ODB) $(CHECK_OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(CHECKS_BUILD)/check_layout_eco.log
