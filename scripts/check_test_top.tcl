@@ -41,11 +41,9 @@ set height [$master getHeight]
 # The block is placed in a die that leaves a margin on every side. The top's
 # tracks are the kit's from the die's corner, and the block's west edge is
 # on a multiple of three M7 pitches, so the top's reserved tracks, every
-# third from the west edge, fall on the block's.
-# The routing cells (tiles) of the guides below are one reserved period wide,
-# so each column of tiles holds exactly one reserved track, and the die is a
-# whole number of tiles.
-set keep_clear [expr {[$reserved getWidth] / 2 + [$reserved getSpacing]}]
+# third from the west edge, fall on the block's. The routing cells (tiles)
+# of the guides below are one reserved period wide, so each column of tiles
+# holds exactly one reserved track, and the die is a whole number of tiles.
 set period [expr {$reserved_period * $pitch}]
 set tile_width $period
 set tile_height [expr {30 * $period}]
