@@ -24,17 +24,17 @@ switch $::env(VIEWS_STEP) {
     }
     puts "views_reserved_blockages_removed $blockages"
 
-    write_abstract_lef $lef.full
+    # Every layer that the block occupies is covered over the whole block, so
+    # the top level can cross it on the reserved M7 tracks only.
+    write_abstract_lef -bloat_occupied_layers $lef.full
 
     # reserved M7 tracks
-    # The abstract bloats the shapes of each layer by a few pitches and merges
-    # them, so M7 would come out as one obstruction over the whole block. It
-    # is replaced by strips that cover every M7 track except the reserved
-    # ones, each strip ending on the edge of a wire on the track next to a
-    # reserved track. Nothing of the block lies on a reserved track. The
-    # strips carry the layer's wire width as their design-rule width, since a
-    # router would otherwise hold a wire on a reserved track to the wide-metal
-    # spacing of 72 nm from them, which no track leaves.
+    # The cover of M7 is replaced by strips over every M7 track except the
+    # reserved ones, each strip ending on the edge of a wire on the track
+    # next to a reserved track. Nothing of the block lies on a reserved
+    # track. The strips carry the layer's wire width as their design-rule
+    # width, since a router would otherwise hold a wire on a reserved track to
+    # the wide-metal spacing of 72 nm from them, which no track leaves.
     set die [$block getDieArea]
     set tracks [[$block findTrackGrid $reserved] getGridX]
     set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
@@ -75,8 +75,8 @@ switch $::env(VIEWS_STEP) {
     }
 
     # obstructions
-    # Only the signal layers below M7 keep the abstract's own obstructions.
-    # The threshold-voltage implants and the supply layers are left out.
+    # The signal layers below M7 keep their cover. The threshold-voltage
+    # implants and the supply layers are left out.
     set signal_layers {}
     for {set level 1} {$level < [$reserved getRoutingLevel]} {incr level} {
       lappend signal_layers [[$tech findRoutingLayer $level] getName]

@@ -190,8 +190,18 @@ foreach box [$master getObstructions] {
   dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set layers [lsort [dict keys $obstructions]]
-report obstruction-layers [expr {$layers eq [lsort $signal_layers]}] \
-  "obstructions on [join $layers { }], planned on [join $signal_layers { }]"
+set open_layers {}
+foreach layer [lrange $signal_layers 0 end-1] {
+  set covered 0
+  if {[dict exists $obstructions $layer]} {
+    foreach box [dict get $obstructions $layer] {
+      if {$box eq [list 0 0 $width $height]} { set covered 1 }
+    }
+  }
+  if {!$covered} { lappend open_layers $layer }
+}
+report obstruction-layers [expr {$layers eq [lsort $signal_layers] && ![llength $open_layers]}] \
+  "obstructions on [join $layers { }], planned on [join $signal_layers { }]; layers below $reserved_layer not covered over the whole block: [expr {[llength $open_layers] ? [join $open_layers { }] : {none}}]"
 
 # reserved tracks
 # A wire on a reserved track must keep the layer's spacing from every shape

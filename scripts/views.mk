@@ -49,7 +49,7 @@ views-accept-eco:
 # A copy of the frozen level's abstract with ld_req_valid moved along its
 # edge must fail the pin comparison. A copy with the gap over the reserved
 # M7 track nearest the middle closed must fail the track check, and the test
-# top's net on that track must fail in the router.
+# top's net on that track must fail, in the router or by leaving its track.
 VIEWS_BAD := $(VIEWS_FROZEN)/bad
 VIEWS_BAD_DEF = $(basename $(VIEWS_FROZEN_DB)).def
 
@@ -73,4 +73,4 @@ views-check-bad:
 		> $(VIEWS_BAD)/track_blocked_test_top.log 2>&1; echo "exit $$?" >> $(VIEWS_BAD)/track_blocked_test_top.log
 	$(call views_expect_miss,pin_moved_abstract,pins)
 	$(call views_expect_miss,track_blocked_abstract,reserved-tracks)
-	$(call views_expect_miss,track_blocked_test_top,route-violations)
+	$(call views_expect_miss,track_blocked_test_top,\(route-violations\|crossing-wires\))
