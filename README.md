@@ -85,7 +85,8 @@ The flow's stages after placement are the clock tree, a new order of each scan c
 
     make views
 
-This writes the hand-off views of the final database under `build/tile_prefetch/views/`: the LEF abstract, a Liberty view for each corner, the netlist, the SPEF and the constraints (see `doc/integration.rst`).
+This writes the hand-off views of each level from its final database, under `build/tile_prefetch/views/` and `build/tile_prefetch_eco/views/`: the GDS, the LEF abstract (supply straps on M8 and M9 as pins, every reserved M7 track open), a Liberty view and the mean clock arrival at SS, TT and FF (each in an OpenROAD session of its own, without the input driving cell), the netlist, the SPEF of each corner and the constraints of both modes (see `doc/integration.rst`).
+`make views-check` accepts each view set against its final layout and constraints: the abstract against the final DEF (size, every pin by layer, edge and shape, no obstruction on a reserved M7 track), a small test top that routes nets across the abstract on the reserved M7 tracks only, and each Liberty view in OpenSTA against the port budgets. `make views-check-bad` gives it an abstract with one pin moved and one with a reserved track closed, which it must reject. Each level's own checks in `make signoff` build and accept its views. No view is committed yet.
 
     make kit-update
 
