@@ -1,0 +1,46 @@
+Run kit_eco_2: the ECO level's repair passes on route_11's final database
+=========================================================================
+
+The ECO level of run ``route_11`` stopped in its functional pass (see ``runs/route_11.rst``).
+After the fixes of commits 674098b and 21e83c2 to ``flow/kit_eco.tcl``, ``make kit-eco-repair`` ran in a clone of main with route_11's build folder copied in, so the frozen level was not built again and the ECO started from route_11's ``6_final.odb``.
+The first attempt with only the first fix passed ``repair_design`` and then stopped after legalization (``missing value to go with key``), because the new slew variable of the size-up step had overwritten the cell state; the second fix gave it a name of its own.
+
+Both passes then ran through, 763 s for the functional pass and 636 s for the shift pass (4 threads):
+
+::
+
+   kit_func_in setup -36.3 ps hold 2.9 ps, 0 slew, capacitance or fanout misses
+   kit func: 3 nets near a limit, 2 drivers sized up
+   kit_func_design: 34 cells added, 2 resized (0 in place), 0 removed
+   kit_func_setup_size: 0 cells added, 57 resized (35 in place), 0 removed
+   kit_func_hold: 10 cells added, 0 resized (0 in place), 0 removed
+   kit func: 105 instances changed, 95 nets to route again
+   kit_shift_in setup 1018.5 ps hold 4.6 ps, 0 slew, capacitance or fanout misses
+   kit shift: 0 instances changed, 0 nets to route again
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, update's extraction (changed nets estimated)
+     - Before the repair
+     - After the functional pass
+   * - gpu_clk setup SS / TT / FF
+     - -36.3 / +98.0 / +147.1 ps
+     - +20.3 / +148.4 / +201.7 ps
+   * - gpu_clk hold SS / TT / FF
+     - +13.1 / +12.3 / +2.9 ps
+     - +13.1 / +12.3 / +3.2 ps
+   * - fabric_clk setup SS / FF
+     - +119.8 / +196.6 ps
+     - +119.8 / +196.6 ps
+   * - pins over the slew, capacitance or fanout limit
+     - 0 before the size-up, 8 after it
+     - 0
+
+The two drivers that the size-up step widened left 8 loads at 379 ps at SS, and ``repair_design`` then added 34 buffers, so the size-up step cost cells here instead of saving them; why a wider driver read a higher slew was not found.
+The 105 changed instances are 0.12% of the frozen level's 88,879 cells, against a limit of 10%; ``check-eco`` was not run on this database.
+
+Not run
+-------
+
+The route of the 95 nets, the routed pass, fill, GDS, the ECO level's own checks and its sign-off run did not fit in this session, so the ECO level has no routed database and no verdict.
