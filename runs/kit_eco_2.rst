@@ -5,7 +5,7 @@ The ECO level of run ``route_11`` stopped in its functional pass (see ``runs/rou
 After the fixes of commits 674098b and 21e83c2 to ``flow/kit_eco.tcl``, ``make kit-eco-repair`` ran in a clone of main with route_11's build folder copied in, so the frozen level was not built again and the ECO started from route_11's ``6_final.odb``.
 The first attempt with only the first fix passed ``repair_design`` and then stopped after legalization (``missing value to go with key``), because the new slew variable of the size-up step had overwritten the cell state; the second fix gave it a name of its own.
 
-Both passes then ran through, 763 s for the functional pass and 636 s for the shift pass (4 threads):
+Both passes then ran through, 763 s for the functional pass and 817 s for the shift pass (4 threads):
 
 ::
 
