@@ -4,7 +4,7 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status.** The frozen level is signed off: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f680553 (run `route_11`, see `runs/route_11.rst`) gave SIGNOFF PASS for `tile_prefetch`, with every project check passing on the final database and `signoff/pending` empty. Its setup slack at SS is +0.7 ps, so that corner has no margin, and the kit update costs it 37.0 ps of gpu_clk setup at SS. The kit-update ECO level (`tile_prefetch_eco`) is not signed off: in the same run its functional pass stopped on an OpenROAD error (EST-0104) after sizing two drivers, so `make signoff` ended with exit status 2. With the script mended (commits 674098b and 21e83c2) its functional and shift passes ran through on route_11's final database (run `kit_eco_2`: gpu_clk setup at SS from -36.3 to +20.3 ps at the update's extraction, 105 instances changed), but its route, its own checks and its sign-off run have not been made. The hand-off views, their acceptance check and release 1.0 are open.
+**Status.** The frozen level is signed off: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f680553 (run `route_11`, see `runs/route_11.rst`) gave SIGNOFF PASS for `tile_prefetch`, with every project check passing on the final database and `signoff/pending` empty. Its setup slack at SS is +0.7 ps, so that corner has no margin, and the kit update costs it 37.0 ps of gpu_clk setup at SS. The kit-update ECO level (`tile_prefetch_eco`) is not signed off: in the same run its functional pass stopped on an OpenROAD error (EST-0104) after sizing two drivers, so `make signoff` ended with exit status 2. With the script mended (commits 674098b and 21e83c2) its functional and shift passes ran through on route_11's final database (run `kit_eco_2`: gpu_clk setup at SS from -36.3 to +20.3 ps at the update's extraction, 105 instances changed), but its route, its own checks and its sign-off run have not been made. The hand-off views and their acceptance check are written (`make views`, `make views-check`) and were tried on route_10's databases only; no view is committed, and release 1.0 is open.
 
 ![final routed layout, run route_11](runs/route_11_final.png)
 
