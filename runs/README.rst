@@ -240,15 +240,15 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - not reported
      - 0 router violations; deck and LVS not run
      - 0.23% of instances changed (3 added, 214 resized), 0 banned cells, SLVT 10.7%
-   * - ``kit_eco_2`` ECO level's repair passes on route_11's final database (update's extraction)
-     - functional and shift passes, no route
-     - +20.3 ps (slow), +148.4 ps (typical), +201.7 ps (fast), changed nets estimated; -36.3 ps before the repair
+   * - ``kit_eco_2`` ECO level on route_11's final database (update's extraction)
+     - repair passes, incremental route (0 violations), routed pass; no sign-off
+     - +4.9 ps (slow), +120.3 ps (typical), +167.5 ps (fast), extracted; -36.3 ps before the repair
      - +119.8 ps (slow), +196.6 ps (fast)
      - 0
-     - +13.1 ps (slow), +12.3 ps (typical), +3.2 ps (fast)
+     - +13.7 ps (slow), +12.2 ps (typical), +3.2 ps (fast)
      - n/a
-     - n/a
-     - 105 instances changed (0.12%)
+     - 0 router violations
+     - 105 instances changed (0.12%), then 32 swapped in place
    * - ``grid_1`` supply grid with M8 at 5.4 um, on a placed database
      - detailed placement, grid rebuilt
      - not measured

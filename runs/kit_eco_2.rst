@@ -1,5 +1,5 @@
-Run kit_eco_2: the ECO level's repair passes on route_11's final database
-=========================================================================
+Run kit_eco_2: the ECO level on route_11's final database, up to its GDS
+=======================================================================
 
 The ECO level of run ``route_11`` stopped in its functional pass (see ``runs/route_11.rst``).
 After the fixes of commits 674098b and 21e83c2 to ``flow/kit_eco.tcl``, ``make kit-eco-repair`` ran in a clone of main with route_11's build folder copied in, so the frozen level was not built again and the ECO started from route_11's ``6_final.odb``.
@@ -40,7 +40,44 @@ Both passes then ran through, 763 s for the functional pass and 817 s for the sh
 The two drivers that the size-up step widened left 8 loads at 379 ps at SS, and ``repair_design`` then added 34 buffers, so the size-up step cost cells here instead of saving them; why a wider driver read a higher slew was not found.
 The 105 changed instances are 0.12% of the frozen level's 88,879 cells, against a limit of 10%; ``check-eco`` was not run on this database.
 
+Route and routed pass
+---------------------
+
+``make kit-eco`` then went on in the same build folder.
+The incremental route of the 139 nets without wires finished clean in one attempt (554 s, peak 18.0 GB), so no whole reroute was needed, unlike every earlier ECO on this design:
+
+::
+
+   kit_route_open_nets 139
+   kit_route_violations 0
+   kit_route_attempts 1
+   kit_route_antenna_violations 0
+
+The routed pass extracted the routed layout with the update's rules and repaired setup by threshold-voltage swaps only (433 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, update's extraction of the routed layout
+     - Before the routed pass
+     - After it
+   * - gpu_clk setup SS / TT / FF
+     - -36.0 / +81.2 / +129.2 ps
+     - +4.9 / +120.3 / +167.5 ps
+   * - gpu_clk hold SS / TT / FF
+     - +13.7 / +12.2 / +3.2 ps
+     - +13.7 / +12.2 / +3.2 ps
+   * - fabric_clk setup SS / FF
+     - +119.8 / +196.6 ps
+     - +119.8 / +196.6 ps
+   * - instances changed
+     - n/a
+     - 32 swapped in place, 0 nets to route again
+
+Once routed and extracted, setup at SS was back at -36.0 ps: the functional pass's +20.3 ps rested on estimates of the changed nets, and its 57 resized cells did not hold it on the routed wires.
+The routed pass's swaps then closed it at +4.9 ps at the flow's timing.
+
 Not run
 -------
 
-The route of the 95 nets, the routed pass, fill, GDS, the ECO level's own checks and its sign-off run did not fit in this session, so the ECO level has no routed database and no verdict.
+The ECO level's own checks (``check-eco`` with the change share, layout, scan, scan shift and the views' acceptance) and its sign-off run did not fit in this session, so the ECO level has no verdict. The timing above is the flow's own.
