@@ -242,7 +242,7 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - 0.23% of instances changed (3 added, 214 resized), 0 banned cells, SLVT 10.7%
    * - ``kit_eco_2`` ECO level on route_11's final database (update's extraction)
      - repair passes, incremental route (0 violations), routed pass; no sign-off
-     - +4.9 ps (slow), +120.3 ps (typical), +167.5 ps (fast), extracted; -36.3 ps before the repair
+     - -25.1 ps (slow), +81.1 ps (typical), +129.0 ps (fast), final database extracted; +4.9 ps in the routed pass with swapped nets estimated; -36.3 ps before the repair
      - +119.8 ps (slow), +196.6 ps (fast)
      - 0
      - +13.7 ps (slow), +12.2 ps (typical), +3.2 ps (fast)

@@ -75,7 +75,20 @@ The routed pass extracted the routed layout with the update's rules and repaired
      - 32 swapped in place, 0 nets to route again
 
 Once routed and extracted, setup at SS was back at -36.0 ps: the functional pass's +20.3 ps rested on estimates of the changed nets, and its 57 resized cells did not hold it on the routed wires.
-The routed pass's swaps then closed it at +4.9 ps at the flow's timing.
+The routed pass's swaps then closed it at +4.9 ps, at a timing in which the swapped cells' nets carried placement estimates.
+
+The final stage's report, with the whole final database extracted again with the update's rules, does not hold that figure:
+
+::
+
+   kit_final_func_gpu_clk_slow_setup_wns_ps -25.1
+   kit_final_func_gpu_clk_typical_setup_wns_ps 81.1
+   kit_final_func_gpu_clk_fast_setup_wns_ps 129.0
+   kit_final_func_gpu_clk_fast_hold_wns_ps 3.2
+
+A threshold-voltage swap keeps every wire, so the extracted parasitics of the swapped cells' nets stay valid, but the routed pass replaces them with estimates after each swap, which here were optimistic by about 30 ps on the worst path.
+The routed pass should read the extraction again for those nets instead of estimating them; that change was not made in this session.
+The ECO level therefore misses gpu_clk setup at SS by 25.1 ps at the flow's final timing.
 
 Not run
 -------

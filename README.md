@@ -4,7 +4,7 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status.** The frozen level is signed off: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f680553 (run `route_11`, see `runs/route_11.rst`) gave SIGNOFF PASS for `tile_prefetch`, with every project check passing on the final database and `signoff/pending` empty. Its setup slack at SS is +0.7 ps, so that corner has no margin, and the kit update costs it 37.0 ps of gpu_clk setup at SS. The kit-update ECO level (`tile_prefetch_eco`) is not signed off: in the same run its functional pass stopped on an OpenROAD error (EST-0104) after sizing two drivers, so `make signoff` ended with exit status 2. With the script mended (commits 674098b and 21e83c2) the ECO level ran through to its GDS on route_11's final database (run `kit_eco_2`): 105 instances changed in its repair passes, its incremental route finished clean without a whole reroute, and 32 threshold-voltage swaps on the routed layout took gpu_clk setup at SS from -36.0 to +4.9 ps at the update's extraction, with hold +3.2 ps at FF. Its own checks and its sign-off run have not been made. The hand-off views and their acceptance check are written (`make views`, `make views-check`) and were tried on route_10's databases only; no view is committed, and release 1.0 is open.
+**Status.** The frozen level is signed off: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f680553 (run `route_11`, see `runs/route_11.rst`) gave SIGNOFF PASS for `tile_prefetch`, with every project check passing on the final database and `signoff/pending` empty. Its setup slack at SS is +0.7 ps, so that corner has no margin, and the kit update costs it 37.0 ps of gpu_clk setup at SS. The kit-update ECO level (`tile_prefetch_eco`) is not signed off: in the same run its functional pass stopped on an OpenROAD error (EST-0104) after sizing two drivers, so `make signoff` ended with exit status 2. With the script mended (commits 674098b and 21e83c2) the ECO level ran through to its GDS on route_11's final database (run `kit_eco_2`): 105 instances changed in its repair passes, its incremental route finished clean without a whole reroute, and 32 threshold-voltage swaps on the routed layout read +4.9 ps of gpu_clk setup at SS with their nets estimated, but the final database extracted again with the update's rules reads -25.1 ps at SS (hold +3.2 ps at FF). The ECO level therefore misses setup at SS, and its own checks and sign-off run have not been made. The hand-off views and their acceptance check are written (`make views`, `make views-check`) and were tried on route_10's databases only; no view is committed, and release 1.0 is open.
 
 ![final routed layout, run route_11](runs/route_11_final.png)
 
@@ -115,7 +115,7 @@ The start is the final database rather than the ECO stage's `5_3_eco.odb` becaus
 | GDS | as the frozen level's |
 | `check-eco` | the share of changed instances (at most 10%), banned cells, and macros, pins and outline against the frozen database |
 
-Run `kit_eco_1` took the ECO level through on route_8's final database. Its incremental route stopped on DRT-1231 and the whole reroute gave back 36.6 ps, and the routed pass then closed gpu_clk setup at +4.5 ps at SS with 56 swaps. At the flow's own timing every corner and mode meets setup, hold and slew, with 0.23% of instances changed and no banned cell. The ECO level has not been through a whole sign-off run (see `runs/kit_eco_1.rst`). Run `kit_eco_2` took it to its GDS on route_11's final database, with a clean incremental route (see `runs/kit_eco_2.rst`).
+Run `kit_eco_1` took the ECO level through on route_8's final database. Its incremental route stopped on DRT-1231 and the whole reroute gave back 36.6 ps, and the routed pass then closed gpu_clk setup at +4.5 ps at SS with 56 swaps. At the flow's own timing every corner and mode meets setup, hold and slew, with 0.23% of instances changed and no banned cell. The ECO level has not been through a whole sign-off run (see `runs/kit_eco_1.rst`). Run `kit_eco_2` took it to its GDS on route_11's final database, with a clean incremental route, and ended 25.1 ps short of gpu_clk setup at SS (see `runs/kit_eco_2.rst`).
 `make kit-eco-repair` stops before the route. The ECO's own sign-off configuration, `signoff/tile_prefetch_eco.toml`, includes the locked limits of the ECO level, has the frozen level's modes, macros and crossings, times SS, TT and FF with the update's extraction rules, and holds logic, ports, pins, pin order and outline to the frozen database (`[frozen]`).
 
 The design is flat, so no timing script across levels is needed.
