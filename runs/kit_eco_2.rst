@@ -86,8 +86,8 @@ The final stage's report, with the whole final database extracted again with the
    kit_final_func_gpu_clk_fast_setup_wns_ps 129.0
    kit_final_func_gpu_clk_fast_hold_wns_ps 3.2
 
-A threshold-voltage swap keeps every wire, so the extracted parasitics of the swapped cells' nets stay valid, but the routed pass replaces them with estimates after each swap, which here were optimistic by about 30 ps on the worst path.
-The routed pass should read the extraction again for those nets instead of estimating them; that change was not made in this session.
+The likely cause, which was not confirmed by a path comparison: a threshold-voltage swap keeps every wire, so the extracted parasitics of the swapped cells' nets stay valid, but the routed pass times those nets with estimates after each swap, and the estimates were optimistic.
+The routed pass should then read the extraction again for those nets instead of estimating them; no change was made.
 The ECO level therefore misses gpu_clk setup at SS by 25.1 ps at the flow's final timing.
 
 Not run
