@@ -62,26 +62,18 @@ set block [ord::get_db_block]
 
 # cross-core nets
 # The top's reserved tracks are every third M7 track from its west edge. The
-# test top routes a net from the north edge to the south edge on the
-# reserved track nearest each of five points spaced evenly across the block,
-# its edges and middle included. The nets at a quarter and three quarters
-# of the width have their pins one track east (north) and one track west
-# (south) of their reserved track, so they must jog in the margins and
-# cannot take the other tracks over the block.
+# test top routes a net from the north edge to the south edge on every
+# reserved track over the block, so the block must leave each of them open.
+# Every hundredth net has its pins one track east (north) and one track west
+# (south) of its reserved track, so it must jog in the margins and cannot
+# take the other tracks over the block.
 set half_width [expr {[$reserved getWidth] / 2}]
 set pin_depth [expr {4 * $pitch}]
-set reserved_tracks {}
+set tracks {}
 set index 0
 foreach x [[$block findTrackGrid $reserved] getGridX] {
-  if {$index % $reserved_period == 0 && $x - $half_width >= $side && $x + $half_width <= $side + $width} { lappend reserved_tracks $x }
+  if {$index % $reserved_period == 0 && $x - $half_width >= $side && $x + $half_width <= $side + $width} { lappend tracks $x }
   incr index
-}
-set samples 4
-set tracks {}
-for {set point 0} {$point <= $samples} {incr point} {
-  set target [expr {$side + $point * $width / $samples}]
-  set nearest [lindex [lsort -integer -index 1 [lmap x $reserved_tracks { list $x [expr {abs($x - $target)}] }]] 0 0]
-  if {$nearest ni $tracks} { lappend tracks $nearest }
 }
 set nets {}
 set jogged 0
@@ -90,7 +82,7 @@ foreach x $tracks {
   set net [odb::dbNet_create $block cross_$index]
   $net setSigType SIGNAL
   set offsets {north 0 south 0}
-  if {$index == $samples / 4 || $index == 3 * $samples / 4} {
+  if {$index % 100 == 50} {
     set offsets {north 1 south -1}
     incr jogged
   }
@@ -111,8 +103,8 @@ foreach x $tracks {
 # nets are routed on M6 and M7 only, so none can cross the block above M7.
 set layers {M6 M7}
 set wide_spacing [$reserved getSpacing $tile_width $tile_height]
-set west [expr {[lindex $reserved_tracks 0] - $half_width - $wide_spacing}]
-set east [expr {[lindex $reserved_tracks end] + $half_width + $wide_spacing}]
+set west [expr {[lindex $tracks 0] - $half_width - $wide_spacing}]
+set east [expr {[lindex $tracks end] + $half_width + $wide_spacing}]
 foreach layer $layers {
   odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $west $die_height
   odb::dbObstruction_create $block [$tech findLayer $layer] $east 0 $die_width $die_height
@@ -198,7 +190,7 @@ foreach net [$block getNets] {
       }
       if {[$shape yMax] <= $y1 || [$shape yMin] >= $y2} continue
       set center [expr {([$shape xMin] + [$shape xMax]) / 2}]
-      if {[$shape getTechLayer] ne $reserved || $center ni $reserved_tracks} {
+      if {[$shape getTechLayer] ne $reserved || $center ni $tracks} {
         lappend strays [format "%s at x %.3f um" [[$shape getTechLayer] getName] [ord::dbu_to_microns $center]]
         continue
       }
