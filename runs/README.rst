@@ -222,6 +222,15 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - not reported
      - 0 router violations; deck and LVS not run
      - 0.23% of instances changed (3 added, 214 resized), 0 banned cells, SLVT 10.7%
+   * - ``views_1`` hand-off views of ``route_10`` and ``kit_eco_1`` and their acceptance
+     - views of both levels, test top detailed route
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - n/a
+     - test top: 0 router violations on both abstracts
+     - abstract 176.688 x 262.980 um, 466 signal pins, 921 reserved M7 tracks open
    * - ``grid_1`` supply grid with M8 at 5.4 um, on a placed database
      - detailed placement, grid rebuilt
      - not measured

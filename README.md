@@ -35,6 +35,7 @@ Routed figures come from run `route_10` (see `runs/route_10.rst`): the sign-off 
 | static IR drop | at most 3% per rail | VDD 2.37%, VSS 1.96% | `route_10` |
 | power | reported | 73.2 mW (workload, SS) | `route_10` |
 | instances | about 50,000 (ceiling 100,000) | 73,778 synthesized; 92,911 standard cells and 7,841 taps on the final database | `route_10` |
+| hand-off views accepted | abstract against the final DEF, test top routed across the reserved M7 tracks, Liberty within the port budgets at SS, TT and FF | frozen (`route_10`) and ECO (`kit_eco_1`) accepted; worst model setup slack +94.7 and +92.3 ps at SS | `views_1` |
 
 The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,490 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
 Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of hold slack at the fast corner at zero skew, so a 15 ps repair margin gave 13,000 to 15,000 of them. The repairs before routing now keep 5 ps over the 8 ps uncertainty (5,412 scan-input buffers in `route_4`), and the ECO stage repairs what extraction moves.
@@ -82,8 +83,12 @@ This builds both levels from a clean build folder, the frozen design and then th
 The flow's stages after placement are the clock tree, a new order of each scan chain by the clock nets of that tree (`flow/scan_restitch.tcl`), the repair after the tree, the shift-mode hold repair, the scan-enable tree (built again as a whole from the port, see `runs/enable_1.rst`), global route, a setup repair after it, detailed route (a snapshot of the layout after every router pass), a timing ECO on the routed database, then fill, extraction and GDS. `DRT_END_ITER=N` bounds the router's passes and `ECO_TIMING_ONLY=1` makes the ECO time the layout without repair; the first whole run (`route_3`) was `make signoff DRT_END_ITER=1 ECO_TIMING_ONLY=1`, on the layout of the router's first pass; it was stopped in its routing check after 3 hours, with routing, goals, faults, levels and record still without a verdict (see `runs/route_3.rst`). Run `route_4` ran the sign-off groups ir, power, parasitics, slack, clocks, electrical, lvs and drc on the same kind of layout (see `runs/route_4.rst`). Run `route_7` is the first whole run with `--record` on a converged route (see `runs/route_7.rst`), and run `route_8` the first that went from a clean checkout to the sign-off verdict in one invocation (see `runs/route_8.rst`). The ECO stage routes its changes incrementally; if that route stops on DRT-1231 or leaves a violation, it routes the whole design again in an OpenROAD session of its own (`flow/eco_reroute.tcl`); run `route_8` took that path inside a whole `make signoff` (no router violation after the reroute).
 
     make views
+    make views-check
 
-This writes the hand-off views of the final database under `build/tile_prefetch/views/`: the LEF abstract, a Liberty view for each corner, the netlist, the SPEF and the constraints (see `doc/integration.rst`).
+`make views` writes the hand-off views of each level's final database, the frozen design's under `build/tile_prefetch/views/` and the ECO's under `build/tile_prefetch_eco/views/`: GDS, LEF abstract, a Liberty view and a clock reference for each of the slow, typical and fast corners (each written in an OpenROAD session of its own), the netlist, the SPEF of each corner and the constraints of both modes.
+`make views-check` accepts them (see `doc/integration.rst`): the abstract against the final DEF (size, every pin's layer, edge and shape, the supply pins on M8 and M9, obstructions on M1 to M7 that leave every reserved M7 track open), a test top that places the abstract and routes nets across it on the reserved tracks, and each Liberty view in OpenSTA against the port budgets of the locked limits.
+Each level's own checks in `make signoff` build and accept its views before its sign-off run.
+`make views-check-bad` gives the checks an abstract with one pin moved and one with a reserved track obstructed, which they must reject, and `make views-commit` copies the accepted abstracts, Liberty views and clock references to `views/`, where the sign-off's rebuilt check holds them to the built ones.
 
     make kit-update
 
