@@ -6,7 +6,7 @@ Both sets were then accepted with ``make views-check-frozen`` and ``make views-c
 The Liberty views and clock references come from ``make views-frozen`` and ``make views-eco`` with the code of commit 6892bc6.
 Both abstracts were written again by the abstract step of ``flow/views.tcl`` alone at commit 59d2a2f, after the change described below, which touched that step only, and the checks below ran on them.
 The test top of the frozen abstract with every reserved track ran by itself (``scripts/check_test_top.tcl``, as ``make views-check-frozen`` runs it) at commit 4f2c2be; the other checks of the tables below ran in ``make views-check-frozen`` and ``make views-check-eco`` at commit 59d2a2f, and those scripts did not change after it.
-A second pass of ``make views-check-bad``, ``-frozen`` and ``-eco`` at commit 4f2c2be was ended by a SIGTERM from outside after 24 minutes, in the test top of the copy with a closed track.
+A first pass of ``make views-check-bad`` at commit 4f2c2be was ended by a SIGTERM from outside after 24 minutes, in the test top of the copy with a closed track, and ran again whole at commit 2ca3915, which changed only documents.
 Every OpenROAD session ran with 4 threads, one at a time.
 
 Views
@@ -64,7 +64,7 @@ The worst input is ``gpu_rst_n`` with the 590 ps budget of the resets, and the w
 Broken abstracts
 ----------------
 
-``make views-check-bad`` made two copies of the frozen abstract. At commit 59d2a2f, with the five-net test top, it passed, since every check failed where it must:
+``make views-check-bad`` made two copies of the frozen abstract and passed at commit 2ca3915, since every check failed where it must:
 
 ::
 
@@ -72,11 +72,12 @@ Broken abstracts
       ld_req_valid is M4 176604 131808 176688 131832, the layout has M4 176604 131232 176688 131256
     track_blocked_abstract: miss: reserved-tracks: 920 of 921 reserved M7 tracks open, every other track covered by 921 full-height obstructions
       track at x 88.336 um is obstructed by 88.288 0.000 88.384 262.980
-    track_blocked_test_top: miss: crossing-wires: 4 of 5 nets (2 with jogs in the margins) cross the block on their own reserved M7 track, and nothing else of them lies over the block
-      cross_2 does not cross the block on its reserved track at x 91.216 um
+    track_blocked_test_top: miss: route-violations: 1 router violations after detailed route, limit 0
+    track_blocked_test_top: miss: crossing-wires: 920 of 921 nets (9 with jogs in the margins) cross the block on their own reserved M7 track, ...
+      cross_460 does not cross the block on its reserved track at x 91.216 um
 
-With its own track closed and the others free, the router took the middle net to another reserved track through the margins, with no violation, so that test top failed on the crossing and not in the router.
-With a net on every reserved track (commit 4f2c2be) the router had 67,532, 11, 7, 1 and 1 violations after its first passes when the run was ended, so that test top was not seen to its verdict.
+The router had 67,532, 11, 7, 1, 1 and 1 violations after its passes (20 min), and the one left is a short on M7 between ``cross_460`` and its neighbour ``cross_457`` over the block's full height: with its own track closed and every other reserved track taken, the middle net can only share one.
+At commit 59d2a2f, with nets on five reserved tracks only, the same copy failed on the crossing alone, since the router took the middle net to a free reserved track through the margins without a violation.
 The moved pin was not given to the test top, which routes no net to a pin.
 
 Causes and fixes
