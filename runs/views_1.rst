@@ -4,9 +4,9 @@ Run views_1: hand-off views of route_10 and kit_eco_1 and their acceptance
 The views of the frozen level were written from copies of the final database, netlist, DEF, GDS and SPEF of run ``route_10`` (``make views-frozen VIEWS_FROZEN_DB=<copy>/6_final.odb``), and those of the ECO level from copies of the final files of run ``kit_eco_1``, which took the kit update on route_8's layout (``make views-eco VIEWS_ECO_DB=<copy>/6_final.odb``, with that run's ``build/kit_update``).
 Both sets were then accepted with ``make views-check-frozen`` and ``make views-check-eco``, and ``make views-check-bad`` was run on the frozen abstract.
 The Liberty views and clock references come from ``make views-frozen`` and ``make views-eco`` with the code of commit 6892bc6.
-Both abstracts were written again by the abstract step of ``flow/views.tcl`` alone at commit 59d2a2f, after the change described below, which touched that step only, and the checks below ran on them.
-The test top of the frozen abstract with every reserved track ran by itself (``scripts/check_test_top.tcl``, as ``make views-check-frozen`` runs it) at commit 4f2c2be; the other checks of the tables below ran in ``make views-check-frozen`` and ``make views-check-eco`` at commit 59d2a2f, and those scripts did not change after it.
-A first pass of ``make views-check-bad`` at commit 4f2c2be was ended by a SIGTERM from outside after 24 minutes, in the test top of the copy with a closed track, and ran again whole at commit 2ca3915, which changed only documents.
+Both abstracts were written again by the abstract step of ``flow/views.tcl`` alone at commit 59d2a2f, after the change described below, which touched that step only.
+The figures below come from ``make views-check-frozen``, ``make views-check-eco`` and ``make views-check-bad`` at commit 2ca3915, whose scripts are those of 4f2c2be.
+A first pass of them at 4f2c2be was ended by a SIGTERM from outside after 24 minutes, in the test top of the copy with a closed track.
 Every OpenROAD session ran with 4 threads, one at a time.
 
 Views
@@ -49,8 +49,8 @@ Acceptance
      - pass: 466 of 466 signal pins, 921 of 921 reserved tracks open, widest M7 shape 0.032 um, 4,277 via shapes of each supply within its pins (45 s)
      - pass, the same figures
    * - test top
-     - pass: 921 of 921 nets on their own reserved tracks, 9 of them jogged; 67,612 router violations after the first pass, 10 and 6 after the next two, 0 at the end; 16 min
-     - the same abstract file; the check of this level ran with five nets at commit 59d2a2f and passed (220, 1 and 0 violations after three passes, about 1 min)
+     - pass: 921 of 921 nets on their own reserved tracks, 9 of them jogged; 67,612 router violations after the first pass, 10 and 6 after the next two, 0 at the end; about 16 min
+     - pass, the same figures (the same abstract file)
    * - worst setup slack of an input, slow / typical / fast
      - +94.7 (gpu_rst_n) / +174.9 (gpu_rst_n) / +203.8 ps (fabric_rst_n)
      - +92.3 / +165.3 / +203.3 ps (gpu_rst_n)
@@ -64,7 +64,7 @@ The worst input is ``gpu_rst_n`` with the 590 ps budget of the resets, and the w
 Broken abstracts
 ----------------
 
-``make views-check-bad`` made two copies of the frozen abstract and passed at commit 2ca3915, since every check failed where it must:
+``make views-check-bad`` made two copies of the frozen abstract and passed, since every check failed where it must:
 
 ::
 
@@ -114,5 +114,5 @@ Not run
 - No top level routed to the block's pins, so pin access from outside the block is not checked.
 - Hold at the ports is reported and not judged, since the model has one clock-to-output table for both the early and the late analysis.
 - The test top routes nets on M6 and M7 only, with guides of its own, so OpenROAD's global router was not used on the block at the top.
-- The views of this run are not committed, and no sign-off run with the ``[[rebuilt]]`` entries was made apart from ``signoff run --only rebuilt`` on the frozen views copied to ``views/`` and removed again (7 of 7 items passed).
+- The views of this run are not committed, and no sign-off run with the ``[[rebuilt]]`` entries was made apart from ``signoff run --only rebuilt`` on the frozen views of that time (before the full cover of M1 to M6) copied to ``views/`` and removed again (7 of 7 items passed).
 - The typical corner's SPEF is the slow corner's file, since the kit and its update have one set of extraction rules each.
