@@ -38,6 +38,7 @@ Every figure below comes from run `route_11`, commit f680553, unless the table n
 | coverage | 90% of lines and of branches | 100% and 100%, with the one exclusion |
 | mutants | 85% overall, 70% in control logic | 28 of 30, 19 of 20 |
 | kit-update cost, frozen layout | reported | gpu_clk setup at SS -36.9 ps with the update's extraction on route_10's layout (run `kit_margin_2`, commit 062c809) |
+| hand-off views accepted | abstract against the final DEF, test top routed across the reserved M7 tracks, Liberty within the port budgets at SS, TT and FF | frozen views of `route_10` and ECO views of `kit_eco_1` accepted; worst model setup slack +94.7 and +92.3 ps at SS (run `views_1`); not yet made from `route_11` |
 
 The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,778 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
 Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of hold slack at the fast corner at zero skew. After the tree each chain is therefore ordered again so that flops on one clock net follow each other (`flow/scan_restitch.tcl`), which in `route_11` took the links within one net from 3,993 to 7,788 of 16,255 and the tree repair's hold buffers from route_10's 6,893 to 4,721.
@@ -84,9 +85,13 @@ This builds both levels from a clean build folder, the frozen design and then th
 The flow's stages after placement are the clock tree, a new order of each scan chain by the clock nets of that tree (`flow/scan_restitch.tcl`), the repair after the tree, the shift-mode hold repair, the scan-enable tree (built again as a whole from the port, see `runs/enable_1.rst`), global route, a setup repair after it, detailed route (a snapshot of the layout after every router pass), a timing ECO on the routed database, then fill, extraction and GDS. `DRT_END_ITER=N` bounds the router's passes and `ECO_TIMING_ONLY=1` makes the ECO time the layout without repair; the first whole run (`route_3`) was `make signoff DRT_END_ITER=1 ECO_TIMING_ONLY=1`, on the layout of the router's first pass; it was stopped in its routing check after 3 hours, with routing, goals, faults, levels and record still without a verdict (see `runs/route_3.rst`). Run `route_4` ran the sign-off groups ir, power, parasitics, slack, clocks, electrical, lvs and drc on the same kind of layout (see `runs/route_4.rst`). Run `route_7` is the first whole run with `--record` on a converged route (see `runs/route_7.rst`), and run `route_8` the first that went from a clean checkout to the sign-off verdict in one invocation (see `runs/route_8.rst`). The ECO stage routes its changes incrementally; if that route stops on DRT-1231 or leaves a violation, it routes the whole design again in an OpenROAD session of its own (`flow/eco_reroute.tcl`); run `route_8` took that path inside a whole `make signoff` (no router violation after the reroute).
 
     make views
+    make views-check
 
-This writes the hand-off views of each level from its final database, under `build/tile_prefetch/views/` and `build/tile_prefetch_eco/views/`: the GDS, the LEF abstract (supply straps on M8 and M9 as pins, every reserved M7 track open), a Liberty view and the mean clock arrival at SS, TT and FF (each in an OpenROAD session of its own, without the input driving cell), the netlist, the SPEF of each corner and the constraints of both modes (see `doc/integration.rst`).
-`make views-check` accepts each view set against its final layout and constraints: the abstract against the final DEF (size, every pin by layer, edge and shape, no obstruction on a reserved M7 track), a small test top that routes nets across the abstract on the reserved M7 tracks only, and each Liberty view in OpenSTA against the port budgets. `make views-check-bad` gives it an abstract with one pin moved and one with a reserved track closed, which it must reject. Each level's own checks in `make signoff` build and accept its views. No view is committed yet.
+`make views` writes the hand-off views of each level's final database, the frozen design's under `build/tile_prefetch/views/` and the ECO's under `build/tile_prefetch_eco/views/`: GDS, LEF abstract, a Liberty view and a clock reference for each of the slow, typical and fast corners (each written in an OpenROAD session of its own), the netlist, the SPEF of each corner and the constraints of both modes.
+`make views-check` accepts them (see `doc/integration.rst`): the abstract against the final DEF (size, every pin's layer, edge and shape, the supply pins on M8 and M9, obstructions on M1 to M7 that leave every reserved M7 track open), a test top that places the abstract and routes nets across it on the reserved tracks, and each Liberty view in OpenSTA against the port budgets of the locked limits.
+Each level's own checks in `make signoff` build and accept its views before its sign-off run.
+`make views-check-bad` gives the checks an abstract with one pin moved and one with a reserved track obstructed, which they must reject, and `make views-commit` copies the accepted abstracts, Liberty views and clock references to `views/`, where the sign-off's rebuilt check holds them to the built ones.
+No view is committed yet.
 
     make kit-update
 
