@@ -22,13 +22,13 @@ KIT_ECO_OPENROAD = $(KIT_ECO_ENV) $(OPENROAD) -no_init -exit
 
 # stamps
 $(KIT_ECO_BUILD)/func.stamp: flow-stamps | $(KIT_ECO_START) $(KIT_ECO_FILES)
-	$(call content_stamp,$(KIT_ECO_START) $(KIT_ECO_FILES) flow/kit_eco.tcl flow/extract.tcl flow/libraries.tcl flow/padding.tcl $(KIT_ECO_TIMING) constraints/func.sdc,,)
+	$(call content_stamp,$(KIT_ECO_START) $(KIT_ECO_FILES) flow/kit_eco.tcl flow/kit_eco_vt.tcl flow/extract.tcl flow/libraries.tcl flow/padding.tcl $(KIT_ECO_TIMING) constraints/func.sdc,,)
 $(KIT_ECO_BUILD)/shift.stamp: $(KIT_ECO_BUILD)/func.stamp flow-stamps
-	$(call content_stamp,flow/kit_eco.tcl flow/padding.tcl $(KIT_ECO_TIMING) constraints/shift.sdc,$(KIT_ECO_BUILD)/func.stamp)
+	$(call content_stamp,flow/kit_eco.tcl flow/kit_eco_vt.tcl flow/padding.tcl $(KIT_ECO_TIMING) constraints/shift.sdc,$(KIT_ECO_BUILD)/func.stamp)
 $(KIT_ECO_BUILD)/route.stamp: $(KIT_ECO_BUILD)/shift.stamp flow-stamps
 	$(call content_stamp,flow/kit_eco_route.tcl flow/eco_reroute.tcl flow/route_layers.tcl flow/settings.tcl,$(KIT_ECO_BUILD)/shift.stamp)
 $(KIT_ECO_BUILD)/routed.stamp: $(KIT_ECO_BUILD)/route.stamp flow-stamps
-	$(call content_stamp,flow/kit_eco.tcl flow/extract.tcl flow/libraries.tcl $(KIT_ECO_TIMING) constraints/func.sdc,$(KIT_ECO_BUILD)/route.stamp)
+	$(call content_stamp,flow/kit_eco.tcl flow/kit_eco_vt.tcl flow/extract.tcl flow/libraries.tcl $(KIT_ECO_TIMING) constraints/func.sdc,$(KIT_ECO_BUILD)/route.stamp)
 $(KIT_ECO_BUILD)/final.stamp: $(KIT_ECO_BUILD)/routed.stamp flow-stamps
 	$(call content_stamp,flow/kit_eco_final.tcl flow/libraries.tcl flow/settings.tcl,$(KIT_ECO_BUILD)/routed.stamp)
 $(KIT_ECO_BUILD)/report.stamp: $(KIT_ECO_BUILD)/final.stamp flow-stamps

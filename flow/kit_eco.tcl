@@ -96,6 +96,8 @@ proc same_layout {first second} {
   return $layouts($key)
 }
 
+source flow/kit_eco_vt.tcl
+
 # cells added, resized and removed by one step
 # Added cells are renamed after the step, so that every cell of the kit
 # update can be told from the frozen database's.
@@ -224,10 +226,13 @@ puts "kit_${pass}_in setup [format %.1f [worst_slack -max]] ps hold [format %.1f
 # extracted slew is over the limit: on this database it buffered 28 nets
 # and left the 23 scan-enable pins over the limit at SS as they were
 # (run kit_eco_1). The nets are therefore judged by the timer on the
-# extracted wires. A load above this share of its limit counts as near it,
-# which leaves room for the rerouted wires. The routed pass only reports
-# them, since each of these repairs takes wires off.
-set slew_share 0.90
+# extracted wires. Only a load over its limit counts: on run kit_eco_2 the
+# frozen database had no pin over a limit with the update's extraction, and
+# the repairs of loads over 90% of it (two drivers sized up, 34 buffers)
+# put a buffer of fanout 37 on the reset's way to six clock-gate enables,
+# whose paths then failed setup at SS by up to 25.1 ps. The routed pass only
+# reports them, since each of these repairs takes wires off.
+set slew_share 1.0
 
 proc usable {name} {
   foreach pattern $::dont_use_cells {
@@ -395,17 +400,28 @@ if {[info commands design_is_routed] ne ""} {
   proc design_is_routed {args} { return 0 }
 }
 
-# Setup is repaired by threshold voltage and size first, which keeps the
-# wires, and only what that leaves failing gets buffers. The margin covers the
-# wires of the changed nets, which the incremental route makes longer than
-# the estimates: on the gap trial an incremental route lost 16.6 ps against
-# them (flow/eco.tcl). The routed pass keeps every wire, and only the nets of
-# the swapped cells take estimates in it, so its margin is smaller.
-set setup_margin [expr {$routed ? 10 : 20}]
+# Setup is repaired by threshold-voltage swaps first, timed on the extracted
+# wires (flow/kit_eco_vt.tcl), to this margin at every corner. On route_11's
+# final database with the update's extraction, 70 swaps in 3 rounds took
+# gpu_clk setup at SS from -36.3 to +10.7 ps at a 5 ps target, hold at FF
+# unchanged at +2.9 ps. Only what that leaves failing goes to repair_timing,
+# by size, then buffers. Those repairs estimate the nets that they change,
+# which the incremental route makes longer than the estimates: on the gap
+# trial an incremental route lost 16.6 ps against them (flow/eco.tcl), and on
+# run kit_eco_2 the functional pass's +20.3 ps read -36.0 ps after the route.
+# Hence their margin. The routed pass swaps only.
+set vt_target 10.0
+set vt_hold_floor 1.0
+set setup_margin 20
 set start [clock seconds]
 set state [cell_state $block]
-if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin $setup_margin -sequence [expr {$routed ? "vt_swap" : "vt_swap,sizeup_match,sizeup"}] \
+vt_swap_paths $vt_target $vt_hold_floor 20 $summary kit_${pass}_setup
+count_step $block kit_${pass}_setup_vt $start $state $summary
+
+set start [clock seconds]
+set state [cell_state $block]
+if {[worst_slack -max] < 0 && !$routed} {
+  repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup_match,sizeup" \
     -repair_tns 100 -max_utilization 70
 }
 count_step $block kit_${pass}_setup_size $start $state $summary
