@@ -207,15 +207,19 @@ if {$mode eq "func" && !$routed} {
 # until the estimator has run once. Nets that the functional pass changed
 # have no wires yet in the shift pass, so they take placement estimates, as
 # the repairs below give the nets that they change.
+proc estimate_open_nets {block} {
+  set estimated 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    incr estimated
+  }
+  return $estimated
+}
 estimate_parasitics -placement
 read_timing $spef constraints/$mode.sdc
 est::set_parasitics_src placement
-set estimated 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
-  est::estimate_parasitic_net [get_nets [$net getName]]
-  incr estimated
-}
+set estimated [estimate_open_nets $block]
 puts $summary "kit_${pass}_estimated_nets $estimated"
 report_timing_figures kit_${pass}_in $summary $reports
 set electrical_over [report_electrical_figures kit_${pass}_in $summary $reports]
@@ -415,8 +419,20 @@ set vt_hold_floor 1.0
 set setup_margin 20
 set start [clock seconds]
 set state [cell_state $block]
-vt_swap_paths $vt_target $vt_hold_floor 20 $summary kit_${pass}_setup
+set vt_swapped [vt_swap_paths $vt_target $vt_hold_floor 20 $summary kit_${pass}_setup]
 count_step $block kit_${pass}_setup_vt $start $state $summary
+
+# The swaps leave their nets marked for estimates, a state that the resizer's
+# commands refuse (EST-0104), so the design is estimated and its extraction
+# read again, as at the start of the pass; the swaps kept every wire.
+if {[dict size $vt_swapped]} {
+  estimate_parasitics -placement
+  foreach corner [dict keys $::kit_corners] {
+    read_spef -corner $corner $spef
+  }
+  est::set_parasitics_src placement
+  estimate_open_nets $block
+}
 
 set start [clock seconds]
 set state [cell_state $block]
