@@ -100,3 +100,19 @@ reason = "lockup latches where a scan chain passes from one clock's flops to the
 mode = "func"
 corner = "SS"
 macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 3.0, fakeram_256x64 = 1.5, fakeregfile_64x64 = 1.5, fakeram7_64x28 = 0.8 }
+
+# hand-off views
+# The abstract, the timing models and the clock references are committed by
+# make views-commit and held to the views that make views builds from this
+# level's final database.
+[[rebuilt]]
+committed = "views/tile_prefetch/*.lef"
+built = "build/tile_prefetch/views/*.lef"
+
+[[rebuilt]]
+committed = "views/tile_prefetch/*.lib"
+built = "build/tile_prefetch/views/*.lib"
+
+[[rebuilt]]
+committed = "views/tile_prefetch/*.clocks"
+built = "build/tile_prefetch/views/*.clocks"

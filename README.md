@@ -110,11 +110,11 @@ The start is the final database rather than the ECO stage's `5_3_eco.odb` becaus
 
 | Step | What it does |
 |---|---|
-| functional pass (`flow/kit_eco.tcl`) | swaps every banned cell to an allowed twin (same function and pins by the timer's cell equivalence and the same height, chosen by the same width, then the same threshold voltage, then the smaller width, then use in the design), extracts the frozen wires with the update's rules, then repairs at SS, TT and FF in the functional mode: drivers of nets near the slew or capacitance limit sized up, loads still near it split onto a copy of their buffer, setup by threshold voltage and size, buffers only for what those leave, and hold |
+| functional pass (`flow/kit_eco.tcl`) | swaps every banned cell to an allowed twin (same function and pins by the timer's cell equivalence and the same height, chosen by the same width, then the same threshold voltage, then the smaller width, then use in the design), extracts the frozen wires with the update's rules, then repairs at SS, TT and FF in the functional mode: drivers of nets over the slew or capacitance limit sized up, loads still over it split onto a copy of their buffer, setup by threshold-voltage swaps timed on the extracted wires (`flow/kit_eco_vt.tcl`: every cell with a faster twin of the same layout on the worst path to each endpoint under +10 ps, round by round, a swap undone if it takes a hold slack under 1 ps), then by size and buffers only for what the swaps leave, and hold |
 | shift pass | the same repairs in shift mode, on the functional pass's database |
 | legalization | in each pass, only added cells and cells of another footprint move; the others are locked |
 | route (`flow/kit_eco_route.tcl`) | routes the nets that the passes took the wires off (nets of added, moved or resized cells of another footprint, and pins connected elsewhere); if the route stops on DRT-1231 or leaves a violation, the design is routed whole in a session of its own (`flow/eco_reroute.tcl`) |
-| routed pass | extracts the routed layout again and repairs setup in the functional mode by threshold-voltage swaps only, which keep every wire, for what a whole reroute gives back |
+| routed pass | extracts the routed layout again and repairs setup in the functional mode by the same threshold-voltage swaps only, which keep every wire, for what the route gives back |
 | final (`flow/kit_eco_final.tcl`) | fill, database, DEF, netlist, and SPEF with the update's rules |
 | report (`flow/kit_eco_report.tcl`) | timing of the final database in both modes at the three corners; `reports/kit_eco.txt` gathers the counts of every step (cells swapped, sized, added and removed, nets rerouted) |
 | GDS | as the frozen level's |
