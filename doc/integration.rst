@@ -249,6 +249,38 @@ The slack of a model is its margin against the budgets above, counted from its c
      - +135.0 / +179.2 / +203.8 ps
      - +184.4 / +213.2 / +229.1 ps
 
+The views committed under ``views/`` are those of the released databases: the frozen level's from run ``route_11``'s final database and the ECO level's from run ``kit_eco_3``'s (see ``runs/kit_eco_3.rst``), each accepted by ``make views-check`` before ``make views-commit`` copied it, and held to the rebuilt views by the sign-off's ``[[rebuilt]]`` entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``route_11`` and ``kit_eco_3``)
+     - Frozen
+     - ECO
+   * - signal pins equal to the final DEF
+     - 466 of 466
+     - 466 of 466
+   * - reserved M7 tracks open
+     - 921 of 921
+     - 921 of 921
+   * - test top, 921 nets
+     - 0 violations, 9 nets jogged
+     - 0 violations, 9 nets jogged
+   * - gpu_clk mean register arrival, slow / typical / fast
+     - 346.6 / 267.1 / 222.2 ps
+     - 356.6 / 274.7 / 228.4 ps
+   * - fabric_clk mean register arrival, slow / typical / fast
+     - 153.4 / 115.5 / 93.9 ps
+     - 155.5 / 117.1 / 95.2 ps
+   * - worst setup slack of an input, slow / typical / fast
+     - +71.9 / +161.0 / +199.3 ps
+     - +77.2 / +154.7 / +193.4 ps
+   * - worst clock-to-output slack, slow / typical / fast
+     - +134.7 / +179.0 / +203.7 ps
+     - +131.8 / +177.1 / +202.4 ps
+
+The worst input is ``gpu_rst_n`` at every corner in both sets.
+
 Hold at the ports is reported by the last check and not judged, because the model has a single clock-to-output table, from the late paths, for both the early and the late analysis.
 Pin access from the top level is not routed in the test top.
 ``make views-check-bad`` gives the checks two broken copies of the frozen abstract, which they must reject: one with ``ld_req_valid`` moved by 0.576 um along its edge, and one with the gap over the reserved track nearest the middle of the block closed.

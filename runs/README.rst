@@ -249,6 +249,15 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - n/a
      - 0 router violations
      - 105 instances changed (0.12%), then 32 swapped in place
+   * - ``kit_eco_3`` ECO level on route_11's final database (update's extraction), signed off
+     - repair passes (threshold-voltage swaps only), no net routed again; sign-off
+     - +10.7 ps (slow), +108.0 ps (typical), +153.5 ps (fast), sign-off; -36.3 ps before the repair
+     - +119.8 ps (slow), +196.6 ps (fast)
+     - 0
+     - +13.1 ps (slow), +12.3 ps (typical), +2.9 ps (fast)
+     - n/a
+     - 0 router violations; deck and LVS clean; SIGNOFF PASS
+     - 70 instances swapped in place (0.08%), 0 banned cells, SLVT 11.9%
    * - ``views_1`` hand-off views of ``route_10`` and ``kit_eco_1`` and their acceptance
      - views of both levels, test top detailed route
      - not measured
