@@ -33,14 +33,23 @@ check-scan-final:
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_ODB)
 
 # both levels from a clean checkout: the frozen design, then the kit update's
-# ECO on its final database (signoff-eco in flow/kit_eco.mk)
-# Under make -k a failing frozen level leaves the ECO level to run, as long as
-# the frozen final database was built, and the exit status covers both.
+# ECO on its final database (flow/kit_eco.mk)
+# Once the frozen final database is built, the frozen level's checks and
+# sign-off run beside the ECO's flow and checks (two jobs), and the ECO's
+# sign-off run follows, so that two sign-off runs never write
+# runs/signoff.csv at once. By the stage times of runs route_11 and
+# kit_eco_3, the two levels one after the other take about 5 h 50 min, and
+# side by side about 4 h 40 min (not measured yet). Under make -k a failing frozen level leaves the ECO level
+# to run, as long as the frozen final database was built, and the exit status
+# covers both. The status files of earlier runs are removed first, so that a
+# check that did not run counts as failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) --no-print-directory -k signoff-frozen signoff-eco
+	rm -f build/own_checks.status build/own_checks_eco.status
+	status=0; $(MAKE) --no-print-directory -k -j2 signoff-frozen eco-checked || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-run || status=1; exit $$status
 
 signoff-frozen: $(FINAL_GDS)
 	$(MAKE) --no-print-directory -k own-checks-final; echo "own checks exit $$?" > build/own_checks.status

@@ -49,10 +49,12 @@ STAGE_TIME = /usr/bin/time -f '%e s'
 # A stamp holds the hashes of a stage's inputs and the stamp of the stage
 # before it. It is rewritten only when that content changes, so a stage runs
 # again when an input's content changes and not when a file is merely touched.
+# The new content goes to a file of this shell's own, so that two makes that
+# judge the same stamp at once (make -j2 signoff runs the frozen level's
+# checks beside the ECO's) do not take each other's file.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); cat $(2) /dev/null; echo '$(3)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); cat $(2) /dev/null; echo '$(3)'; } > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl

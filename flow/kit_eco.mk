@@ -18,7 +18,7 @@ KIT_ECO_TIMING := flow/kit_eco_timing.tcl flow/settings.tcl constraints/common.s
 KIT_ECO_ENV = env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(KIT_ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) KIT_UPDATE=$(KIT_UPDATE)
 KIT_ECO_OPENROAD = $(KIT_ECO_ENV) $(OPENROAD) -no_init -exit
 
-.PHONY: kit-eco kit-eco-repair signoff-eco own-checks-eco check-layout-eco check-scan-eco scan-shift-eco
+.PHONY: kit-eco kit-eco-repair signoff-eco eco-checked signoff-eco-run own-checks-eco check-layout-eco check-scan-eco scan-shift-eco
 
 # stamps
 $(KIT_ECO_BUILD)/func.stamp: flow-stamps | $(KIT_ECO_START) $(KIT_ECO_FILES)
@@ -121,7 +121,14 @@ scan-shift-eco: | $(KIT_ECO_FINAL_ODB)
 
 # Each check is a prerequisite of its own, so that under make -k a failing
 # check does not keep the others or the sign-off run from running.
-signoff-eco: $(KIT_ECO_GDS) $(KIT_ECO_REPORT)
+# signoff-eco is the level by itself; make signoff runs its two halves,
+# eco-checked beside the frozen level's sign-off and signoff-eco-run after it.
+signoff-eco:
+	rm -f build/own_checks_eco.status
+	status=0; $(MAKE) --no-print-directory eco-checked || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-run || status=1; exit $$status
+eco-checked: $(KIT_ECO_GDS) $(KIT_ECO_REPORT)
 	$(MAKE) --no-print-directory -k own-checks-eco; echo "own checks exit $$?" > build/own_checks_eco.status
+signoff-eco-run:
 	signoff run $(KIT_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco
 	cat build/own_checks_eco.status; grep -qx 'own checks exit 0' build/own_checks_eco.status
