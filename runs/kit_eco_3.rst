@@ -140,6 +140,32 @@ Layout of the final database, which has route_11's wires (the swaps changed no w
 
 .. image:: kit_eco_3_final.png
 
+Release runs
+------------
+
+With the views committed and ``[[rebuilt]]`` in both configurations, ``signoff run --release`` ran on both levels' databases:
+
+::
+
+   signoff/tile_prefetch_eco.toml --release -j 8, commit 64fce08 (2,615 s to its last group):
+   PASS  rebuilt      7 of 7 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS tile_prefetch_eco: 31 passed; not applicable: antenna, levels, faults
+
+   signoff/tile_prefetch.toml --release -j 8, commit 22c7935, route_11's databases (42 min 43 s):
+   PASS  rebuilt      7 of 7 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS tile_prefetch: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A first frozen release run, with ``-j 6`` beside the ECO level's sign-off run and its own checks, was killed by the kernel for memory after 9 min (20.8 GB resident); the run above was made with no other sign-off run beside it.
+
+Both levels' checks side by side
+--------------------------------
+
+After commit 64ecaf1, ``make signoff SIGNOFF_ARGS="--only lock"`` ran in another clone with this run's build folder copied in, to try the new order of ``make signoff`` without two whole sign-off runs: both levels' GDS steps ran again (their make files had changed), the frozen level's own checks ran beside the ECO level's GDS and own checks, and the ECO level's sign-off run came after the frozen one's.
+It took 24 min 58 s; both status files read ``own checks exit 0``, both sign-off runs ``SIGNOFF PARTIAL`` (``--only lock``, no sign-off, as intended) and make's exit status was 0.
+The whole order with a flow from an empty build folder has not been run.
+
 Limits of this run
 ------------------
 

@@ -4,41 +4,43 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status.** The frozen level is signed off: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f680553 (run `route_11`, see `runs/route_11.rst`) gave SIGNOFF PASS for `tile_prefetch`, with every project check passing on the final database and `signoff/pending` empty. Its setup slack at SS is +0.7 ps, so that corner has no margin, and the kit update costs it 37.0 ps of gpu_clk setup at SS. The kit-update ECO level (`tile_prefetch_eco`) is not signed off: in the same run its functional pass stopped on an OpenROAD error (EST-0104) after sizing two drivers, so `make signoff` ended with exit status 2. With the script mended (commits 674098b and 21e83c2) the ECO level ran through to its GDS on route_11's final database (run `kit_eco_2`): 105 instances changed in its repair passes, its incremental route finished clean without a whole reroute, and 32 threshold-voltage swaps on the routed layout read +4.9 ps of gpu_clk setup at SS with their nets estimated, but the final database extracted again with the update's rules reads -25.1 ps at SS (hold +3.2 ps at FF). The ECO level therefore misses setup at SS, and its own checks and sign-off run have not been made. The hand-off views and their acceptance check are written (`make views`, `make views-check`) and were tried on route_10's databases only; no view is committed, and release 1.0 is open.
+**Status.** Both levels are signed off on their final databases, but release 1.0 is not made yet. The frozen level: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f680553 (run `route_11`, see `runs/route_11.rst`) gave SIGNOFF PASS for `tile_prefetch`, with every project check passing and `signoff/pending` empty; its setup slack at SS is +0.7 ps, so that corner has no margin. The kit-update ECO level: `make kit-eco` at commit 02368ec on route_11's final database (run `kit_eco_3`, see `runs/kit_eco_3.rst`) recovered the update's 37.0 ps of gpu_clk setup at SS with 70 threshold-voltage swaps timed on the extracted wires (0.08% of instances, 0 banned cells, no net routed again), and the sign-off command gave SIGNOFF PASS for `tile_prefetch_eco` (setup +10.7 ps at SS, hold +2.9 ps at FF), with its own checks passing. The hand-off views of both levels are committed under `views/`, accepted by `make views-check` and held to the rebuilt ones by `[[rebuilt]]`. `signoff run --release` passes on both configurations with the committed views and records: SIGNOFF PASS for `tile_prefetch` (30 passed, at commit 22c7935 on route_11's databases) and for `tile_prefetch_eco` (31 passed, at commit 64fce08 on kit_eco_3's), see `runs/kit_eco_3.rst`. Open for release 1.0, so no release commit is named yet: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout that takes both levels through at one commit. The ECO level was run in a clone with route_11's build folder copied in, so the frozen level was not built again at 02368ec; its flow files are unchanged since f680553 apart from the stamp macro of `flow/flow.mk` (64ecaf1), which makes only the GDS step run again.
 
 ![final routed layout, run route_11](runs/route_11_final.png)
 
 ## Targets and results
 
-Every figure below comes from run `route_11`, commit f680553, unless the table names another run: the sign-off command's report for the final layout, and the flow's own reports for the stages before it. Every SRAM has a typical view only. Global-route figures are at estimated parasitics.
+Frozen-level figures come from run `route_11` (commit f680553, `make signoff SIGNOFF_ARGS=--record` from a clean checkout), ECO-level figures from run `kit_eco_3` (commit 02368ec, on route_11's final database), unless the table names another run: the sign-off command's report for the final layout, and the flow's own reports for the stages before it. Every SRAM has a typical view only. Global-route figures are at estimated parasitics. The ECO level is timed with the kit update's extraction.
 
-| Target | Limit | Frozen level, `route_11` |
-|---|---|---|
-| gpu_clk setup, WNS | 0 ps at SS with OCV, 35 ps uncertainty (sign-off also times TT and FF) | +0.7 ps at SS, +114.9 ps at TT, +160.2 ps at FF |
-| fabric_clk setup, WNS | 0 ps at SS with OCV, 50 ps uncertainty | +122.9 ps at SS, +198.0 ps at FF (flow's extraction) |
-| hold, functional and shift mode | 0 ps at SS and FF, 8 ps uncertainty (sign-off also times TT) | +19.0 ps at SS, +12.8 ps at TT, +3.3 ps at FF |
-| setup, shift mode | 0 ps at 100 MHz | +769.1 ps at SS, +904.6 ps at TT, +976.2 ps at FF |
-| signal slew | 320 ps | no pin over; worst 277.8 ps at SS, 256.5 ps at TT, 265.7 ps at FF |
-| clock-pin slew | 60 ps at TT | 32.7 ps |
-| port-register skew | 5% of the period from the mean | gpu_clk 44.9 ps at SS (limit 58.8 ps), fabric_clk 33.5 ps (limit 83.3 ps) |
-| gpu_clk arrival spread | reported | 197.9 ps at SS, mean insertion 374.4 ps |
-| global route overflow | none before detailed routing | 0 on every layer, 928,675 um |
-| detailed route | no router violation | 0 after 7 passes; the ECO's whole reroute 0 |
-| DRC (sign-off deck) | none | clean (258 rules) |
-| LVS (sign-off trace) | clean | clean |
-| static IR drop | at most 3% per rail | VDD 2.37%, VSS 1.96% |
-| power | reported | 73.2 mW (workload, SS) |
-| utilization | 52% within 2 points, portrait 3:2 | 50.5% (88,879 cells, 7,841 taps, 12 macros) on the 172.368 x 258.660 um core (height/width 1.501) |
-| SLVT share | at most 35% of cells | 11.8% |
-| hold cells | reported | tree repair 4,721 (gpu_clk) and 189 (fabric_clk), shift-mode repair 106, ECO 5,018 |
-| instances | about 50,000 (ceiling 100,000) | 73,778 synthesized; 88,879 standard cells and 7,841 taps on the final database |
-| fill bandwidth (`bench_fill_mbytes_per_s`) | at least 6,800 MB/s | 6,818.7 MB/s at 36 tracker entries |
-| hit latency (`bench_max_hit_latency_cycles`) | at most 6 cycles | 5 cycles |
-| hit burst rate (`bench_min_hit_burst_rate_pct`) | 100% | 100% |
-| coverage | 90% of lines and of branches | 100% and 100%, with the one exclusion |
-| mutants | 85% overall, 70% in control logic | 28 of 30, 19 of 20 |
-| kit-update cost, frozen layout | reported | gpu_clk setup at SS -36.9 ps with the update's extraction on route_10's layout (run `kit_margin_2`, commit 062c809) |
-| hand-off views accepted | abstract against the final DEF, test top routed across the reserved M7 tracks, Liberty within the port budgets at SS, TT and FF | frozen views of `route_10` and ECO views of `kit_eco_1` accepted; worst model setup slack +94.7 and +92.3 ps at SS (run `views_1`); not yet made from `route_11` |
+| Target | Limit | Frozen level, `route_11` | ECO level, `kit_eco_3` |
+|---|---|---|---|
+| gpu_clk setup, WNS | 0 ps at SS with OCV, 35 ps uncertainty (sign-off also times TT and FF) | +0.7 ps at SS, +114.9 ps at TT, +160.2 ps at FF | +10.7 ps at SS, +108.0 ps at TT, +153.5 ps at FF |
+| fabric_clk setup, WNS | 0 ps at SS with OCV, 50 ps uncertainty | +122.9 ps at SS, +198.0 ps at FF (flow's extraction) | +119.8 ps at SS, +196.6 ps at FF (flow's extraction) |
+| hold, functional and shift mode | 0 ps at SS and FF, 8 ps uncertainty (sign-off also times TT) | +19.0 ps at SS, +12.8 ps at TT, +3.3 ps at FF | +13.1 ps at SS, +12.3 ps at TT, +2.9 ps at FF |
+| setup, shift mode | 0 ps at 100 MHz | +769.1 ps at SS, +904.6 ps at TT, +976.2 ps at FF | +764.1 ps at SS, +901.6 ps at TT, +974.5 ps at FF |
+| signal slew | 320 ps | no pin over; worst 277.8 ps at SS, 256.5 ps at TT, 265.7 ps at FF | no pin over; worst 298.6 ps at SS, 268.7 ps at TT, 279.6 ps at FF |
+| clock-pin slew | 60 ps at TT | 32.7 ps | 34.4 ps |
+| port-register skew | 5% of the period from the mean | gpu_clk 44.9 ps at SS (limit 58.8 ps), fabric_clk 33.5 ps (limit 83.3 ps) | gpu_clk 47.8 ps at SS, fabric_clk 33.7 ps |
+| gpu_clk arrival spread | reported | 197.9 ps at SS, mean insertion 374.4 ps | the frozen tree, not changed |
+| global route overflow | none before detailed routing | 0 on every layer, 928,675 um | no net routed again |
+| detailed route | no router violation | 0 after 7 passes; the ECO's whole reroute 0 | 0 (no net routed again) |
+| DRC (sign-off deck) | none | clean (258 rules) | clean (258 rules) |
+| LVS (sign-off trace) | clean | clean | clean |
+| static IR drop | at most 3% per rail | VDD 2.37%, VSS 1.96% | VDD 2.37%, VSS 1.96% |
+| power | reported | 73.2 mW (workload, SS) | 73.47 mW (workload, SS) |
+| utilization | 52% within 2 points, portrait 3:2 | 50.5% (88,879 cells, 7,841 taps, 12 macros) on the 172.368 x 258.660 um core (height/width 1.501) | 50.5%, outline, macros and pins as frozen |
+| SLVT share | at most 35% of cells | 11.8% | 11.9% |
+| banned cells of the update | none on the ECO database | n/a | 0 |
+| changed instances | at most 10% of the frozen instances | n/a | 0.08%: 70 resized (threshold-voltage swaps in place), 0 added, 0 removed |
+| hold cells | reported | tree repair 4,721 (gpu_clk) and 189 (fabric_clk), shift-mode repair 106, ECO 5,018 | none added |
+| instances | about 50,000 (ceiling 100,000) | 73,778 synthesized; 88,879 standard cells and 7,841 taps on the final database | as frozen |
+| fill bandwidth (`bench_fill_mbytes_per_s`) | at least 6,800 MB/s | 6,818.7 MB/s at 36 tracker entries | 6,818.7 MB/s |
+| hit latency (`bench_max_hit_latency_cycles`) | at most 6 cycles | 5 cycles | 5 cycles |
+| hit burst rate (`bench_min_hit_burst_rate_pct`) | 100% | 100% | 100% |
+| coverage | 90% of lines and of branches | 100% and 100%, with the one exclusion | 100% and 100% |
+| mutants | 85% overall, 70% in control logic | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| kit-update cost | reported | gpu_clk setup at SS -37.0 ps with the update's extraction on route_11's layout (first timing of `kit_eco_3`: +0.7 to -36.3 ps) | recovered by 70 swaps |
+| hand-off views accepted | abstract against the final DEF, test top routed across the reserved M7 tracks, Liberty within the port budgets at SS, TT and FF | accepted: 466 of 466 pins, 921 of 921 reserved tracks open, test top 921 nets and 0 router violations, worst budget slack +71.9 ps at SS (gpu_rst_n) | accepted: the same counts, worst budget slack +77.2 ps at SS (gpu_rst_n) |
 
 The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,778 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
 Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of hold slack at the fast corner at zero skew. After the tree each chain is therefore ordered again so that flops on one clock net follow each other (`flow/scan_restitch.tcl`), which in `route_11` took the links within one net from 3,993 to 7,788 of 16,255 and the tree repair's hold buffers from route_10's 6,893 to 4,721.
@@ -58,6 +60,7 @@ Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of 
 | `constraints/` | SDC of the functional and shift modes |
 | `scripts/` | the project's own layout, ECO, scan and reset checks, and the clock report |
 | `tests/` | broken inputs and benches for those checks |
+| `views/` | the hand-off abstract, Liberty views and clock references of both levels, generated by `make views` and copied by `make views-commit` (see `views/README.rst`) |
 
 ## Tools
 
@@ -81,7 +84,7 @@ Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every mis
 
     make signoff
 
-This builds both levels from a clean build folder, the frozen design and then the kit update's ECO on its final database, and runs on each the project's checks and every sign-off check. The frozen level (`signoff-frozen`) goes through clock trees, routing, fill and GDS, its checks read the final database and netlist (layout, scan chains, and a scan shift simulation through every chain at 100 MHz), and its sign-off is `signoff run signoff/tile_prefetch.toml`. The ECO level (`signoff-eco`) is `make kit-eco` below, the same checks on its database and netlist, and `signoff run signoff/tile_prefetch_eco.toml`. The two run under `make -k`, so a miss of the frozen level does not keep the ECO level from running, and the exit status is that of both (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
+This builds both levels from a clean build folder, the frozen design and then the kit update's ECO on its final database, and runs on each the project's checks and every sign-off check. The frozen level (`signoff-frozen`) goes through clock trees, routing, fill and GDS, its checks read the final database and netlist (layout, scan chains, and a scan shift simulation through every chain at 100 MHz), and its sign-off is `signoff run signoff/tile_prefetch.toml`. The ECO level (`signoff-eco`) is `make kit-eco` below, the same checks on its database and netlist, and `signoff run signoff/tile_prefetch_eco.toml`. Once the frozen final database is built, the frozen level's checks and sign-off run beside the ECO level's flow and checks (two make jobs, `eco-checked`), and the ECO level's sign-off run (`signoff-eco-run`) follows, so that the two sign-off runs never write `runs/signoff.csv` at once. The levels run under `make -k`, so a miss of the frozen level does not keep the ECO level from running, and the exit status is that of both (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). `make signoff-eco` makes the ECO level alone.
 The flow's stages after placement are the clock tree, a new order of each scan chain by the clock nets of that tree (`flow/scan_restitch.tcl`), the repair after the tree, the shift-mode hold repair, the scan-enable tree (built again as a whole from the port, see `runs/enable_1.rst`), global route, a setup repair after it, detailed route (a snapshot of the layout after every router pass), a timing ECO on the routed database, then fill, extraction and GDS. `DRT_END_ITER=N` bounds the router's passes and `ECO_TIMING_ONLY=1` makes the ECO time the layout without repair; the first whole run (`route_3`) was `make signoff DRT_END_ITER=1 ECO_TIMING_ONLY=1`, on the layout of the router's first pass; it was stopped in its routing check after 3 hours, with routing, goals, faults, levels and record still without a verdict (see `runs/route_3.rst`). Run `route_4` ran the sign-off groups ir, power, parasitics, slack, clocks, electrical, lvs and drc on the same kind of layout (see `runs/route_4.rst`). Run `route_7` is the first whole run with `--record` on a converged route (see `runs/route_7.rst`), and run `route_8` the first that went from a clean checkout to the sign-off verdict in one invocation (see `runs/route_8.rst`). The ECO stage routes its changes incrementally; if that route stops on DRT-1231 or leaves a violation, it routes the whole design again in an OpenROAD session of its own (`flow/eco_reroute.tcl`); run `route_8` took that path inside a whole `make signoff` (no router violation after the reroute).
 
     make views
