@@ -5,7 +5,7 @@ The block has four interfaces: the command stream from the front end on the nort
 Two clocks run it.
 ``gpu_clk`` (850 MHz) clocks everything except the AXI master, which runs on ``fabric_clk`` (600 MHz).
 The two clocks are asynchronous.
-Every output is driven from a register, and every input is registered before any decision is taken on it.
+Every output is driven from a register, except ``axi_arvalid`` and ``axi_rready``, which also pass an AND with ``fabric_rst_n``, and every input is registered before any decision is taken on it.
 
 Ports
 -----
@@ -150,13 +150,14 @@ Bits that no field names are ignored.
 
 A TILE packet is accepted when a lookahead slot is free; up to 64 tiles can be held.
 The block then fetches the tile's primitive-list header and, in tile order, allocates a cache line reference for every surface that is bound for loading.
+Tiles leave the lookahead in the order in which they were accepted, each up to two cycles before the response to its last bound surface.
 
 A CONFIG packet is accepted only after every tile accepted before it has been walked by the allocation and every address in flight has left the lookup pipeline.
 It then takes effect, and it applies to every tile accepted after it.
 Tiles accepted before it keep their addresses and their set of bound surfaces, including tiles that wait for the loader.
 A TILE packet behind a CONFIG packet waits for it.
 
-An INVALIDATE packet is accepted only when the lookahead is empty (every tile accepted before it has been answered on the loader port) and no line fill is outstanding.
+An INVALIDATE packet is accepted only when the lookahead is empty and no line fill is outstanding; responses to the last tiles before it can follow up to two cycles after it takes effect.
 It then clears every line of the header cache in one cycle, so the next tile fetches its lines again from memory.
 Software uses it after changing metadata in memory.
 
@@ -167,6 +168,7 @@ Configuration registers
 -----------------------
 
 Every register resets to zero.
+Value bits outside a register's field are ignored.
 A CONFIG packet for register numbers 6 to 15, or for surface numbers 5 to 7 where the register is per surface, is accepted and has no effect.
 
 .. list-table::
@@ -213,10 +215,11 @@ Loader port
 -----------
 
 The loader asks for the bound surfaces of every tile, tile by tile in the order in which the TILE packets were accepted, and within a tile in increasing surface number.
-A tile whose BIND mask was zero when it was accepted has no requests; it leaves the lookahead once its primitive-list header has returned.
+A tile whose BIND mask was zero when it was accepted has no requests; it leaves the lookahead in turn once its primitive-list header has returned.
 The block matches each request against the oldest tile that still has an unanswered bound surface, and against the lowest such surface.
 A request for any other surface number is a port-rule violation: it is answered with status REQUEST_ERROR, consumes nothing, and the next request is matched against the same surface.
 If no tile is in the lookahead, the request waits for the next tile.
+The number of requests in flight is free; ``ld_req_ready`` limits it.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +245,7 @@ A request is answered only when the tile's primitive-list header has returned.
 A request answered with DATA or READ_ERROR for a line also waits until the line has been filled.
 Responses come in request order.
 On a hit, that is when the header has returned and the line is already filled, the response comes five cycles after the request handshake: with the handshake in cycle n, ``ld_rsp_valid`` is high in cycle n + 5.
+A header has returned, and a line is filled, within 11 gpu_clk cycles after the R channel takes the last beat of its reads, unless loader reads hold the line's memory writes.
 The limit is six cycles.
 Back-to-back hits are answered one per cycle, and ``ld_req_ready`` stays high through a burst of hits.
 
@@ -284,7 +288,7 @@ A fast-clear word is read as one 8-byte beat, and its data is taken from ``rdata
 The fill bandwidth goal assumes a fabric that returns each burst whole, oldest first, with its first beat 260 ns after the AR handshake.
 Interleaving beats of different IDs lowers it: the ``workload`` run at 32 tracker entries gave 6,668 MB/s with whole bursts and 6,539, 6,325 and 5,969 MB/s with 20%, 50% and 100% of beats interleaved.
 
-``axi_rready`` falls only when the block's 64-beat return buffer is full.
+``axi_rready`` is low only while the block's 64-beat return buffer is full, and during the reset handshake, up to 21 fabric_clk cycles after either reset ends, when no read is outstanding.
 The block does not reserve buffer space before issuing a read, so a long burst of loader hits, which has priority on the cache memories, can fill the buffer and hold ``axi_rready`` low.
 ``axi_arvalid`` and ``axi_rready`` are low in every cycle in which ``fabric_rst_n`` is low, the first cycle of a reset included.
 
@@ -332,12 +336,12 @@ Nothing read from memory before the reset is used after it.
 A loader request that was accepted before the reset is not answered.
 The fabric side keeps ``axi_rready`` high and discards the beats of every read that was outstanding.
 It learns of the reset through a synchronizer, so reads that it presents within 10 fabric_clk cycles after ``gpu_rst_n`` falls can still be reads from before the reset, and their beats are discarded too.
-The first command after the reset is accepted at once, but its first read waits until those reads have ended.
+``cmd_ready`` and ``ld_req_ready`` are high in the first cycle after a gpu_clk reset ends, but the first read of a new command waits until those reads have ended.
 
 A reset of fabric_clk alone ends every outstanding AXI read, since the fabric's port resets with it.
 ``axi_arvalid`` and ``axi_rready`` stay low while it lasts.
-The gpu side drops partly received lines and headers and issues every read that had not completed again after the reset, so every request is still answered with the data of memory.
-Primitive-list header reads restart in ring order, and the first of them may be for any tile from the one after the youngest tile already answered on the loader port up to the first tile whose header had not been issued.
+The gpu side drops partly received lines and headers and, after the reset, issues again every read whose beats had not all reached the gpu side, including reads whose last beat the R channel had already taken, so every request is still answered with the data of memory.
+Primitive-list header reads restart in ring order, and the first of them may be for any tile from the one after the youngest tile already answered on the loader port up to the oldest tile whose header read had not completed on the R channel.
 Loader hits continue during the reset.
 
 After either reset, the two domains exchange a request and an acknowledge, and every clock-domain crossing clears both of its halves before either side uses it again.

@@ -125,6 +125,7 @@ The header parser reads the headers back in ring order and records the slot's fi
 An allocation walk visits the slots in tile order and, within a tile, the bound surfaces in surface order.
 For each it sends an allocation through ``line_address`` into the lookup pipeline, unless the slot's header is already parsed and marks the surface overwritten, in which case it skips the surface.
 The walk advances only while at least five lines are free, where a free line has a zero reference count and is not filling.
+Otherwise it waits only for a free way of the set or a free tracker entry, so with no consume it holds 252 lines.
 This is the throttle against free cache lines.
 A skip takes no line, so it does not wait for the throttle.
 
@@ -292,7 +293,7 @@ An AR that is on the bus when the reset is seen stays there until accepted, as A
 
 In a fabric_clk reset the gpu side's drain is a single cycle: it drops partly received lines and headers and marks every read that had not completed for reissue.
 The reads are issued again once the handshake is over.
-Primitive-list headers are issued again in ring order from the oldest one that had not completed, so they still return in ring order.
+Primitive-list headers are issued again in ring order from the oldest tile whose header read had not completed on the R channel, so they still return in ring order.
 
 Internal interfaces
 -------------------
