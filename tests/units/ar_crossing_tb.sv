@@ -44,6 +44,8 @@ module ar_crossing_tb;
   bit  gpu_was_running = 1'b0;
   bit  fabric_was_running = 1'b0;
   int  first_run_pushes = 0;
+  int  resume_lag;
+  int  sync_window_ps = 0;
 
   order_board board = new("ar_crossing");
 
@@ -63,6 +65,7 @@ module ar_crossing_tb;
 
   ar_crossing dut (
     .gpu_clk        (gpu_clk),
+    .scan_en        (1'b0),
     .gpu_xing_clear (gpu_xing_clear),
     .gpu_xing_run   (gpu_xing_run),
     .push_valid     (push_valid),
@@ -120,6 +123,8 @@ module ar_crossing_tb;
       board.push(next_push);
       next_push = next_push + 1;
     end
+    // Only the write pointer's clear empties the FIFO. The fabric side's clear
+    // can outlast the gpu side's resume, and the entries pushed then must arrive.
     if (gpu_xing_clear)
       board.condemn();
     if (gpu_xing_run && gpu_xing_clear)
@@ -154,8 +159,6 @@ module ar_crossing_tb;
   always @(posedge fabric_clk) begin
     if (pop_valid && pop_ready)
       board.pop(decode(pop_req), pop_req == encode(decode(pop_req)));
-    if (fab_xing_clear)
-      board.condemn();
     if (fab_xing_run && fab_xing_clear)
       board.fail("fabric run and clear together");
     if (!fab_xing_run && pop_valid)
@@ -164,7 +167,7 @@ module ar_crossing_tb;
       if (dut.read_binary != 4'd0 || dut.head_valid)
         board.fail($sformatf("fabric side resumed with read %0d", dut.read_binary));
       if (gray_to_binary(dut.write_gray_synced) > dut.write_binary
-          || dut.write_binary - gray_to_binary(dut.write_gray_synced) > 4'd3)
+          || dut.write_binary - gray_to_binary(dut.write_gray_synced) > resume_lag)
         board.fail($sformatf("fabric side resumed with synchronized write %0d against %0d",
                              gray_to_binary(dut.write_gray_synced), dut.write_binary));
     end
@@ -318,7 +321,13 @@ module ar_crossing_tb;
     int seed;
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ seed;
-    $display("ar_crossing_tb gpu_clk %0d ps, fabric_clk %0d ps", gpu_period_ps, fabric_period_ps);
+    void'($value$plusargs("sync_window_ps=%d", sync_window_ps));
+    $display("ar_crossing_tb gpu_clk %0d ps, fabric_clk %0d ps, synchronizer window %0d ps", gpu_period_ps, fabric_period_ps, sync_window_ps);
+
+    // one push per gpu_clk cycle while the write pointer passes the synchronizer, and never more than the eight entries
+    resume_lag = (sync_window_ps > 0 ? 3 : 2) * fabric_period_ps / gpu_period_ps + 1;
+    if (resume_lag > 8)
+      resume_lag = 8;
 
     reset_both(8, 6);
     wait_running();

@@ -18,7 +18,7 @@ class order_board;
   function void fail(string message);
     errors = errors + 1;
     if (errors <= 20)
-      $display("ERROR %s: %s at %0t ps", name, message, $time);
+      $display("ERROR %s: %s at %0t ps", name, message, $realtime);
   endfunction
 
   function void push(int number);
