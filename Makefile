@@ -4,19 +4,19 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/tile_prefetch.toml
 
-include $(wildcard tests/units/units.mk tb/bench.mk model/model.mk flow/flow.mk flow/kit_update.mk scripts/checks.mk scripts/scan.mk scripts/clock.mk flow/kit_eco.mk flow/views.mk scripts/views.mk)
+include $(wildcard tb/bench.mk tests/units/units.mk model/model.mk flow/flow.mk flow/kit_update.mk scripts/checks.mk scripts/scan.mk scripts/clock.mk flow/kit_eco.mk flow/views.mk scripts/views.mk)
 
 .PHONY: test check-rtl check-placed signoff signoff-frozen own-checks-final check-scan-final
 
 # the test command of the README, run by CI on every landing: the sign-off
 # groups that need only sources, the flow through placement with the early
-# sign-off, the project's layout and scan checks on the placed database, and
-# the bench's own checks
+# sign-off, the project's layout and scan checks on the placed database, the
+# bench's own checks and the crossing unit tests
 # They run side by side: the source-only groups need none of the flow, and
 # each check of the placed database waits for its own prerequisites.
 TEST_JOBS ?= 4
 test:
-	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target check-rtl flow-ci check-placed check-tb
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target check-rtl flow-ci check-placed check-tb check-units
 
 check-rtl:
 	signoff run $(CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/rtl
