@@ -70,7 +70,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), 
 
     make test
 
-This is what CI runs on every landing. The four steps run side by side (`TEST_JOBS`, 4 by default), each check of the placed database after its placement.
+This is what CI runs on every landing. The five steps run side by side (`TEST_JOBS`, 4 by default), each check of the placed database after its placement.
 
 | Step | What it runs |
 |---|---|
@@ -78,6 +78,7 @@ This is what CI runs on every landing. The four steps run side by side (`TEST_JO
 | `flow-ci` | ORFS synthesis, then the project's floorplan, grid, scan flop replacement, global placement, scan chain stitching and detailed placement stages, the placed timing report and picture, and `signoff run --early` on the placed database |
 | `check-placed` | the project's layout check (`scripts/check_layout.tcl`: utilization, outline, pin sides, macro places, orientation and keep-outs, routing and supply layers, empty reserved M7 tracks, SLVT share, banned cells; a placed database is held to the upper utilization bound only) and scan check (`scripts/check_scan.tcl`: 16 chains within one flip-flop, lockup latches, chain ends, clock-gate test enables) on the placed database, the ECO check on a pair of databases (change share, banned cells, macros, pins, outline), and broken copies that each check must reject |
 | `check-tb` | a four-state Icarus simulation in which no control output may be unknown after reset, and a copy of the RTL that it must reject |
+| `check-units` | the crossing unit tests (`make units`): `ar_crossing` and `return_crossing` with `reset_bridge` in Icarus, in traffic, when full and through resets of either clock or both, where no entry may be lost, popped twice or popped stale. Each runs at the rated clocks with the RTL's synchronizers, then at the rated clocks, with fabric_clk at 1,000 and 5,000 ps and with gpu_clk at 5,000 ps with a synchronizer model in which any bit may arrive a cycle late. Two copies of `reset_bridge`, one that clears the crossings at its own reset and one that resumes before the cleared pointers arrive, must fail both tests (`make units-bad`) |
 
 Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every miss of a full run stands in `signoff/pending` with its reason.
 `make model` runs the Murphi models (outside CI; see `doc/protocol_models.rst`).
