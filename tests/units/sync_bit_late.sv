@@ -1,9 +1,8 @@
 `timescale 1ns/1ps
 
-// Stands in for the RTL synchronizer in the unit tests. An input that changed
-// less than +sync_window_ps before the clock edge may resolve to its old value
-// for one cycle, as a metastable first stage can, so that every bit of a
-// pointer and every control bit arrives in two or three cycles independently.
+// An input that changed less than +sync_window_ps before the edge is taken at
+// random as its old value for one cycle, as a metastable first stage can be,
+// so that bits launched together may arrive a cycle apart.
 module sync_bit (
   input  logic clk,
   input  logic d,
