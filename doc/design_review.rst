@@ -124,7 +124,7 @@ Bench runs are named by their ``+test`` argument; the Murphi models are describe
      - After a gpu reset the fabric side clears its read pointer and resumes before the gpu side's cleared write pointer has reached it; it sees five stale entries and issues old reads.
      - serious
      - Each side resumes only after its halves are cleared and the other side's cleared pointers have passed its synchronizers (four-phase handshake).
-     - crossing unit tests (``make units``); ``gpu_reset``, ``fabric_reset``
+     - crossing unit tests (``make units``); ``gpu_reset``
    * - F1
      - Found by the lookup-pipeline model. An access hits line L in A1 while L, whose fill ended in an error, loses its last reference; the errored line is invalidated at the edge where the access enters A2, and A2 counts a reference on an empty way that can be given to another line.
      - serious
