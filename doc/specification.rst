@@ -55,8 +55,12 @@ A cache line holds the header bytes of four horizontally adjacent tiles of one s
      - header line address bits 39:12 (28 bits)
    * - header bank, and tile within the line
      - ``x[1:0]``
+   * - line class
+     - the lowest surface number whose HDR_BASE and CLR_BASE both equal those of surface s
 
-The tag and the set index together identify the line, because address bits 11:6 equal the set index XOR the fold of the tag bits.
+The tag and the set index together give the header line address, because address bits 11:6 equal the set index XOR the fold of the tag bits.
+A line also holds the fast-clear word of the surface that filled it, so a lookup hits only a way of its own line class, and surfaces share lines only when both of their bases are equal.
+A CONFIG packet that changes a HDR_BASE or CLR_BASE retires every cached line: the line keeps its data for the tiles that refer to it, and no later tile hits it.
 Folding every address bit spreads the five surfaces of one tile over several sets when the surface bases are aligned to large boundaries, which a plain ``line[11:6]`` index would put in one set.
 It does not guarantee distinct sets, so forward progress rests on the ordering rule under Allocation order.
 
@@ -91,7 +95,7 @@ SRAMs, clock gates and synchronizers are reached only through the wrappers ``sra
      - ``TRACKER_ENTRIES`` entries, single-cycle match of a new line against every entry, read requests
      - gpu
    * - ``line_state``
-     - valid, filling and error bits, pseudo-LRU, 7-bit reference counts in flip-flops, free-line count
+     - valid, filling and error bits, line classes, pseudo-LRU, 9-bit reference counts in flip-flops, free-line count
      - gpu
    * - ``fill_unit``
      - returned beats into the header banks, fast-clear memory and lookahead memory, entry release, wake-up of waiting loader requests
@@ -140,15 +144,15 @@ Lookup pipeline
    * - A0
      - line address and set index registered at the tag memory pins
    * - A1
-     - tag memories read; compare of four ways, valid and way select complete in this cycle and are registered
+     - tag memories read; compare of four ways by tag and line class, valid and way select complete in this cycle and are registered
    * - A2
      - on a miss, the line is matched against every tracker entry; merge, or allocate an entry and a victim way; reference count incremented; the slot records the set and way of the surface
    * - A3
-     - tag written for a new line; line marked filling
+     - tag and line class written for a new line; line marked filling
 
 The tag memories are single-port, so a tag write in A3 takes the port and holds A0 for one cycle.
 A lookup in A1 can miss the tag of a line that was allocated one or two cycles earlier and not yet written.
-The tracker match in A2 covers that window, so back-to-back misses to one line merge.
+The tracker match in A2, on the line number and the fast-clear word address, covers that window, so back-to-back misses to one line merge.
 A lookup can also hit the old tag of a way that the access ahead of it has just chosen as victim, so a hit in A1 whose set and way equal the victim in A2 or the tag write in A3 is taken as a miss.
 A line whose fill returned an error is invalidated once its count reaches zero, but never in a cycle in which an access of its set is in A1 or A2, so a hit found in A1 still finds its line in the cache when its reference is counted.
 
@@ -166,11 +170,11 @@ A slot stays in the ring until its allocations have left the pipeline.
 Reference counts
 ~~~~~~~~~~~~~~~~
 
-Each line has a 7-bit reference count in flip-flops.
+Each line has a 9-bit reference count in flip-flops.
 A line can see an allocation (A2), a consume (loader port) and a cancel (parser) in the same cycle.
 The update adds the three events, and the new count and the line's free state are registered in that cycle.
 This loop, and the fanout of the new line to every tracker comparator, are the two paths that cannot be pipelined; the RTL is shaped for them.
-At most 64 references can wait for one line, one per slot, so 7 bits never wrap.
+Surfaces on one buffer share its lines, so each of the 64 slots can refer to one line with all five surfaces, and 320 references fit in 9 bits.
 
 A cancelled reference never drops a read.
 A fill that was requested completes and leaves the line valid with its count, where a later tile can hit it.
@@ -450,6 +454,7 @@ These choices were made in the RTL where the plan is silent.
      - The slot records, tracker entries, crossing entries, holding registers and configuration registers are loaded through one clock gate per record or field, and read by one-hot AND-OR selects from decoded pointers. This keeps hold and read multiplexers out of the arrays.
 
 The RTL carries concurrent assertions of the invariants that the review cases rest on. Each one stops a simulation that breaks it.
+Shift loads every register with scan data, so the invariants hold again only after a reset: each assertion is off while ``scan_en`` is 1 and then until the next reset of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -459,9 +464,9 @@ The RTL carries concurrent assertions of the invariants that the review cases re
    * - ``record_in_ring``
      - an A3 record lands on a bound, unresolved surface of a slot that the walk has reached
    * - ``one_way_per_line``
-     - at most one present way of a set matches the tag in A1
+     - at most one present way of a set matches the tag and line class in A1
    * - ``single_entry_per_line``
-     - at most one tracker entry holds a line
+     - at most one tracker entry holds a line and fast-clear word
    * - ``beat_for_outstanding_read``
      - a returned beat belongs to a read that its entry has outstanding
    * - ``beat_last_agrees``

@@ -1,6 +1,7 @@
 module axi_read_master (
   input  logic                         fabric_clk,
   input  logic                         fabric_rst_n,
+  input  logic                         scan_en,
   input  logic                         fab_xing_run,
   input  logic                         fab_gpu_flush,
   output logic                         fab_drain_done,
@@ -125,8 +126,18 @@ module axi_read_master (
 
   assign fab_drain_done = outstanding == '0 && !address_valid && !address_accepted && !last_accepted;
 
+  // shift loads every register, so the state means nothing until the next reset
+  logic shifted;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n)
+      shifted <= 1'b0;
+    else if (scan_en)
+      shifted <= 1'b1;
+  end
+
   // no read starts during a reset handshake or a drain
   no_read_while_stopped: assert property (@(posedge fabric_clk)
-    !fabric_rst_n || !address_taken || fab_xing_run && !fab_gpu_flush);
+    !fabric_rst_n || scan_en || shifted || !address_taken || fab_xing_run && !fab_gpu_flush);
 
 endmodule

@@ -3,12 +3,14 @@ module cache_lookup
 (
   input  logic             gpu_clk,
   input  logic             gpu_rst_n,
+  input  logic             scan_en,
 
   input  logic             push_valid,
   input  logic [5:0]       push_slot,
   input  logic [2:0]       push_surface,
   input  logic [33:0]      push_line,
   input  logic [36:0]      push_clear,
+  input  logic [2:0]       push_class,
   output logic             push_ready,
 
   output logic [3:0]       tag_ce,
@@ -22,9 +24,11 @@ module cache_lookup
   input  logic [3:0]       state_valid,
   input  logic [3:0]       state_free,
   input  logic [2:0]       state_lru,
+  input  logic [3:0][2:0]  state_class,
   output logic             reference_valid,
   output logic [7:0]       reference_location,
   output logic             reference_new,
+  output logic [2:0]       reference_class,
   output logic [1:0]       lookup_busy,
   output logic [1:0][5:0]  lookup_set,
 
@@ -41,11 +45,12 @@ module cache_lookup
   output logic             record_skip,
 
   output logic [33:0]      match_line,
+  output logic [36:0]      match_clear,
+  output logic [2:0]       match_class,
   input  logic             match,
   input  logic [1:0]       match_way,
   input  logic             entry_free,
   output logic             allocate,
-  output logic [36:0]      allocate_clear,
   output logic [7:0]       allocate_location,
 
   output logic             empty
@@ -56,6 +61,7 @@ module cache_lookup
   logic [2:0]  queue_surface [4];
   logic [33:0] queue_line [4];
   logic [36:0] queue_clear [4];
+  logic [2:0]  queue_class [4];
   logic [2:0]  write_pointer;
   logic [2:0]  issue_pointer;
   logic [2:0]  commit_pointer;
@@ -70,6 +76,7 @@ module cache_lookup
       queue_surface[write_pointer[1:0]] <= push_surface;
       queue_line[write_pointer[1:0]] <= push_line;
       queue_clear[write_pointer[1:0]] <= push_clear;
+      queue_class[write_pointer[1:0]] <= push_class;
     end
   end
 
@@ -97,6 +104,7 @@ module cache_lookup
   logic [5:0] a3_set;
   logic [1:0] a3_way;
   logic [27:0] a3_tag;
+  logic [2:0]  a3_class;
   logic [5:0] a3_slot;
   logic [2:0] a3_surface;
   logic       a3_skip;
@@ -162,17 +170,19 @@ module cache_lookup
 
   // A1 compare of four ways
   logic [27:0] a1_tag;
+  logic [2:0]  a1_class;
   logic [3:0]  a1_way_hit;
   logic [1:0]  a1_hit_way;
 
   assign a1_tag = queue_line[a1_index][33:6];
+  assign a1_class = queue_class[a1_index];
   assign state_set = a1_set;
   assign flag_slot = queue_slot[a1_index];
   assign flag_surface = queue_surface[a1_index];
 
   always_comb begin
     for (int way = 0; way < WAYS; way++)
-      a1_way_hit[way] = state_present[way] && tag_rdata[way] == a1_tag;
+      a1_way_hit[way] = state_present[way] && tag_rdata[way] == a1_tag && state_class[way] == a1_class;
     a1_hit_way = a1_way_hit[1] ? 2'd1 : a1_way_hit[2] ? 2'd2 : a1_way_hit[3] ? 2'd3 : 2'd0;
   end
 
@@ -257,8 +267,9 @@ module cache_lookup
   end
 
   assign match_line = a2_line;
+  assign match_clear = queue_clear[a2_index];
+  assign match_class = queue_class[a2_index];
   assign allocate = commit && need_new;
-  assign allocate_clear = queue_clear[a2_index];
   assign allocate_location = {a2_set, victim_way};
 
   // A3 tag write and the registered results of A2
@@ -279,6 +290,7 @@ module cache_lookup
     a3_set <= a2_set;
     a3_way <= way;
     a3_tag <= a2_line[33:6];
+    a3_class <= queue_class[a2_index];
     a3_slot <= a2_slot;
     a3_surface <= a2_surface;
     a3_skip <= skip;
@@ -292,6 +304,7 @@ module cache_lookup
   assign reference_valid = a3_reference;
   assign reference_location = {a3_set, a3_way};
   assign reference_new = a3_new;
+  assign reference_class = a3_class;
 
   assign record_valid = a3_valid;
   assign record_slot = a3_slot;
@@ -301,8 +314,18 @@ module cache_lookup
 
   assign empty = write_pointer == commit_pointer && !a3_valid;
 
-  // no two present ways of a set hold the same tag
+  // shift loads every register, so the state means nothing until the next reset
+  logic shifted;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n)
+      shifted <= 1'b0;
+    else if (scan_en)
+      shifted <= 1'b1;
+  end
+
+  // no two present ways of a set hold the same line of one class
   one_way_per_line: assert property (@(posedge gpu_clk)
-    !gpu_rst_n || !a1_valid || $onehot0(a1_way_hit));
+    !gpu_rst_n || scan_en || shifted || !a1_valid || $onehot0(a1_way_hit));
 
 endmodule

@@ -23,7 +23,9 @@ module cmd_decode
   output logic [4:0][36:0] clear_base,
   output logic [4:0][9:0]  pitch,
   output logic [34:0]      plist_base,
-  output logic [11:0]      plist_pitch
+  output logic [11:0]      plist_pitch,
+  output logic [4:0][2:0]  surface_class,
+  output logic             bases_changed
 );
 
   localparam logic [3:0] PACKET_TILE = 4'h1;
@@ -156,6 +158,27 @@ module cmd_decode
     .test_enable (scan_en),
     .gated_clk   (bind_clk)
   );
+
+  // line classes
+  // A header line carries the fast-clear word of the surface that filled it, so
+  // it is shared only by surfaces with the same header and fast-clear bases.
+  // Each surface takes the lowest surface number with both bases equal.
+  always_comb begin
+    for (int index = 0; index < SURFACES; index++) begin
+      surface_class[index] = 3'(index);
+      for (int other = index - 1; other >= 0; other--)
+        if (header_base[other] == header_base[index] && clear_base[other] == clear_base[index])
+          surface_class[index] = 3'(other);
+    end
+  end
+
+  // a written header or fast-clear base retires every cached line for new tiles
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n)
+      bases_changed <= 1'b0;
+    else
+      bases_changed <= config_write && surface < 3'(SURFACES) && (register_number == 4'd0 || register_number == 4'd1);
+  end
 
   always_ff @(posedge plist_base_clk)
     plist_base <= load_value[39:5];

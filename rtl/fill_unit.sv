@@ -196,8 +196,18 @@ module fill_unit
   assign lookahead_addr = header_written ? header_slot : read_slot;
   assign lookahead_wdata = {pop_beat.data, first_data};
 
+  // shift loads every register, so the state means nothing until the next reset
+  logic shifted;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n)
+      shifted <= 1'b0;
+    else if (scan_en)
+      shifted <= 1'b1;
+  end
+
   // the last flag agrees with the beat count of the read
   beat_last_agrees: assert property (@(posedge gpu_clk)
-    !gpu_rst_n || !take || pop_beat.last == (clear_beat || line_beat && beat_index == 2'd3 || plist_beat && first_valid));
+    !gpu_rst_n || scan_en || shifted || !take || pop_beat.last == (clear_beat || line_beat && beat_index == 2'd3 || plist_beat && first_valid));
 
 endmodule

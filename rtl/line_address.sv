@@ -14,12 +14,14 @@ module line_address
   input  logic [4:0][33:0] header_base,
   input  logic [4:0][36:0] clear_base,
   input  logic [4:0][9:0]  pitch,
+  input  logic [4:0][2:0]  surface_class,
 
   output logic             push_valid,
   output logic [5:0]       push_slot,
   output logic [2:0]       push_surface,
   output logic [33:0]      push_line,
   output logic [36:0]      push_clear,
+  output logic [2:0]       push_class,
   input  logic             push_ready,
 
   output logic             empty
@@ -68,6 +70,7 @@ module line_address
 
       push_line <= header_base[surface[2]] + 34'(line_offset);
       push_clear <= clear_base[surface[2]] + 37'(line_offset);
+      push_class <= surface_class[surface[2]];
     end
   end
 

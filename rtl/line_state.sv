@@ -3,16 +3,19 @@ module line_state
 (
   input  logic         gpu_clk,
   input  logic         gpu_rst_n,
+  input  logic         scan_en,
 
   input  logic [5:0]   read_set,
   output logic [3:0]   read_present,
   output logic [3:0]   read_valid,
   output logic [3:0]   read_free,
   output logic [2:0]   read_lru,
+  output logic [3:0][2:0] read_class,
 
   input  logic         reference_valid,
   input  logic [7:0]   reference_location,
   input  logic         reference_new,
+  input  logic [2:0]   reference_class,
   input  logic [1:0]   lookup_busy,
   input  logic [1:0][5:0] lookup_set,
 
@@ -26,6 +29,7 @@ module line_state
   input  logic         release_error,
 
   input  logic         invalidate,
+  input  logic         bases_changed,
 
   output logic [255:0] filling,
   output logic [255:0] error,
@@ -40,8 +44,9 @@ module line_state
   always_ff @(posedge gpu_clk)
     local_reset <= !gpu_rst_n;
 
-  logic [6:0]   count [LINES];
-  logic [6:0]   count_next [LINES];
+  logic [8:0]   count [LINES];
+  logic [8:0]   count_next [LINES];
+  logic [2:0]   line_class [LINES];
   logic [255:0] valid;
   logic [255:0] valid_next;
   logic [255:0] filling_next;
@@ -60,11 +65,14 @@ module line_state
     read_present = '0;
     read_free = '0;
     read_lru = '0;
+    read_class = '0;
     for (int set = 0; set < 64; set++) begin
       read_valid |= {WAYS{read_hot[set]}} & valid[set * WAYS +: WAYS];
       read_present |= {WAYS{read_hot[set]}} & (valid[set * WAYS +: WAYS] | filling[set * WAYS +: WAYS]);
       read_free |= {WAYS{read_hot[set]}} & free[set * WAYS +: WAYS];
       read_lru |= {3{read_hot[set]}} & lru[set];
+      for (int way = 0; way < WAYS; way++)
+        read_class[way] |= {3{read_hot[set]}} & line_class[set * WAYS + way];
     end
   end
 
@@ -91,15 +99,15 @@ module line_state
       cancel = cancel_valid && cancel_location == 8'(line);
       fresh = increment && reference_new;
       filled = release_valid && release_location == 8'(line);
-      count_next[line] = count[line] + 7'(increment) - 7'(consume) - 7'(cancel);
+      count_next[line] = count[line] + 9'(increment) - 9'(consume) - 9'(cancel);
       filling_next[line] = fresh | (filling[line] & !filled);
       error_next[line] = fresh ? 1'b0 : filled ? release_error : error[line];
       valid_next[line] = !invalidate && !fresh && (valid[line] || filled);
       // An errored line is dropped once nothing refers to it, but not while an
       // access of its set is in A1 or A2, since that access may have hit it.
-      if (error_next[line] && count_next[line] == 7'd0 && !filling_next[line] && !set_busy[line / WAYS])
+      if (error_next[line] && count_next[line] == 9'd0 && !filling_next[line] && !set_busy[line / WAYS])
         valid_next[line] = 1'b0;
-      free_next[line] = count_next[line] == 7'd0 && !filling_next[line];
+      free_next[line] = count_next[line] == 9'd0 && !filling_next[line];
     end
   end
 
@@ -118,6 +126,16 @@ module line_state
       free <= free_next;
     end
     error <= error_next;
+  end
+
+  // line class, written with the tag; a retired line keeps its data for the
+  // tiles that refer to it but no longer hits
+  always_ff @(posedge gpu_clk) begin
+    for (int line = 0; line < LINES; line++)
+      if (bases_changed)
+        line_class[line] <= CLASS_RETIRED;
+      else if (reference_valid && reference_new && reference_location == 8'(line))
+        line_class[line] <= reference_class;
   end
 
   // pseudo-lru, pointing at the next victim
@@ -141,20 +159,30 @@ module line_state
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      logic [7:0] wide_next;
-      wide_next = 8'(count[line])
-                + 8'(reference_valid && reference_location == 8'(line))
-                - 8'(consume_valid && consume_location == 8'(line))
-                - 8'(cancel_valid && cancel_location == 8'(line));
-      count_wraps[line] = wide_next > 8'd127;
+      logic [9:0] wide_next;
+      wide_next = 10'(count[line])
+                + 10'(reference_valid && reference_location == 8'(line))
+                - 10'(consume_valid && consume_location == 8'(line))
+                - 10'(cancel_valid && cancel_location == 8'(line));
+      count_wraps[line] = wide_next > 10'd511;
     end
   end
 
+  // shift loads every register, so the state means nothing until the next reset
+  logic shifted;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n)
+      shifted <= 1'b0;
+    else if (scan_en)
+      shifted <= 1'b1;
+  end
+
   reference_count_in_range: assert property (@(posedge gpu_clk)
-    !gpu_rst_n || local_reset || count_wraps == '0);
+    !gpu_rst_n || local_reset || scan_en || shifted || count_wraps == '0);
 
   hit_on_present_line: assert property (@(posedge gpu_clk)
-    !gpu_rst_n || local_reset || !reference_valid || reference_new || valid[reference_location] || filling[reference_location]);
+    !gpu_rst_n || local_reset || scan_en || shifted || !reference_valid || reference_new || valid[reference_location] || filling[reference_location]);
 
   // free-line count, three stages behind
   logic [4:0] group_count [16];

@@ -3,6 +3,7 @@ module loader_port
 (
   input  logic              gpu_clk,
   input  logic              gpu_rst_n,
+  input  logic              scan_en,
 
   input  logic              ld_req_valid,
   input  logic [2:0]        ld_req_surface,
@@ -128,8 +129,18 @@ module loader_port
     end
   end
 
+  // shift loads every register, so the state means nothing until the next reset
+  logic shifted;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n)
+      shifted <= 1'b0;
+    else if (scan_en)
+      shifted <= 1'b1;
+  end
+
   pointer_copies_agree: assert property (@(posedge gpu_clk)
-    !gpu_rst_n || loader_hot == SLOTS'(1) << loader_pointer[5:0]);
+    !gpu_rst_n || scan_en || shifted || loader_hot == SLOTS'(1) << loader_pointer[5:0]);
 
   // the consume is registered, so the count falls one cycle after the answer
   always_ff @(posedge gpu_clk) begin

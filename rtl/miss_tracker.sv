@@ -8,11 +8,13 @@ module miss_tracker
   input  logic                        gpu_fabric_flush,
 
   input  logic [33:0]                 lookup_line,
+  input  logic [36:0]                 lookup_clear,
+  input  logic [2:0]                  lookup_class,
+  input  logic                        bases_changed,
   output logic                        match,
   output logic [1:0]                  match_way,
   output logic                        entry_free,
   input  logic                        allocate,
-  input  logic [36:0]                 allocate_clear,
   input  logic [7:0]                  allocate_location,
 
   input  logic                        plist_valid,
@@ -49,6 +51,7 @@ module miss_tracker
   logic [33:0]        line [ENTRIES];
   logic [36:0]        clear [ENTRIES];
   logic [7:0]         location [ENTRIES];
+  logic [2:0]         line_class [ENTRIES];
   logic [1:0]         line_read [ENTRIES];
   logic [1:0]         clear_read [ENTRIES];
   logic [1:0]         beats [ENTRIES];
@@ -56,13 +59,13 @@ module miss_tracker
   logic [ENTRIES-1:0] line_error;
   logic [ENTRIES-1:0] clear_error;
 
-  // match of the new line against every entry
+  // match of the new line and its class against every entry
   logic [ENTRIES-1:0] hit;
 
   always_comb begin
     match_way = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      hit[entry] = valid[entry] && line[entry] == lookup_line;
+      hit[entry] = valid[entry] && line[entry] == lookup_line && line_class[entry] == lookup_class;
       match_way = match_way | ({2{hit[entry]}} & location[entry][1:0]);
     end
     match = |hit;
@@ -104,13 +107,22 @@ module miss_tracker
 
     always_ff @(posedge payload_clk) begin
       line_address <= lookup_line;
-      clear_address <= allocate_clear;
+      clear_address <= lookup_clear;
       line_location <= allocate_location;
     end
 
     assign line[entry] = line_address;
     assign clear[entry] = clear_address;
     assign location[entry] = line_location;
+  end
+
+  // entry class, retired with the cached lines
+  always_ff @(posedge gpu_clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++)
+      if (bases_changed)
+        line_class[entry] <= CLASS_RETIRED;
+      else if (allocate && free_hot[entry])
+        line_class[entry] <= lookup_class;
   end
 
   // read request selection, header line before fast-clear word
@@ -287,7 +299,7 @@ module miss_tracker
     end
   end
 
-  // one entry per line, and beats only for reads in flight
+  // one entry per line and class, and beats only for reads in flight
   logic [ENTRIES-1:0] line_outstanding;
   logic [ENTRIES-1:0] clear_outstanding;
 
@@ -298,10 +310,20 @@ module miss_tracker
     end
   end
 
+  // shift loads every register, so the state means nothing until the next reset
+  logic shifted;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n)
+      shifted <= 1'b0;
+    else if (scan_en)
+      shifted <= 1'b1;
+  end
+
   single_entry_per_line: assert property (@(posedge gpu_clk)
-    !gpu_rst_n || $onehot0(hit));
+    !gpu_rst_n || scan_en || shifted || $onehot0(hit));
 
   beat_for_outstanding_read: assert property (@(posedge gpu_clk)
-    !gpu_rst_n || !beat_done || |(beat_hot & valid & (beat_is_clear ? clear_outstanding : line_outstanding)));
+    !gpu_rst_n || scan_en || shifted || !beat_done || |(beat_hot & valid & (beat_is_clear ? clear_outstanding : line_outstanding)));
 
 endmodule

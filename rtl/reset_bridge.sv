@@ -3,6 +3,7 @@ module reset_bridge (
   input  logic gpu_rst_n,
   input  logic fabric_clk,
   input  logic fabric_rst_n,
+  input  logic scan_en,
   output logic gpu_xing_run,
   output logic gpu_xing_clear,
   output logic gpu_fabric_flush,
@@ -205,11 +206,29 @@ module reset_bridge (
       fabric_settle <= fabric_settle + 2'd1;
   end
 
+  // shift loads every register, so the state means nothing until the next reset
+  logic gpu_shifted;
+  logic fabric_shifted;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n)
+      gpu_shifted <= 1'b0;
+    else if (scan_en)
+      gpu_shifted <= 1'b1;
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n)
+      fabric_shifted <= 1'b0;
+    else if (scan_en)
+      fabric_shifted <= 1'b1;
+  end
+
   // a crossing half runs only outside the handshake, and never while cleared
   gpu_runs_when_quiet: assert property (@(posedge gpu_clk)
-    !gpu_rst_n || !gpu_xing_run || !gpu_xing_clear && gpu_request_state == REQUEST_IDLE && gpu_answer_state == ANSWER_IDLE);
+    !gpu_rst_n || scan_en || gpu_shifted || !gpu_xing_run || !gpu_xing_clear && gpu_request_state == REQUEST_IDLE && gpu_answer_state == ANSWER_IDLE);
 
   fabric_runs_when_quiet: assert property (@(posedge fabric_clk)
-    !fabric_rst_n || !fab_xing_run || !fab_xing_clear && fabric_request_state == REQUEST_IDLE && fabric_answer_state == ANSWER_IDLE);
+    !fabric_rst_n || scan_en || fabric_shifted || !fab_xing_run || !fab_xing_clear && fabric_request_state == REQUEST_IDLE && fabric_answer_state == ANSWER_IDLE);
 
 endmodule

@@ -55,6 +55,7 @@ module tile_prefetch
     .gpu_rst_n        (gpu_rst_n),
     .fabric_clk       (fabric_clk),
     .fabric_rst_n     (fabric_rst_n),
+    .scan_en          (scan_en),
     .gpu_xing_run     (gpu_xing_run),
     .gpu_xing_clear   (gpu_xing_clear),
     .gpu_fabric_flush (gpu_fabric_flush),
@@ -114,6 +115,7 @@ module tile_prefetch
   axi_read_master u_axi_read_master (
     .fabric_clk         (fabric_clk),
     .fabric_rst_n       (fabric_rst_n),
+    .scan_en            (scan_en),
     .fab_xing_run       (fab_xing_run),
     .fab_gpu_flush      (fab_gpu_flush),
     .fab_drain_done     (fab_drain_done),
@@ -155,6 +157,8 @@ module tile_prefetch
   logic [4:0][9:0]  pitch;
   logic [34:0]      plist_base;
   logic [11:0]      plist_pitch;
+  logic [4:0][2:0]  surface_class;
+  logic             bases_changed;
 
   cmd_decode u_cmd_decode (
     .gpu_clk         (gpu_clk),
@@ -175,7 +179,9 @@ module tile_prefetch
     .clear_base      (clear_base),
     .pitch           (pitch),
     .plist_base      (plist_base),
-    .plist_pitch     (plist_pitch)
+    .plist_pitch     (plist_pitch),
+    .surface_class   (surface_class),
+    .bases_changed   (bases_changed)
   );
 
   // sequencer and parser
@@ -308,6 +314,7 @@ module tile_prefetch
   logic [2:0]       push_surface;
   logic [33:0]      push_line;
   logic [36:0]      push_clear;
+  logic [2:0]       push_class;
   logic             push_ready;
   logic             address_empty;
   logic             lookup_empty;
@@ -324,11 +331,13 @@ module tile_prefetch
     .header_base  (header_base),
     .clear_base   (clear_base),
     .pitch        (pitch),
+    .surface_class (surface_class),
     .push_valid   (push_valid),
     .push_slot    (push_slot),
     .push_surface (push_surface),
     .push_line    (push_line),
     .push_clear   (push_clear),
+    .push_class   (push_class),
     .push_ready   (push_ready),
     .empty        (address_empty)
   );
@@ -343,27 +352,32 @@ module tile_prefetch
   logic [3:0]       state_valid;
   logic [3:0]       state_free;
   logic [2:0]       state_lru;
+  logic [3:0][2:0]  state_class;
   logic             reference_valid;
   logic [7:0]       reference_location;
   logic             reference_new;
+  logic [2:0]       reference_class;
   logic [1:0]       lookup_busy;
   logic [1:0][5:0]  lookup_set;
   logic [33:0]      match_line;
+  logic [36:0]      match_clear;
+  logic [2:0]       match_class;
   logic             match;
   logic [1:0]       match_way;
   logic             entry_free;
   logic             allocate;
-  logic [36:0]      allocate_clear;
   logic [7:0]       allocate_location;
 
   cache_lookup u_cache_lookup (
     .gpu_clk            (gpu_clk),
     .gpu_rst_n          (gpu_rst_n),
+    .scan_en            (scan_en),
     .push_valid         (push_valid),
     .push_slot          (push_slot),
     .push_surface       (push_surface),
     .push_line          (push_line),
     .push_clear         (push_clear),
+    .push_class         (push_class),
     .push_ready         (push_ready),
     .tag_ce             (tag_ce),
     .tag_we             (tag_we),
@@ -375,9 +389,11 @@ module tile_prefetch
     .state_valid        (state_valid),
     .state_free         (state_free),
     .state_lru          (state_lru),
+    .state_class        (state_class),
     .reference_valid    (reference_valid),
     .reference_location (reference_location),
     .reference_new      (reference_new),
+    .reference_class    (reference_class),
     .lookup_busy        (lookup_busy),
     .lookup_set         (lookup_set),
     .flag_slot          (flag_slot),
@@ -392,11 +408,12 @@ module tile_prefetch
     .record_location    (record_location),
     .record_skip        (record_skip),
     .match_line         (match_line),
+    .match_clear        (match_clear),
+    .match_class        (match_class),
     .match              (match),
     .match_way          (match_way),
     .entry_free         (entry_free),
     .allocate           (allocate),
-    .allocate_clear     (allocate_clear),
     .allocate_location  (allocate_location),
     .empty              (lookup_empty)
   );
@@ -450,14 +467,17 @@ module tile_prefetch
   line_state u_line_state (
     .gpu_clk            (gpu_clk),
     .gpu_rst_n          (gpu_rst_n),
+    .scan_en            (scan_en),
     .read_set           (state_set),
     .read_present       (state_present),
     .read_valid         (state_valid),
     .read_free          (state_free),
     .read_lru           (state_lru),
+    .read_class         (state_class),
     .reference_valid    (reference_valid),
     .reference_location (reference_location),
     .reference_new      (reference_new),
+    .reference_class    (reference_class),
     .lookup_busy        (lookup_busy),
     .lookup_set         (lookup_set),
     .consume_valid      (consume_valid),
@@ -468,6 +488,7 @@ module tile_prefetch
     .release_location   (release_location),
     .release_error      (release_error),
     .invalidate         (invalidate),
+    .bases_changed      (bases_changed),
     .filling            (filling),
     .error              (line_error),
     .free_lines         (free_lines)
@@ -493,11 +514,13 @@ module tile_prefetch
     .gpu_xing_run      (gpu_xing_run),
     .gpu_fabric_flush  (gpu_fabric_flush),
     .lookup_line       (match_line),
+    .lookup_clear      (match_clear),
+    .lookup_class      (match_class),
+    .bases_changed     (bases_changed),
     .match             (match),
     .match_way         (match_way),
     .entry_free        (entry_free),
     .allocate          (allocate),
-    .allocate_clear    (allocate_clear),
     .allocate_location (allocate_location),
     .plist_valid       (plist_valid),
     .plist_address     (plist_address),
@@ -630,6 +653,7 @@ module tile_prefetch
   loader_port u_loader_port (
     .gpu_clk          (gpu_clk),
     .gpu_rst_n        (gpu_rst_n),
+    .scan_en          (scan_en),
     .ld_req_valid     (ld_req_valid),
     .ld_req_surface   (ld_req_surface),
     .ld_req_ready     (ld_req_ready),

@@ -8,6 +8,9 @@ package tile_prefetch_pkg;
   localparam int WAYS = 4;
   localparam int LINES = 256;
 
+  // line class of a line that no new tile may hit
+  localparam logic [2:0] CLASS_RETIRED = 3'd7;
+
   // arid[7:6]
   localparam logic [1:0] KIND_LINE = 2'd0;
   localparam logic [1:0] KIND_CLEAR = 2'd1;

@@ -407,8 +407,18 @@ module tile_sequencer
       walk_hot <= {walk_hot[SLOTS-2:0], walk_hot[SLOTS-1]};
   end
 
+  // shift loads every register, so the state means nothing until the next reset
+  logic shifted;
+
+  always_ff @(posedge gpu_clk) begin
+    if (!gpu_rst_n)
+      shifted <= 1'b0;
+    else if (scan_en)
+      shifted <= 1'b1;
+  end
+
   walk_hot_matches_walk: assert property (@(posedge gpu_clk)
-    !gpu_rst_n || walk_hot == one_hot(walk[5:0]));
+    !gpu_rst_n || scan_en || shifted || walk_hot == one_hot(walk[5:0]));
 
   assign walk_done = walk == tail;
 
@@ -450,6 +460,6 @@ module tile_sequencer
   assign record_unresolved = slot_bind[record_slot][record_surface] && !slot_resolved[record_slot][record_surface];
 
   record_in_ring: assert property (@(posedge gpu_clk)
-    !gpu_rst_n || !record_valid || record_offset_wide <= walked && record_unresolved);
+    !gpu_rst_n || scan_en || shifted || !record_valid || record_offset_wide <= walked && record_unresolved);
 
 endmodule

@@ -56,6 +56,7 @@ module return_crossing_tb;
     .gpu_rst_n        (gpu_rst_n),
     .fabric_clk       (fabric_clk),
     .fabric_rst_n     (fabric_rst_n),
+    .scan_en          (1'b0),
     .gpu_xing_run     (gpu_xing_run),
     .gpu_xing_clear   (gpu_xing_clear),
     .gpu_fabric_flush (gpu_fabric_flush),
