@@ -33,6 +33,7 @@ module axi_fabric_model (
     int key;
     longint serial;
     bit errs;
+    logic [39:0] line;
   } burst_t;
 
   // settings, written by the runs
@@ -46,6 +47,7 @@ module axi_fabric_model (
   bit hold_clear_reads;
   bit hold_partial_line;
   bit partial_held;
+  bit suspended;
   realtime release_time [logic [39:0]];
   int entries = tile_prefetch_pkg::TRACKER_ENTRIES;
 
@@ -65,9 +67,10 @@ module axi_fabric_model (
   int unsigned presented_gen;
   longint burst_serial;
   logic [7:0] last_id = 8'hFF;
-  bit outstanding_line [logic [39:0]];
-  bit outstanding_clear [logic [39:0]];
+  int outstanding_line [logic [39:0]];
+  bit outstanding_clear [line_key_t];
   bit outstanding_id [logic [7:0]];
+  logic [39:0] entry_line [logic [5:0]];
   realtime gpu_reset_time = -1000.0;
   bit in_fabric_reset;
 
@@ -151,10 +154,15 @@ module axi_fabric_model (
                      axi_araddr, old_outstanding()));
     if (kind != KIND_PLIST && outstanding_id.exists(axi_arid))
       fail($sformatf("arid %h issued again while its read is outstanding", axi_arid));
-    if (kind == KIND_LINE && outstanding_line.exists(axi_araddr))
+    if (kind == KIND_LINE && outstanding_line.exists(axi_araddr) && outstanding_line[axi_araddr] >= clear_words_of(axi_araddr))
       fail($sformatf("header line %h read twice at once", axi_araddr));
-    if (kind == KIND_CLEAR && outstanding_clear.exists(axi_araddr))
+    if (kind == KIND_CLEAR && outstanding_clear.exists(line_key(entry_line_of(axi_arid), axi_araddr)))
       fail($sformatf("fast-clear word %h read twice at once", axi_araddr));
+  endfunction
+
+  // the header line of a tracker entry, from its last header-line read
+  function automatic logic [39:0] entry_line_of(logic [7:0] id);
+    return entry_line.exists(id[5:0]) ? entry_line[id[5:0]] : 40'd0;
   endfunction
 
   function automatic void accept_ar();
@@ -173,6 +181,8 @@ module axi_fabric_model (
     if (jitter_ns > 0) burst.due += real'($urandom_range(jitter_ns, 0));
     burst.key = -1;
     burst.serial = burst_serial++;
+    if (burst.kind == KIND_LINE) entry_line[axi_arid[5:0]] = axi_araddr;
+    burst.line = entry_line_of(axi_arid);
 
     // an address in error_reads returns its error responses on that many reads only
     burst.errs = 1;
@@ -185,11 +195,12 @@ module axi_fabric_model (
       case (burst.kind)
         KIND_LINE: begin
           line_read(axi_araddr);
-          outstanding_line[axi_araddr] = 1;
+          outstanding_line[axi_araddr] = outstanding_line.exists(axi_araddr) ? outstanding_line[axi_araddr] + 1 : 1;
         end
         KIND_CLEAR: begin
           clear_read(axi_araddr);
-          outstanding_clear[axi_araddr] = 1;
+          line_fill_read(burst.line, axi_araddr);
+          outstanding_clear[line_key(burst.line, axi_araddr)] = 1;
         end
         default: burst.key = plist_read(axi_araddr);
       endcase
@@ -207,8 +218,11 @@ module axi_fabric_model (
     last_beat_time[burst.address] = $realtime;
     if (trace) $display("LAST %0t %h id %h", $realtime, burst.address, burst.id);
     if (!burst.old) begin
-      if (burst.kind == KIND_LINE) outstanding_line.delete(burst.address);
-      if (burst.kind == KIND_CLEAR) outstanding_clear.delete(burst.address);
+      if (burst.kind == KIND_LINE && outstanding_line.exists(burst.address)) begin
+        outstanding_line[burst.address]--;
+        if (outstanding_line[burst.address] == 0) outstanding_line.delete(burst.address);
+      end
+      if (burst.kind == KIND_CLEAR) outstanding_clear.delete(line_key(burst.line, burst.address));
       if (burst.kind != KIND_PLIST) outstanding_id.delete(burst.id);
       if (burst.kind == KIND_PLIST) plist_returned(burst.key);
     end
@@ -232,6 +246,12 @@ module axi_fabric_model (
       outstanding_id.delete();
       current = -1;
       ar_waiting = 0;
+    end else if (suspended) begin
+      // scan shift: the ports mean nothing until the next reset
+      in_fabric_reset = 0;
+      current = -1;
+      ar_waiting = 0;
+      idle_cycles = 0;
     end else begin
       in_fabric_reset = 0;
       if (ar_waiting) begin
@@ -312,6 +332,13 @@ module axi_fabric_model (
       axi_rresp = '0;
       axi_rlast = 1'b0;
       if (axi_arvalid !== 1'b0 || axi_rready !== 1'b0) fail("axi_arvalid or axi_rready high while fabric_rst_n is low");
+    end else if (suspended) begin
+      axi_arready = 1'b0;
+      axi_rvalid = 1'b0;
+      axi_rdata = '0;
+      axi_rid = '0;
+      axi_rresp = '0;
+      axi_rlast = 1'b0;
     end else begin
       axi_arready = $urandom_range(99) < arready_percent && accept_limit != 0
                  && !(hold_clear_reads && axi_arvalid === 1'b1 && axi_arid[7:6] == KIND_CLEAR);

@@ -17,6 +17,7 @@ module loader_model (
   int wrong_percent = 0;
   bit enabled = 1;
   bit hold;
+  bit suspended;
   int hit_requests;
 
   // surfaces still to ask for, in port order
@@ -58,7 +59,10 @@ module loader_model (
   endfunction
 
   always @(posedge gpu_clk) begin
-    if (started) begin
+    if (suspended) begin
+      ld_req_valid <= 1'b0;
+      ld_req_surface <= 3'd0;
+    end else if (started) begin
       if (ld_rsp_valid === 1'b1) begin
         request_t request;
         request = take_response(ld_rsp_status, ld_rsp_data);

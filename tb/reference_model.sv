@@ -48,6 +48,7 @@ package tile_model_pkg;
     logic [1:0] status;
     logic [143:0] data;
     logic [39:0] line;
+    logic [39:0] clear;
   } request_t;
 
   typedef struct {
@@ -56,6 +57,7 @@ package tile_model_pkg;
     logic [11:0] y;
     bit header_done;
     realtime header_time;
+    realtime accepted_time;
     int open_items;
   } tile_t;
 
@@ -194,13 +196,27 @@ package tile_model_pkg;
   bit old_clear_needed [logic [39:0]];
   bit old_plist_needed [logic [39:0]];
 
-  // unanswered items per header line, oldest first, and the item that surely holds the line
-  int line_items [logic [39:0]][$];
+  // A cache line is a header line with its fast-clear word, so surfaces that share header memory but not
+  // fast-clear memory need lines of their own. Items, pins and answers are kept per pair, and the fast-clear
+  // words of each header line of the epoch bound how many reads of it may be outstanding at once.
+  typedef logic [79:0] line_key_t;
+
+  // unanswered items per line, oldest first, and the item that surely holds the line
+  int line_items [line_key_t][$];
   logic [1:0] item_status [int];
-  bit line_no_load_answered [logic [39:0]];
-  int line_pin [logic [39:0]];
+  bit line_no_load_answered [line_key_t];
+  int line_pin [line_key_t];
   int line_reads [logic [39:0]];
   int line_reads_total;
+  bit line_clear_words [logic [39:0]][logic [39:0]];
+
+  function automatic line_key_t line_key(logic [39:0] line, logic [39:0] clear);
+    return {clear[39:3], 3'd0, line};
+  endfunction
+
+  function automatic int clear_words_of(logic [39:0] line);
+    return line_clear_words.exists(line) ? line_clear_words[line].size() : 1;
+  endfunction
 
   // possible next tiles of the primitive-list read order
   int plist_chain[$];
@@ -221,6 +237,7 @@ package tile_model_pkg;
     clear_needed.delete();
     tiles.delete();
     line_items.delete();
+    line_clear_words.delete();
     item_status.delete();
     line_no_load_answered.delete();
     line_pin.delete();
@@ -270,6 +287,7 @@ package tile_model_pkg;
         request.data = item.data;
         request.serial = item.serial;
         request.line = item.line;
+        request.clear = item.clear;
       end else begin
         request.status = STATUS_REQUEST_ERROR;
         request.data = '0;
@@ -292,6 +310,7 @@ package tile_model_pkg;
     tile.plist = plist_address(settings, x, y);
     tile.header_done = 0;
     tile.header_time = 0.0;
+    tile.accepted_time = $realtime;
     tile.open_items = 0;
     flags = memory_beat(tile.plist, generation)[4:0];
     plist_error = read_errs(tile.plist);
@@ -300,10 +319,11 @@ package tile_model_pkg;
         item_t item;
         item = make_item(tiles.size(), x, y, s, flags, plist_error);
         expected_items.push_back(item);
-        line_items[item.line].push_back(item.serial);
+        line_items[line_key(item.line, item.clear)].push_back(item.serial);
         item_status[item.serial] = item.status;
         line_needed[item.line] = 1;
         clear_needed[{item.clear[39:3], 3'd0}] = 1;
+        line_clear_words[item.line][{item.clear[39:3], 3'd0}] = 1;
         tile.open_items++;
       end
     end
@@ -321,6 +341,7 @@ package tile_model_pkg;
     request.status = STATUS_REQUEST_ERROR;
     request.data = '0;
     request.line = '0;
+    request.clear = '0;
     waiting_requests.push_back(request);
     requests_seen++;
     resolve();
@@ -360,36 +381,42 @@ package tile_model_pkg;
   endfunction
 
   function automatic void close_item(request_t request);
-    logic [39:0] line;
-    line = request.line;
-    foreach (line_items[line][k]) begin
-      if (line_items[line][k] == request.serial) begin
-        line_items[line].delete(k);
+    line_key_t key;
+    key = line_key(request.line, request.clear);
+    foreach (line_items[key][k]) begin
+      if (line_items[key][k] == request.serial) begin
+        line_items[key].delete(k);
         break;
       end
     end
     item_status.delete(request.serial);
-    if (request.status == STATUS_NO_LOAD) line_no_load_answered[line] = 1;
-    if (line_pin.exists(line) && line_pin[line] == request.serial) line_pin.delete(line);
+    if (request.status == STATUS_NO_LOAD) line_no_load_answered[key] = 1;
+    if (line_pin.exists(key) && line_pin[key] == request.serial) line_pin.delete(key);
     tiles[request.tile].open_items--;
   endfunction
 
   // read checks, called by the fabric model at the AR handshake
 
-  // A header line is pinned by the oldest item that waits for it when its read is issued. That item was
-  // allocated no later than the read's cause and holds a reference until it is answered, so a second read
-  // of the line before then is a duplicate. An overwritten item may have been the cause and been cancelled,
-  // so lines that have had one answered are never pinned.
   function automatic void line_read(logic [39:0] line);
-    int serial;
     if (!line_needed.exists(line)) fail($sformatf("header line %h is needed by no accepted tile", line));
-    if (line_pin.exists(line))
-      fail($sformatf("header line %h read again while the item %0d that holds it is unanswered", line, line_pin[line]));
     line_reads[line] = line_reads.exists(line) ? line_reads[line] + 1 : 1;
     line_reads_total++;
-    if (!line_items.exists(line) || line_items[line].size() == 0) return;
-    serial = line_items[line][0];
-    if (item_status[serial] != STATUS_NO_LOAD && !line_no_load_answered.exists(line)) line_pin[line] = serial;
+  endfunction
+
+  // A line is pinned by the oldest item that waits for it when its fast-clear read, the second read of its
+  // tracker entry, is issued. That item was allocated no later than the reads' cause and holds a reference
+  // until it is answered, so a second fill of the line before then is a duplicate. An overwritten item may
+  // have been the cause and been cancelled, so lines that have had one answered are never pinned.
+  function automatic void line_fill_read(logic [39:0] line, logic [39:0] clear);
+    line_key_t key;
+    int serial;
+    key = line_key(line, clear);
+    if (line_pin.exists(key))
+      fail($sformatf("header line %h with fast-clear word %h read again while the item %0d that holds it is unanswered",
+                     line, clear, line_pin[key]));
+    if (!line_items.exists(key) || line_items[key].size() == 0) return;
+    serial = line_items[key][0];
+    if (item_status[serial] != STATUS_NO_LOAD && !line_no_load_answered.exists(key)) line_pin[key] = serial;
   endfunction
 
   // the epoch rolls over a cycle after the reset, so a read in that window may belong to either

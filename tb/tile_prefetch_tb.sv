@@ -51,21 +51,52 @@ module tile_prefetch_tb;
     .ld_rsp_valid, .ld_rsp_data, .ld_rsp_status
   );
 
-  // clocks
+  // clocks, parked low while their periods change
   real period_ns;
+  real fabric_period_ns = 1.666;
   real fabric_phase_ns = 0.377;
+  real gpu_half_ns;
+  real fabric_half_ns;
+  bit clocks_parked;
+  bit gpu_clk_parked;
+  bit fabric_clk_parked;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    gpu_half_ns = period_ns / 2.0;
     gpu_clk = 1'b0;
-    forever #(period_ns / 2.0) gpu_clk = ~gpu_clk;
+    forever begin
+      #(gpu_half_ns) gpu_clk = ~gpu_clk;
+      if (!gpu_clk && clocks_parked) begin
+        gpu_clk_parked = 1;
+        wait (!clocks_parked);
+        gpu_clk_parked = 0;
+      end
+    end
   end
 
   initial begin
+    fabric_half_ns = fabric_period_ns / 2.0;
     fabric_clk = 1'b0;
     #(fabric_phase_ns);
-    forever #0.833 fabric_clk = ~fabric_clk;
+    forever begin
+      #(fabric_half_ns) fabric_clk = ~fabric_clk;
+      if (!fabric_clk && clocks_parked) begin
+        fabric_clk_parked = 1;
+        wait (!clocks_parked);
+        fabric_clk_parked = 0;
+      end
+    end
   end
+
+  // both clocks restart together, so equal periods give common edges
+  task automatic set_clock_periods(real gpu_period_ns, real fabric_clk_period_ns);
+    clocks_parked = 1;
+    wait (gpu_clk_parked && fabric_clk_parked);
+    gpu_half_ns = gpu_period_ns / 2.0;
+    fabric_half_ns = fabric_clk_period_ns / 2.0;
+    clocks_parked = 0;
+  endtask
 
   always @(negedge gpu_clk) cycle++;
 
@@ -89,6 +120,9 @@ module tile_prefetch_tb;
   int handshake_spacing;
   longint spaced_cycle = -1;
   int spaced_handshakes;
+
+  // set from scan shift until the first gpu_clk edge of the reset after it
+  bit ports_unchecked;
 
   function automatic logic [63:0] config_packet(int register, int surface, logic [39:0] value);
     return {4'h2, 4'(register), 1'b0, 3'(surface), 12'd0, value};
@@ -163,7 +197,17 @@ module tile_prefetch_tb;
 
   always @(posedge gpu_clk) begin
     if (gpu_rst_n === 1'b0) started = 1;
-    if (started) begin
+
+    // scan_out carries each chain's last flop once the chains are stitched
+    if (started)
+      foreach (scan_out[index])
+        if (scan_out[index] !== 1'b0 && scan_out[index] !== 1'b1) fail($sformatf("scan_out[%0d] unknown", index));
+
+    if (ports_unchecked) begin
+      gpu_reset_sampled = gpu_rst_n === 1'b0;
+      handshake_before = 0;
+      ready_before = 0;
+    end else if (started) begin
       if (gpu_reset_sampled && (cmd_ready !== 1'b0 || ld_req_ready !== 1'b0 || ld_rsp_valid !== 1'b0))
         fail($sformatf("cmd_ready %b ld_req_ready %b ld_rsp_valid %b while gpu_clk is in reset",
                        cmd_ready, ld_req_ready, ld_rsp_valid));
@@ -179,9 +223,6 @@ module tile_prefetch_tb;
       handshake_before = cmd_valid && cmd_ready === 1'b1;
       ready_before = cmd_ready === 1'b1;
       if (handshake_before) handshake_timing(command_queue[0][63:60]);
-      // scan_out carries each chain's last flop once the chains are stitched
-      foreach (scan_out[index])
-        if (scan_out[index] !== 1'b0 && scan_out[index] !== 1'b1) fail($sformatf("scan_out[%0d] unknown", index));
       if (cmd_ready !== 1'b0 && cmd_ready !== 1'b1) fail("cmd_ready unknown");
       if (cmd_valid && cmd_ready === 1'b1) begin
         command_accepted(command_queue.pop_front());
