@@ -1138,6 +1138,7 @@ module tile_prefetch_tb;
     wait_done();
     skip_at_throttle();
     command_handshake_timing();
+    shared_header_lines();
   endtask
 
   // the surfaces of tile (x, y) whose lines still find a way of their set, at most limit of them
@@ -1280,6 +1281,93 @@ module tile_prefetch_tb;
     foreach (overridden[k]) flag_override.delete(overridden[k]);
     $display("case skip at the throttle (the walk passes tiles of overwritten surfaces with four lines free, %0d rounds, every ring slot): checked",
              rounds);
+  endtask
+
+  // I1: lines that share header memory but not fast-clear memory. Each tile-surface must be answered with the
+  // fast-clear bits of its own CLR_BASE, whether its lookup hits a filled line, meets a line still filling, or
+  // merges with the allocation just ahead of it in the tracker. Four parts: CLR_BASE changed by a CONFIG between
+  // two tiles of one header line; two surfaces of one tile on one header line; two surfaces whose header regions
+  // overlap one line apart, so that each tile's second surface and the next tile's first meet; and a second
+  // configuration on the header lines of the first while the fabric holds their fills.
+  task automatic shared_header_lines();
+    logic [39:0] plist_base;
+    logic [39:0] header;
+    logic [39:0] held[$];
+    plist_base = PLIST_BASE + 40'h500_0000;
+
+    // CLR_BASE alone changed between two tiles of header line H
+    header = 40'h9E_E02B_7C80;
+    send(config_packet(0, 0, header));
+    send(config_packet(1, 0, 40'hA5_4000_0000));
+    send(config_packet(2, 0, 40'd256));
+    send(config_packet(3, 0, plist_base));
+    send(config_packet(4, 0, 40'd256));
+    send(config_packet(5, 0, 40'h01));
+    send(tile_packet(0, 0));
+    wait_done(20);
+    if (line_reads[header] != 1 || !fabric.last_beat_time.exists(header) || !fabric.last_beat_time.exists(40'hA5_4000_0000))
+      fail("I1 set-up: header line H and its fast-clear word were not filled for tile (0, 0)");
+    send(config_packet(1, 0, 40'hA6_C000_0000));
+    send(tile_packet(1, 0));
+    wait_done(20);
+
+    // surfaces 0 and 1 on one header buffer with their own fast-clear buffers
+    header = 40'h9E_E030_0000;
+    send(config_packet(0, 0, header));
+    send(config_packet(0, 1, header));
+    send(config_packet(1, 0, 40'hA5_4000_1000));
+    send(config_packet(1, 1, 40'hA6_C000_1000));
+    send(config_packet(2, 1, 40'd256));
+    send(config_packet(5, 0, 40'h03));
+    for (int x = 0; x < 4; x++) send(tile_packet(x, 1));
+    wait_commands();
+    if (fabric.last_beat_time.exists(header + 40'h1000))
+      fail("I1 set-up: the shared header line was filled before the fourth tile on it was taken");
+    wait_done(20);
+    for (int x = 0; x < 4; x++) send(tile_packet(x, 1));
+    wait_done(20);
+
+    // surface 3's header region one line above surface 2's
+    header = 40'h9E_E040_0000;
+    send(config_packet(0, 2, header));
+    send(config_packet(0, 3, header + 40'd64));
+    send(config_packet(1, 2, 40'hA5_4000_2000));
+    send(config_packet(1, 3, 40'hA6_C000_2000));
+    send(config_packet(2, 2, 40'd256));
+    send(config_packet(2, 3, 40'd256));
+    send(config_packet(5, 0, 40'h0C));
+    for (int k = 0; k < 4; k++) send(tile_packet(4 * k, 2));
+    wait_commands();
+    if (fabric.last_beat_time.exists(header + 40'h2040))
+      fail("I1 set-up: a header line shared by surfaces 2 and 3 was filled before the four tiles were taken");
+    wait_done(20);
+    for (int k = 3; k >= 0; k--) send(tile_packet(4 * k + 1, 2));
+    wait_done(20);
+
+    // a second configuration whose surface 1 lies on surface 4's header lines of rows 3, held by the fabric
+    header = 40'h9E_E050_0000;
+    send(config_packet(0, 4, header));
+    send(config_packet(1, 4, 40'hA5_4000_3000));
+    send(config_packet(2, 4, 40'd256));
+    send(config_packet(5, 0, 40'h10));
+    for (int k = 0; k < 2; k++) begin
+      held.push_back(header + 40'h3000 + 40'd64 * 40'(k));
+      fabric.release_time[held[$]] = 1.0e9;
+    end
+    for (int x = 0; x < 8; x++) send(tile_packet(x, 3));
+    send(config_packet(0, 1, header + 40'h3000));
+    send(config_packet(1, 1, 40'hA6_C000_3000));
+    send(config_packet(2, 1, 40'd512));
+    send(config_packet(5, 0, 40'h02));
+    for (int x = 0; x < 8; x++) send(tile_packet(x, 0));
+    wait_commands();
+    wait_cycles(60);
+    foreach (held[k])
+      if (fabric.last_beat_time.exists(held[k]))
+        fail("I1 set-up: a held header line was filled before the second configuration's tiles were taken");
+    foreach (held[k]) fabric.release_time.delete(held[k]);
+    wait_done(20);
+    $display("case I1 (tile-surfaces on shared header lines with other fast-clear words: CLR_BASE changed between two tiles, two surfaces of one tile, header regions one line apart, a second configuration on filling lines): checked");
   endtask
 
   // On an idle block a stream of CONFIG, INVALIDATE, reserved and TILE packets is taken every second cycle.
