@@ -831,6 +831,83 @@ module tile_prefetch_tb;
     end
     wait_done();
     loader.request_percent = 100;
+    many_references_to_one_line();
+  endtask
+
+  // I2: more references to one line than the ring has slots. First surfaces 0 and 1 on one buffer in 64 tiles of
+  // tile (0, 0) with the loader stopped, 128 references. Then all five surfaces on one buffer in 52 tiles on the
+  // line of tiles (0..3, 0), 260 references, and behind a CONFIG twelve tiles whose lines fall in that line's
+  // set. With the loader stopped three of them take the set's other ways and the fourth waits. A slow loader then
+  // answers, and the shared line's way must not be given to the waiting line before its last reference is gone.
+  task automatic many_references_to_one_line();
+    logic [39:0] plist_base;
+    logic [39:0] header;
+    logic [39:0] set_lines[$];
+    logic [5:0] set;
+    int xs[$];
+    int ys[$];
+    int held;
+    plist_base = PLIST_BASE + 40'h600_0000;
+
+    // 128 references
+    header = 40'h3A_0000_0000;
+    for (int s = 0; s < 2; s++) begin
+      send(config_packet(0, s, header));
+      send(config_packet(1, s, clear_base_for(header)));
+      send(config_packet(2, s, 40'd256));
+    end
+    send(config_packet(3, 0, plist_base));
+    send(config_packet(4, 0, 40'd256));
+    send(config_packet(5, 0, 40'h03));
+    wait_commands();
+    loader.enabled = 0;
+    repeat (64) send(tile_packet(0, 0));
+    wait_fabric_idle(300);
+    if (line_reads[header] != 1 || !fabric.last_beat_time.exists(header))
+      fail("I2 set-up: the line of 64 tiles was not filled exactly once with the loader stopped");
+    loader.enabled = 1;
+    wait_done(20);
+
+    // 260 references, then a set full of other lines
+    header = 40'h3A_1000_0000;
+    set = set_index(header);
+    for (int s = 0; s < 5; s++) begin
+      send(config_packet(0, s, header));
+      send(config_packet(1, s, clear_base_for(header)));
+      send(config_packet(2, s, 40'd256));
+    end
+    send(config_packet(5, 0, 40'h1F));
+    wait_commands();
+    bases[0] = 40'h3B_0000_0000;
+    for (int y = 0; xs.size() < 12; y++)
+      for (int x = 0; x < 1024; x += 4)
+        if (set_index(bases[0] + (40'(y) * 40'd1024 + 40'(x)) * 40'd16) == set && xs.size() < 12) begin
+          xs.push_back(x);
+          ys.push_back(y);
+          set_lines.push_back(bases[0] + (40'(y) * 40'd1024 + 40'(x)) * 40'd16);
+        end
+    loader.enabled = 0;
+    for (int k = 0; k < 52; k++) send(tile_packet(k % 4, 0));
+    send(config_packet(0, 0, bases[0]));
+    send(config_packet(1, 0, clear_base_for(bases[0])));
+    send(config_packet(2, 0, 40'd1024));
+    send(config_packet(4, 0, 40'd1024));
+    send(config_packet(5, 0, 40'h01));
+    foreach (xs[k]) send(tile_packet(xs[k], ys[k]));
+    wait_fabric_idle(300, 0);
+    held = 0;
+    foreach (set_lines[k]) if (line_reads.exists(set_lines[k])) held++;
+    if (held > 3)
+      fail($sformatf("I2: %0d of the 12 lines of set %0d read with the loader stopped, so the way of a line with 260 references was given away",
+                     held, set));
+    if (line_reads[header] != 1 || !fabric.last_beat_time.exists(header))
+      fail("I2 set-up: the line of 52 tiles was not filled exactly once with the loader stopped");
+    loader.request_percent = 10;
+    loader.enabled = 1;
+    wait_done(20);
+    loader.request_percent = 100;
+    $display("case I2 (128 references to one line from 64 tiles, then 260 from 52 tiles with %0d of 12 lines of its set read while the loader was stopped): checked",
+             held);
   endtask
 
   task automatic run_overwrite();
