@@ -592,6 +592,78 @@ module tile_prefetch_tb;
     send_unique_tiles(0, 40);
     send_unique_tiles(300, 20);
     wait_done();
+    scan_shift_in_flight();
+  endtask
+
+  // I3: scan shift with tiles in flight. Both clocks run at 10 ns with common edges, scan_en is high for 200
+  // cycles while scan_in changes every cycle, two capture cycles with scan_en low follow, and then both resets.
+  // From shift until the reset the ports carry no transfers, so the bench drops its traffic and leaves them
+  // unchecked, but no RTL assertion may fire. After the resets the same tiles and new ones must be answered.
+  task automatic scan_shift_in_flight();
+    int outstanding;
+    int open;
+    spread_bases(bases, 22);
+    configure(bases, 1024, 5'h1F);
+    send_unique_tiles(0, 20);
+    wait_commands();
+    wait_cycles(30);
+    outstanding = fabric.bursts.size();
+    open = unanswered();
+    if (outstanding == 0 || open == 0)
+      fail($sformatf("I3 set-up: %0d reads outstanding and %0d tile-surfaces unanswered when shift began", outstanding, open));
+
+    command_hold = 1;
+    loader.hold = 1;
+    cmd_valid = 1'b0;
+    cmd_data = 64'd0;
+    command_queue.delete();
+    loader.clear_plan();
+    plan_bind = 5'd0;
+    ports_unchecked = 1;
+    loader.suspended = 1;
+    fabric.suspended = 1;
+    set_clock_periods(10.0, 10.0);
+
+    // shift, then capture
+    @(posedge gpu_clk);
+    #0.1;
+    scan_en = 1'b1;
+    repeat (200) begin
+      scan_in = 16'($urandom);
+      @(posedge gpu_clk);
+      #0.1;
+    end
+    scan_en = 1'b0;
+    scan_in = 16'd0;
+    repeat (2) @(posedge gpu_clk);
+    #0.1;
+
+    // both resets, first at the shift period and then at the functional ones
+    gpu_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    fabric.suspended = 0;
+    reset_epoch();
+    @(posedge gpu_clk);
+    #0.1;
+    ports_unchecked = 0;
+    loader.suspended = 0;
+    repeat (2) @(posedge gpu_clk);
+    set_clock_periods(period_ns, fabric_period_ns);
+    repeat (16) @(posedge fabric_clk);
+    #0.1;
+    fabric_rst_n = 1'b1;
+    @(posedge gpu_clk);
+    #0.1;
+    gpu_rst_n = 1'b1;
+    command_hold = 0;
+    loader.hold = 0;
+
+    configure(bases, 1024, 5'h1F);
+    send_unique_tiles(0, 20);
+    send_unique_tiles(40, 20);
+    wait_done();
+    $display("case I3 (200 shift cycles at 10 ns with %0d reads outstanding and %0d tile-surfaces unanswered, two capture cycles, both resets, the same tiles again): checked",
+             outstanding, open);
   endtask
 
   task automatic run_fabric_reset();
