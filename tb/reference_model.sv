@@ -57,7 +57,6 @@ package tile_model_pkg;
     logic [11:0] y;
     bit header_done;
     realtime header_time;
-    realtime accepted_time;
     int open_items;
   } tile_t;
 
@@ -197,8 +196,7 @@ package tile_model_pkg;
   bit old_plist_needed [logic [39:0]];
 
   // A cache line is a header line with its fast-clear word, so surfaces that share header memory but not
-  // fast-clear memory need lines of their own. Items, pins and answers are kept per pair, and the fast-clear
-  // words of each header line of the epoch bound how many reads of it may be outstanding at once.
+  // fast-clear memory need lines of their own.
   typedef logic [79:0] line_key_t;
 
   // unanswered items per line, oldest first, and the item that surely holds the line
@@ -310,7 +308,6 @@ package tile_model_pkg;
     tile.plist = plist_address(settings, x, y);
     tile.header_done = 0;
     tile.header_time = 0.0;
-    tile.accepted_time = $realtime;
     tile.open_items = 0;
     flags = memory_beat(tile.plist, generation)[4:0];
     plist_error = read_errs(tile.plist);
