@@ -51,21 +51,52 @@ module tile_prefetch_tb;
     .ld_rsp_valid, .ld_rsp_data, .ld_rsp_status
   );
 
-  // clocks
+  // clocks, parked low while their periods change
   real period_ns;
+  real fabric_period_ns = 1.666;
   real fabric_phase_ns = 0.377;
+  real gpu_half_ns;
+  real fabric_half_ns;
+  bit clocks_parked;
+  bit gpu_clk_parked;
+  bit fabric_clk_parked;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    gpu_half_ns = period_ns / 2.0;
     gpu_clk = 1'b0;
-    forever #(period_ns / 2.0) gpu_clk = ~gpu_clk;
+    forever begin
+      #(gpu_half_ns) gpu_clk = ~gpu_clk;
+      if (!gpu_clk && clocks_parked) begin
+        gpu_clk_parked = 1;
+        wait (!clocks_parked);
+        gpu_clk_parked = 0;
+      end
+    end
   end
 
   initial begin
+    fabric_half_ns = fabric_period_ns / 2.0;
     fabric_clk = 1'b0;
     #(fabric_phase_ns);
-    forever #0.833 fabric_clk = ~fabric_clk;
+    forever begin
+      #(fabric_half_ns) fabric_clk = ~fabric_clk;
+      if (!fabric_clk && clocks_parked) begin
+        fabric_clk_parked = 1;
+        wait (!clocks_parked);
+        fabric_clk_parked = 0;
+      end
+    end
   end
+
+  // both clocks restart together, so equal periods give common edges
+  task automatic set_clock_periods(real gpu_period_ns, real fabric_clk_period_ns);
+    clocks_parked = 1;
+    wait (gpu_clk_parked && fabric_clk_parked);
+    gpu_half_ns = gpu_period_ns / 2.0;
+    fabric_half_ns = fabric_clk_period_ns / 2.0;
+    clocks_parked = 0;
+  endtask
 
   always @(negedge gpu_clk) cycle++;
 
@@ -89,6 +120,9 @@ module tile_prefetch_tb;
   int handshake_spacing;
   longint spaced_cycle = -1;
   int spaced_handshakes;
+
+  // set from scan shift until the first gpu_clk edge of the reset after it
+  bit ports_unchecked;
 
   function automatic logic [63:0] config_packet(int register, int surface, logic [39:0] value);
     return {4'h2, 4'(register), 1'b0, 3'(surface), 12'd0, value};
@@ -163,7 +197,17 @@ module tile_prefetch_tb;
 
   always @(posedge gpu_clk) begin
     if (gpu_rst_n === 1'b0) started = 1;
-    if (started) begin
+
+    // scan_out carries each chain's last flop once the chains are stitched
+    if (started)
+      foreach (scan_out[index])
+        if (scan_out[index] !== 1'b0 && scan_out[index] !== 1'b1) fail($sformatf("scan_out[%0d] unknown", index));
+
+    if (ports_unchecked) begin
+      gpu_reset_sampled = gpu_rst_n === 1'b0;
+      handshake_before = 0;
+      ready_before = 0;
+    end else if (started) begin
       if (gpu_reset_sampled && (cmd_ready !== 1'b0 || ld_req_ready !== 1'b0 || ld_rsp_valid !== 1'b0))
         fail($sformatf("cmd_ready %b ld_req_ready %b ld_rsp_valid %b while gpu_clk is in reset",
                        cmd_ready, ld_req_ready, ld_rsp_valid));
@@ -179,9 +223,6 @@ module tile_prefetch_tb;
       handshake_before = cmd_valid && cmd_ready === 1'b1;
       ready_before = cmd_ready === 1'b1;
       if (handshake_before) handshake_timing(command_queue[0][63:60]);
-      // scan_out carries each chain's last flop once the chains are stitched
-      foreach (scan_out[index])
-        if (scan_out[index] !== 1'b0 && scan_out[index] !== 1'b1) fail($sformatf("scan_out[%0d] unknown", index));
       if (cmd_ready !== 1'b0 && cmd_ready !== 1'b1) fail("cmd_ready unknown");
       if (cmd_valid && cmd_ready === 1'b1) begin
         command_accepted(command_queue.pop_front());
@@ -551,6 +592,78 @@ module tile_prefetch_tb;
     send_unique_tiles(0, 40);
     send_unique_tiles(300, 20);
     wait_done();
+    scan_shift_in_flight();
+  endtask
+
+  // I3: scan shift with tiles in flight. Both clocks run at 10 ns with common edges, scan_en is high for 200
+  // cycles while scan_in changes every cycle, two capture cycles with scan_en low follow, and then both resets.
+  // From shift until the reset the ports carry no transfers, so the bench drops its traffic and leaves them
+  // unchecked, but no RTL assertion may fire. After the resets the same tiles and new ones must be answered.
+  task automatic scan_shift_in_flight();
+    int outstanding;
+    int open;
+    spread_bases(bases, 22);
+    configure(bases, 1024, 5'h1F);
+    send_unique_tiles(0, 20);
+    wait_commands();
+    wait_cycles(30);
+    outstanding = fabric.bursts.size();
+    open = unanswered();
+    if (outstanding == 0 || open == 0)
+      fail($sformatf("I3 set-up: %0d reads outstanding and %0d tile-surfaces unanswered when shift began", outstanding, open));
+
+    command_hold = 1;
+    loader.hold = 1;
+    cmd_valid = 1'b0;
+    cmd_data = 64'd0;
+    command_queue.delete();
+    loader.clear_plan();
+    plan_bind = 5'd0;
+    ports_unchecked = 1;
+    loader.suspended = 1;
+    fabric.suspended = 1;
+    set_clock_periods(10.0, 10.0);
+
+    // shift, then capture
+    @(posedge gpu_clk);
+    #0.1;
+    scan_en = 1'b1;
+    repeat (200) begin
+      scan_in = 16'($urandom);
+      @(posedge gpu_clk);
+      #0.1;
+    end
+    scan_en = 1'b0;
+    scan_in = 16'd0;
+    repeat (2) @(posedge gpu_clk);
+    #0.1;
+
+    // both resets, first at the shift period and then at the functional ones
+    gpu_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    fabric.suspended = 0;
+    reset_epoch();
+    @(posedge gpu_clk);
+    #0.1;
+    ports_unchecked = 0;
+    loader.suspended = 0;
+    repeat (2) @(posedge gpu_clk);
+    set_clock_periods(period_ns, fabric_period_ns);
+    repeat (16) @(posedge fabric_clk);
+    #0.1;
+    fabric_rst_n = 1'b1;
+    @(posedge gpu_clk);
+    #0.1;
+    gpu_rst_n = 1'b1;
+    command_hold = 0;
+    loader.hold = 0;
+
+    configure(bases, 1024, 5'h1F);
+    send_unique_tiles(0, 20);
+    send_unique_tiles(40, 20);
+    wait_done();
+    $display("case I3 (200 shift cycles at 10 ns with %0d reads outstanding and %0d tile-surfaces unanswered, two capture cycles, both resets, the same tiles again): checked",
+             outstanding, open);
   endtask
 
   task automatic run_fabric_reset();
@@ -790,6 +903,83 @@ module tile_prefetch_tb;
     end
     wait_done();
     loader.request_percent = 100;
+    many_references_to_one_line();
+  endtask
+
+  // I2: more references to one line than the ring has slots. First surfaces 0 and 1 on one buffer in 64 tiles of
+  // tile (0, 0) with the loader stopped, 128 references. Then all five surfaces on one buffer in 52 tiles on the
+  // line of tiles (0..3, 0), 260 references, and behind a CONFIG twelve tiles whose lines fall in that line's
+  // set. With the loader stopped three of them take the set's other ways and the fourth waits. A slow loader then
+  // answers, and the shared line's way must not be given to the waiting line before its last reference is gone.
+  task automatic many_references_to_one_line();
+    logic [39:0] plist_base;
+    logic [39:0] header;
+    logic [39:0] set_lines[$];
+    logic [5:0] set;
+    int xs[$];
+    int ys[$];
+    int held;
+    plist_base = PLIST_BASE + 40'h600_0000;
+
+    // 128 references
+    header = 40'h3A_0000_0000;
+    for (int s = 0; s < 2; s++) begin
+      send(config_packet(0, s, header));
+      send(config_packet(1, s, clear_base_for(header)));
+      send(config_packet(2, s, 40'd256));
+    end
+    send(config_packet(3, 0, plist_base));
+    send(config_packet(4, 0, 40'd256));
+    send(config_packet(5, 0, 40'h03));
+    wait_commands();
+    loader.enabled = 0;
+    repeat (64) send(tile_packet(0, 0));
+    wait_fabric_idle(300);
+    if (line_reads[header] != 1 || !fabric.last_beat_time.exists(header))
+      fail("I2 set-up: the line of 64 tiles was not filled exactly once with the loader stopped");
+    loader.enabled = 1;
+    wait_done(20);
+
+    // 260 references, then a set full of other lines
+    header = 40'h3A_1000_0000;
+    set = set_index(header);
+    for (int s = 0; s < 5; s++) begin
+      send(config_packet(0, s, header));
+      send(config_packet(1, s, clear_base_for(header)));
+      send(config_packet(2, s, 40'd256));
+    end
+    send(config_packet(5, 0, 40'h1F));
+    wait_commands();
+    bases[0] = 40'h3B_0000_0000;
+    for (int y = 0; xs.size() < 12; y++)
+      for (int x = 0; x < 1024; x += 4)
+        if (set_index(bases[0] + (40'(y) * 40'd1024 + 40'(x)) * 40'd16) == set && xs.size() < 12) begin
+          xs.push_back(x);
+          ys.push_back(y);
+          set_lines.push_back(bases[0] + (40'(y) * 40'd1024 + 40'(x)) * 40'd16);
+        end
+    loader.enabled = 0;
+    for (int k = 0; k < 52; k++) send(tile_packet(k % 4, 0));
+    send(config_packet(0, 0, bases[0]));
+    send(config_packet(1, 0, clear_base_for(bases[0])));
+    send(config_packet(2, 0, 40'd1024));
+    send(config_packet(4, 0, 40'd1024));
+    send(config_packet(5, 0, 40'h01));
+    foreach (xs[k]) send(tile_packet(xs[k], ys[k]));
+    wait_fabric_idle(300, 0);
+    held = 0;
+    foreach (set_lines[k]) if (line_reads.exists(set_lines[k])) held++;
+    if (held > 3)
+      fail($sformatf("I2: %0d of the 12 lines of set %0d read with the loader stopped, so the way of a line with 260 references was given away",
+                     held, set));
+    if (line_reads[header] != 1 || !fabric.last_beat_time.exists(header))
+      fail("I2 set-up: the line of 52 tiles was not filled exactly once with the loader stopped");
+    loader.request_percent = 10;
+    loader.enabled = 1;
+    wait_done(20);
+    loader.request_percent = 100;
+    $display("case I2 (128 references to one line from 64 tiles, then 260 from 52 tiles with %0d of 12 lines of its set read while the loader was stopped): checked",
+             held);
   endtask
 
   task automatic run_overwrite();
@@ -1097,6 +1287,7 @@ module tile_prefetch_tb;
     wait_done();
     skip_at_throttle();
     command_handshake_timing();
+    shared_header_lines();
   endtask
 
   // the surfaces of tile (x, y) whose lines still find a way of their set, at most limit of them
@@ -1239,6 +1430,93 @@ module tile_prefetch_tb;
     foreach (overridden[k]) flag_override.delete(overridden[k]);
     $display("case skip at the throttle (the walk passes tiles of overwritten surfaces with four lines free, %0d rounds, every ring slot): checked",
              rounds);
+  endtask
+
+  // I1: lines that share header memory but not fast-clear memory. Each tile-surface must be answered with the
+  // fast-clear bits of its own CLR_BASE, whether its lookup hits a filled line, meets a line still filling, or
+  // merges with the allocation just ahead of it in the tracker. Four parts: CLR_BASE changed by a CONFIG between
+  // two tiles of one header line; two surfaces of one tile on one header line; two surfaces whose header regions
+  // overlap one line apart, so that each tile's second surface and the next tile's first meet; and a second
+  // configuration on the header lines of the first while the fabric holds their fills.
+  task automatic shared_header_lines();
+    logic [39:0] plist_base;
+    logic [39:0] header;
+    logic [39:0] held[$];
+    plist_base = PLIST_BASE + 40'h500_0000;
+
+    // CLR_BASE alone changed between two tiles of header line H
+    header = 40'h9E_E02B_7C80;
+    send(config_packet(0, 0, header));
+    send(config_packet(1, 0, 40'hA5_4000_0000));
+    send(config_packet(2, 0, 40'd256));
+    send(config_packet(3, 0, plist_base));
+    send(config_packet(4, 0, 40'd256));
+    send(config_packet(5, 0, 40'h01));
+    send(tile_packet(0, 0));
+    wait_done(20);
+    if (line_reads[header] != 1 || !fabric.last_beat_time.exists(header) || !fabric.last_beat_time.exists(40'hA5_4000_0000))
+      fail("I1 set-up: header line H and its fast-clear word were not filled for tile (0, 0)");
+    send(config_packet(1, 0, 40'hA6_C000_0000));
+    send(tile_packet(1, 0));
+    wait_done(20);
+
+    // surfaces 0 and 1 on one header buffer with their own fast-clear buffers
+    header = 40'h9E_E030_0000;
+    send(config_packet(0, 0, header));
+    send(config_packet(0, 1, header));
+    send(config_packet(1, 0, 40'hA5_4000_1000));
+    send(config_packet(1, 1, 40'hA6_C000_1000));
+    send(config_packet(2, 1, 40'd256));
+    send(config_packet(5, 0, 40'h03));
+    for (int x = 0; x < 4; x++) send(tile_packet(x, 1));
+    wait_commands();
+    if (fabric.last_beat_time.exists(header + 40'h1000))
+      fail("I1 set-up: the shared header line was filled before the fourth tile on it was taken");
+    wait_done(20);
+    for (int x = 0; x < 4; x++) send(tile_packet(x, 1));
+    wait_done(20);
+
+    // surface 3's header region one line above surface 2's
+    header = 40'h9E_E040_0000;
+    send(config_packet(0, 2, header));
+    send(config_packet(0, 3, header + 40'd64));
+    send(config_packet(1, 2, 40'hA5_4000_2000));
+    send(config_packet(1, 3, 40'hA6_C000_2000));
+    send(config_packet(2, 2, 40'd256));
+    send(config_packet(2, 3, 40'd256));
+    send(config_packet(5, 0, 40'h0C));
+    for (int k = 0; k < 4; k++) send(tile_packet(4 * k, 2));
+    wait_commands();
+    if (fabric.last_beat_time.exists(header + 40'h2040))
+      fail("I1 set-up: a header line shared by surfaces 2 and 3 was filled before the four tiles were taken");
+    wait_done(20);
+    for (int k = 3; k >= 0; k--) send(tile_packet(4 * k + 1, 2));
+    wait_done(20);
+
+    // a second configuration whose surface 1 lies on surface 4's header lines of rows 3, held by the fabric
+    header = 40'h9E_E050_0000;
+    send(config_packet(0, 4, header));
+    send(config_packet(1, 4, 40'hA5_4000_3000));
+    send(config_packet(2, 4, 40'd256));
+    send(config_packet(5, 0, 40'h10));
+    for (int k = 0; k < 2; k++) begin
+      held.push_back(header + 40'h3000 + 40'd64 * 40'(k));
+      fabric.release_time[held[$]] = 1.0e9;
+    end
+    for (int x = 0; x < 8; x++) send(tile_packet(x, 3));
+    send(config_packet(0, 1, header + 40'h3000));
+    send(config_packet(1, 1, 40'hA6_C000_3000));
+    send(config_packet(2, 1, 40'd512));
+    send(config_packet(5, 0, 40'h02));
+    for (int x = 0; x < 8; x++) send(tile_packet(x, 0));
+    wait_commands();
+    wait_cycles(60);
+    foreach (held[k])
+      if (fabric.last_beat_time.exists(held[k]))
+        fail("I1 set-up: a held header line was filled before the second configuration's tiles were taken");
+    foreach (held[k]) fabric.release_time.delete(held[k]);
+    wait_done(20);
+    $display("case I1 (tile-surfaces on shared header lines with other fast-clear words: CLR_BASE changed between two tiles, two surfaces of one tile, header regions one line apart, a second configuration on filling lines): checked");
   endtask
 
   // On an idle block a stream of CONFIG, INVALIDATE, reserved and TILE packets is taken every second cycle.
