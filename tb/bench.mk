@@ -50,7 +50,9 @@ bench-fault: $(BENCH_DIR)/obj/tile_prefetch_tb
 # shows what the ports alone catch. Outside CI, since every copy is a separate build.
 BENCH_FAULTS := slot_release:overwrite:without errored_line_guard:errors:without mutant_97:overwrite:without \
   mutant_29:config:without cmd_ready_late:config:without cmd_ready_after_handshake:config:without \
-  cmd_ready_ring_full:config:without config_without_headers:config:without mutant_92:config:without
+  cmd_ready_ring_full:config:without config_without_headers:config:without mutant_92:config:without \
+  shared_line:config:without line_retire:config:without reference_count_width:set_conflict:with \
+  reference_count_width:set_conflict:without shift_assertions:gpu_reset:with
 
 bench-faults: $(BENCH_DIR)/kit_cells.sv
 	@status=0; for entry in $(BENCH_FAULTS); do \
