@@ -9,9 +9,18 @@ create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 50 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
-# Shift mode holds the scan enable high, which selects every scan input and
-# opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan flops
+set scan_flops [get_cells -filter "ref_name =~ SDF*" [all_registers -cells]]
+if {![llength $scan_flops]} {
+  error "shift.sdc: the design has no scan flip-flops, so shift mode has no scan path to time"
+}
+
+# Shift mode holds the SE pins of the scan flops at 1, which selects every scan
+# input, and leaves the scan_en port free. With the port held, the clock gates'
+# test enables would be 1 too, and OpenSTA then passes no rising edge through
+# the gate, so every register behind it would drop out of the shift checks
+# without a warning. The gates' test enables are timed from the port instead.
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 source [file join [file dirname [info script]] common.sdc]
 

@@ -26,8 +26,8 @@ set start [clock seconds]
 repair_design
 
 # scan enable tree
-# Both modes hold scan_en constant, so repair_design leaves the tree of the
-# scan enable alone, while sign-off judges the slew at its pins (run route_3:
+# The functional constraints hold scan_en at 0, so repair_design leaves the
+# tree of the scan enable alone, while sign-off judges the slew at its pins (run route_3:
 # up to 433 ps at clock-gate test enables against 320 ps). The case is lifted
 # for one repair with a slew margin, since extraction adds wire.
 unset_case_analysis [get_ports scan_en]

@@ -117,7 +117,8 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
   est::set_parasitics_src placement
 
   # scan enable tree
-  # Both modes hold scan_en by case analysis, so repair_design skips its tree.
+  # The functional constraints hold scan_en by case analysis, so
+  # repair_design skips its tree.
   # The case is lifted for this one repair, with a slew margin for the wire
   # that the router's incremental pass will add.
   set start [clock seconds]

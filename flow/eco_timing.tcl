@@ -13,8 +13,8 @@ proc load_extracted {odb spef} {
 }
 
 # slew by corner
-# Both modes hold scan_en constant, and the timer still checks the slew on its
-# tree, as sign-off does. The count over every corner is returned.
+# The functional constraints hold scan_en constant, and the timer still checks
+# the slew on its tree, as sign-off does. The count over every corner is returned.
 proc summarize_slew {stage summary reports} {
   set over_all 0
   foreach corner {slow fast} {

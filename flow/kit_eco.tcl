@@ -384,15 +384,16 @@ for {set round 1} {$round <= 3 && !$routed} {incr round} {
 }
 count_step $block kit_${pass}_design_split $start $state $summary
 
-# What is left over a limit goes to repair_design. Both modes hold scan_en by
-# case analysis, so that repair would skip its tree, and the case is lifted
-# for it.
+# What is left over a limit goes to repair_design. Functional mode holds
+# scan_en by case analysis, so that repair would skip its tree, and the case is
+# lifted for it. Shift mode holds only the scan flops' SE pins and leaves the
+# tree free.
 set start [clock seconds]
 set state [cell_state $block]
 if {[report_electrical_figures kit_${pass}_split $summary $reports] && !$routed} {
-  unset_case_analysis [get_ports scan_en]
+  if {$mode eq "func"} { unset_case_analysis [get_ports scan_en] }
   repair_design -slew_margin 20 -cap_margin 20 -max_utilization 70
-  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+  if {$mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
 }
 count_step $block kit_${pass}_design $start $state $summary
 

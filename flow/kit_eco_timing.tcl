@@ -57,8 +57,8 @@ proc report_timing_figures {stage summary reports} {
 }
 
 # slew, capacitance and fanout by corner
-# The timer checks the slew on the scan enable tree although both modes hold
-# scan_en constant, as sign-off does. The count over every corner and check
+# The timer checks the slew on the scan enable tree although the functional
+# constraints hold scan_en constant, as sign-off does. The count over every corner and check
 # is returned.
 proc report_electrical_figures {stage summary reports} {
   set over_all 0

@@ -5,8 +5,8 @@ read_db $build/4_2_shift.odb
 source flow/padding.tcl
 source $platform/setRC.tcl
 
-# Both modes hold scan_en by case analysis, so the case is lifted for the
-# whole session and the tree is timed as a signal.
+# The functional constraints hold scan_en by case analysis, so the case is
+# lifted for the whole session and the tree is timed as a signal.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -241,8 +241,7 @@ proc chain_figures {chains} {
 
 # Hold slack at the fast corner of the scan inputs fed straight from a flop,
 # counted under 5 and under 15 ps by chain, and the scan inputs that have no
-# timed hold path at all. The shift constraints on route_8's tree left 10,543
-# of the 16,208 scan inputs without one.
+# timed hold path at all.
 proc hold_figures {chains mode} {
   set chain_of {}
   dict for {chain elements} $chains {
@@ -527,8 +526,11 @@ set after [merge_figures [chain_figures $restitched] [hold_figures $restitched f
 # reading either file on this design takes minutes (shift.sdc 7 min, func.sdc
 # after it 19 min). What stays from the functional file is its crossing
 # exceptions, and none of them ends on a scan input fed from a flop, because
-# a chain changes clock only through a lockup latch. The old order is wired
-# back for its own figures.
+# a chain changes clock only through a lockup latch. Its case analysis on the
+# scan_en port is lifted first, because shift mode holds the scan flops' SE
+# pins and leaves the port and the clock gates' test enables free. The old
+# order is wired back for its own figures.
+unset_case_analysis [get_ports scan_en]
 read_sdc constraints/shift.sdc
 estimate_parasitics -placement
 set after [merge_figures $after [hold_figures $restitched shift]]
