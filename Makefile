@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/tile_prefetch.toml
 
-include $(wildcard tests/units/units.mk tb/bench.mk model/model.mk flow/flow.mk flow/kit_update.mk scripts/checks.mk scripts/scan.mk scripts/clock.mk flow/kit_eco.mk flow/views.mk scripts/views.mk)
+include $(wildcard tests/units/units.mk tb/bench.mk model/model.mk flow/flow.mk flow/kit_update.mk scripts/checks.mk scripts/scan.mk scripts/clock.mk scripts/clock_edges.mk flow/kit_eco.mk flow/views.mk scripts/views.mk)
 
 .PHONY: test check-rtl check-placed signoff signoff-frozen own-checks-final check-scan-final
 
@@ -21,14 +21,14 @@ test:
 check-rtl:
 	signoff run $(CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/rtl
 
-check-placed: check-layout-placed check-layout-bad check-eco-bad check-scan check-scan-bad
+check-placed: check-layout-placed check-layout-bad check-eco-bad check-scan check-scan-bad check-clock-edges check-clock-edges-bad shift-timing-case
 
 # the whole level from a clean checkout: the flow to GDS, the project's own
 # checks on the final database and netlist, the hand-off views and their
 # acceptance, then every sign-off check
 # Each is a prerequisite of its own, so that under make -k a failing check
 # does not keep the others from running.
-own-checks-final: check-layout check-scan-final scan-shift views-accept-frozen
+own-checks-final: check-layout check-scan-final check-clock-edges-final scan-shift views-accept-frozen
 check-scan-final:
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_ODB)
 

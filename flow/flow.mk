@@ -85,7 +85,7 @@ $(FLOW_BUILD)/restitch.stamp: $(FLOW_BUILD)/tree.stamp flow-stamps
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/restitch.stamp flow-stamps
 	$(call content_stamp,flow/cts_repair.tcl flow/padding.tcl flow/margins.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/restitch.stamp)
 $(FLOW_BUILD)/shift.stamp: $(FLOW_BUILD)/cts.stamp flow-stamps
-	$(call content_stamp,flow/shift_hold.tcl flow/padding.tcl flow/margins.tcl flow/settings.tcl flow/corners.tcl constraints/shift.sdc constraints/common.sdc,$(FLOW_BUILD)/cts.stamp)
+	$(call content_stamp,flow/shift_hold.tcl flow/clock_edges.tcl flow/padding.tcl flow/margins.tcl flow/settings.tcl flow/corners.tcl constraints/shift.sdc constraints/common.sdc,$(FLOW_BUILD)/cts.stamp)
 $(FLOW_BUILD)/enable.stamp: $(FLOW_BUILD)/shift.stamp flow-stamps
 	$(call content_stamp,flow/scan_enable_tree.tcl flow/scan_enable.tcl flow/padding.tcl $(ROUTE_COMMON),$(FLOW_BUILD)/shift.stamp)
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/enable.stamp flow-stamps

@@ -18,7 +18,7 @@ KIT_ECO_TIMING := flow/kit_eco_timing.tcl flow/settings.tcl constraints/common.s
 KIT_ECO_ENV = env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(KIT_ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) KIT_UPDATE=$(KIT_UPDATE)
 KIT_ECO_OPENROAD = $(KIT_ECO_ENV) $(OPENROAD) -no_init -exit
 
-.PHONY: kit-eco kit-eco-repair signoff-eco eco-checked signoff-eco-run own-checks-eco check-layout-eco check-scan-eco scan-shift-eco
+.PHONY: kit-eco kit-eco-repair signoff-eco eco-checked signoff-eco-run own-checks-eco check-layout-eco check-scan-eco check-clock-edges-eco scan-shift-eco
 
 # stamps
 $(KIT_ECO_BUILD)/func.stamp: flow-stamps | $(KIT_ECO_START) $(KIT_ECO_FILES)
@@ -110,12 +110,14 @@ kit-eco: $(KIT_ECO_GDS) $(KIT_ECO_REPORT) check-eco
 # the project's checks on the ECO database and netlist, and its hand-off
 # views
 # The scan chains are the frozen level's, which the ECO keeps.
-own-checks-eco: check-eco check-layout-eco check-scan-eco scan-shift-eco views-accept-eco
+own-checks-eco: check-eco check-layout-eco check-scan-eco check-clock-edges-eco scan-shift-eco views-accept-eco
 check-layout-eco: | $(KIT_ECO_FINAL_ODB)
 	@mkdir -p $(CHECKS_BUILD)
 	set -o pipefail; LAYOUT_DB=$(KIT_ECO_FINAL_ODB) $(CHECK_OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(CHECKS_BUILD)/check_layout_eco.log
 check-scan-eco: | $(KIT_ECO_FINAL_ODB)
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(KIT_ECO_FINAL_ODB)
+check-clock-edges-eco: | $(KIT_ECO_FINAL_ODB)
+	$(MAKE) --no-print-directory check-clock-edges CLOCK_EDGES_DB=$(KIT_ECO_FINAL_ODB) CLOCK_EDGES_BUILD=build/checks/clock_edges_eco
 scan-shift-eco: | $(KIT_ECO_FINAL_ODB)
 	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(KIT_ECO_BUILD)/6_final.v --chains $(SCAN_CHAINS) --work $(KIT_ECO_BUILD)/scan_shift
 
