@@ -300,4 +300,5 @@ Each pair of scan pins lies in its own slot of the west edge, and chain ``i`` ta
 The fabric_clk flip-flops come first in the chain order, and the one chain that passes to gpu_clk flip-flops does so through a lockup latch (``scan_lockup_*``).
 Within its band a chain is first ordered by placement, and after the clock tree it is ordered again, with the same flip-flops, ends and lockup latch, so that more neighbours in the chain share a clock net and its hold slack.
 The final chain order and the inversion of each element are written to ``build/tile_prefetch/scan_chains.txt``, since the kit's scan flip-flop has only an inverting output.
-In shift mode both clocks run at 100 MHz and are timed together, ``scan_en`` is held at 1, and ``scan_out`` carries each chain's last flip-flop in every mode.
+In shift mode both clocks run at 100 MHz and are timed together, and ``scan_out`` carries each chain's last flip-flop in every mode.
+``constraints/shift.sdc`` holds the scan flip-flops' SE pins rather than the ``scan_en`` port (see the specification, Clocks and modes), so ``scan_en`` is an input timed into the clock gates' test enables in shift mode, and the file reads only a netlist with scan flip-flops.

@@ -29,6 +29,9 @@ Clocks and modes
 
 The clocks are asynchronous in functional mode (``func``, ``scan_en`` at 0).
 In scan shift mode (``shift``, ``scan_en`` at 1) both run at 10 ns and are timed together.
+The shift constraints hold the scan flip-flops' scan enables at 1 and leave ``scan_en`` itself free, because a clock gate whose test enable is held at 1 passes no rising clock edge in OpenSTA and would leave the registers behind it untimed.
+The clock gates' test enables are then timed from the ``scan_en`` port.
+Every register and latch must receive its active clock edges in both modes.
 Both resets are active low and synchronous to their own clock.
 
 Data layout

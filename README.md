@@ -43,6 +43,7 @@ Frozen-level figures come from run `route_11` (commit f680553, `make signoff SIG
 | hand-off views accepted | abstract against the final DEF, test top routed across the reserved M7 tracks, Liberty within the port budgets at SS, TT and FF | accepted: 466 of 466 pins, 921 of 921 reserved tracks open, test top 921 nets and 0 router violations, worst budget slack +71.9 ps at SS (gpu_rst_n) | accepted: the same counts, worst budget slack +77.2 ps at SS (gpu_rst_n) |
 
 The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,778 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
+The shift-mode figures above were timed with constraints that held the `scan_en` port at 1. OpenSTA then passes no rising edge through a clock gate, so the flow's shift-mode report and hold repair of those runs left out every register behind a gate. The sign-off tool's documentation states that its own timing includes such registers, which was not checked on these runs. The shift constraints now hold the scan flip-flops' SE pins instead (`constraints/shift.sdc`), and no layout has been built with them yet.
 Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of hold slack at the fast corner at zero skew. After the tree each chain is therefore ordered again so that flops on one clock net follow each other (`flow/scan_restitch.tcl`), which in `route_11` took the links within one net from 3,993 to 7,788 of 16,255 and the tree repair's hold buffers from route_10's 6,893 to 4,721.
 
 ## Layout of the repository
@@ -76,7 +77,7 @@ This is what CI runs on every landing. The four steps run side by side (`TEST_JO
 |---|---|
 | `check-rtl` | `signoff run signoff/tile_prefetch.toml --only lock,design,bench,coverage,mutants` |
 | `flow-ci` | ORFS synthesis, then the project's floorplan, grid, scan flop replacement, global placement, scan chain stitching and detailed placement stages, the placed timing report and picture, and `signoff run --early` on the placed database |
-| `check-placed` | the project's layout check (`scripts/check_layout.tcl`: utilization, outline, pin sides, macro places, orientation and keep-outs, routing and supply layers, empty reserved M7 tracks, SLVT share, banned cells; a placed database is held to the upper utilization bound only) and scan check (`scripts/check_scan.tcl`: 16 chains within one flip-flop, lockup latches, chain ends, clock-gate test enables) on the placed database, the ECO check on a pair of databases (change share, banned cells, macros, pins, outline), and broken copies that each check must reject |
+| `check-placed` | the project's layout check (`scripts/check_layout.tcl`: utilization, outline, pin sides, macro places, orientation and keep-outs, routing and supply layers, empty reserved M7 tracks, SLVT share, banned cells; a placed database is held to the upper utilization bound only), scan check (`scripts/check_scan.tcl`: 16 chains within one flip-flop, lockup latches, chain ends, clock-gate test enables) and clock-edge check (`scripts/check_clock_edges.tcl`: every register and latch clock pin receives the clock edges that its cell uses, in each mode under that mode's constraints) on the placed database, the ECO check on a pair of databases (change share, banned cells, macros, pins, outline), broken copies that each check must reject (for the clock-edge check, shift constraints that hold the `scan_en` port at 1), and the gated chain of `tests/shift_timing` (two scan flip-flops and a lockup latch behind one clock gate, timed with the project's constraints and with the port held, which must fail) |
 | `check-tb` | a four-state Icarus simulation in which no control output may be unknown after reset, and a copy of the RTL that it must reject |
 
 Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every miss of a full run stands in `signoff/pending` with its reason.
@@ -84,7 +85,7 @@ Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every mis
 
     make signoff
 
-This builds both levels from a clean build folder, the frozen design and then the kit update's ECO on its final database, and runs on each the project's checks and every sign-off check. The frozen level (`signoff-frozen`) goes through clock trees, routing, fill and GDS, its checks read the final database and netlist (layout, scan chains, and a scan shift simulation through every chain at 100 MHz), and its sign-off is `signoff run signoff/tile_prefetch.toml`. The ECO level (`signoff-eco`) is `make kit-eco` below, the same checks on its database and netlist, and `signoff run signoff/tile_prefetch_eco.toml`. Once the frozen final database is built, the frozen level's checks and sign-off run beside the ECO level's flow and checks (two make jobs, `eco-checked`), and the ECO level's sign-off run (`signoff-eco-run`) follows, so that the two sign-off runs never write `runs/signoff.csv` at once. The levels run under `make -k`, so a miss of the frozen level does not keep the ECO level from running, and the exit status is that of both (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). `make signoff-eco` makes the ECO level alone.
+This builds both levels from a clean build folder, the frozen design and then the kit update's ECO on its final database, and runs on each the project's checks and every sign-off check. The frozen level (`signoff-frozen`) goes through clock trees, routing, fill and GDS, its checks read the final database and netlist (layout, scan chains, clock edges in both modes, and a scan shift simulation through every chain at 100 MHz), and its sign-off is `signoff run signoff/tile_prefetch.toml`. The ECO level (`signoff-eco`) is `make kit-eco` below, the same checks on its database and netlist, and `signoff run signoff/tile_prefetch_eco.toml`. Once the frozen final database is built, the frozen level's checks and sign-off run beside the ECO level's flow and checks (two make jobs, `eco-checked`), and the ECO level's sign-off run (`signoff-eco-run`) follows, so that the two sign-off runs never write `runs/signoff.csv` at once. The levels run under `make -k`, so a miss of the frozen level does not keep the ECO level from running, and the exit status is that of both (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). `make signoff-eco` makes the ECO level alone.
 The flow's stages after placement are the clock tree, a new order of each scan chain by the clock nets of that tree (`flow/scan_restitch.tcl`), the repair after the tree, the shift-mode hold repair, the scan-enable tree (built again as a whole from the port, see `runs/enable_1.rst`), global route, a setup repair after it, detailed route (a snapshot of the layout after every router pass), a timing ECO on the routed database, then fill, extraction and GDS. `DRT_END_ITER=N` bounds the router's passes and `ECO_TIMING_ONLY=1` makes the ECO time the layout without repair; the first whole run (`route_3`) was `make signoff DRT_END_ITER=1 ECO_TIMING_ONLY=1`, on the layout of the router's first pass; it was stopped in its routing check after 3 hours, with routing, goals, faults, levels and record still without a verdict (see `runs/route_3.rst`). Run `route_4` ran the sign-off groups ir, power, parasitics, slack, clocks, electrical, lvs and drc on the same kind of layout (see `runs/route_4.rst`). Run `route_7` is the first whole run with `--record` on a converged route (see `runs/route_7.rst`), and run `route_8` the first that went from a clean checkout to the sign-off verdict in one invocation (see `runs/route_8.rst`). The ECO stage routes its changes incrementally; if that route stops on DRT-1231 or leaves a violation, it routes the whole design again in an OpenROAD session of its own (`flow/eco_reroute.tcl`); run `route_8` took that path inside a whole `make signoff` (no router violation after the reroute).
 
     make views
