@@ -303,7 +303,7 @@ Where requests meet
      - Outcome
    * - Two tile-surfaces need the same line
      - One line fill; both are answered from it. Back-to-back misses to one line are merged in the miss tracker. Surfaces share a line only when their HDR_BASE and CLR_BASE are both equal; otherwise each reads its own copy of the header line with its own fast-clear word.
-   * - CONFIG that changes a HDR_BASE or CLR_BASE
+   * - CONFIG that writes a HDR_BASE or CLR_BASE
      - Tiles accepted after it hit no line cached before it, and read their lines again.
    * - Allocation, consume and cancel of one line in one cycle
      - All three take effect in that cycle; the reference count changes by their sum.

@@ -63,7 +63,7 @@ A cache line holds the header bytes of four horizontally adjacent tiles of one s
 
 The tag and the set index together give the header line address, because address bits 11:6 equal the set index XOR the fold of the tag bits.
 A line also holds the fast-clear word of the surface that filled it, so a lookup hits only a way of its own line class, and surfaces share lines only when both of their bases are equal.
-A CONFIG packet that changes a HDR_BASE or CLR_BASE retires every cached line: the line keeps its data for the tiles that refer to it, and no later tile hits it.
+A CONFIG packet that writes a HDR_BASE or CLR_BASE retires every cached line: the line keeps its data for the tiles that refer to it, and no later tile hits it.
 Folding every address bit spreads the five surfaces of one tile over several sets when the surface bases are aligned to large boundaries, which a plain ``line[11:6]`` index would put in one set.
 It does not guarantee distinct sets, so forward progress rests on the ordering rule under Allocation order.
 
