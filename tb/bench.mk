@@ -52,7 +52,7 @@ BENCH_FAULTS := slot_release:overwrite:without errored_line_guard:errors:without
   mutant_29:config:without cmd_ready_late:config:without cmd_ready_after_handshake:config:without \
   cmd_ready_ring_full:config:without config_without_headers:config:without mutant_92:config:without \
   shared_line:config:without line_retire:config:without reference_count_width:set_conflict:with \
-  reference_count_width:set_conflict:without shift_assertions:gpu_reset:with
+  reference_count_width:set_conflict:without shift_assertions:gpu_reset:with mutant_1:set_conflict:without
 
 bench-faults: $(BENCH_DIR)/kit_cells.sv
 	@status=0; for entry in $(BENCH_FAULTS); do \

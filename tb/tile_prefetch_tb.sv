@@ -904,6 +904,7 @@ module tile_prefetch_tb;
     wait_done();
     loader.request_percent = 100;
     many_references_to_one_line();
+    line_classes_every_way();
   endtask
 
   // I2: more references to one line than the ring has slots. First surfaces 0 and 1 on one buffer in 64 tiles of
@@ -980,6 +981,67 @@ module tile_prefetch_tb;
     loader.request_percent = 100;
     $display("case I2 (128 references to one line from 64 tiles, then 260 from 52 tiles with %0d of 12 lines of its set read while the loader was stopped): checked",
              held);
+  endtask
+
+  // Line classes 4 and 7 against lookups of classes 0 and 3 on the same header lines, in every way of every set.
+  // After an INVALIDATE, row y of 64 tiles puts one line in each set, so rows 0 to 3 fill ways 0 to 3 in turn.
+  // The same header lines are then looked up in rows 0, 2, 1 and 3, the order in which the pseudo-LRU gives the
+  // ways away, so each lookup reaches the set while its old line is still in its way. Every lookup must miss:
+  // first surface 0 on the header lines of surface 4, whose fast-clear base differs, and then surface 3 after a
+  // CONFIG that writes CLR_BASE[3] has retired its lines.
+  task automatic line_classes_every_way();
+    logic [39:0] header;
+    logic [39:0] clear;
+    int rows [4];
+    int reads;
+    rows = '{0, 2, 1, 3};
+    for (int part = 0; part < 2; part++) begin
+      bit row_sets [4][64];
+      header = part == 0 ? 40'h3C_0000_0000 : 40'h3E_0000_0000;
+      clear = clear_base_for(header);
+      for (int y = 0; y < 4; y++)
+        for (int i = 0; i < 64; i++) row_sets[y][set_index(header + (40'(y) * 40'd1024 + 40'(4 * i)) * 40'd16)] = 1;
+      foreach (row_sets[y, set])
+        if (!row_sets[y][set]) fail($sformatf("line class set-up: row %0d leaves set %0d without a line", y, set));
+
+      send({4'h3, 60'd0});
+      for (int s = 0; s < 5; s++) begin
+        send(config_packet(0, s, 40'h3D_0000_0000 + 40'h0100_0000 * 40'(s)));
+        send(config_packet(1, s, clear_base_for(40'h3D_0000_0000 + 40'h0100_0000 * 40'(s))));
+        send(config_packet(2, s, 40'd1024));
+      end
+      if (part == 0) begin
+        send(config_packet(0, 0, header));
+        send(config_packet(1, 0, clear));
+        send(config_packet(0, 4, header));
+        send(config_packet(1, 4, clear + 40'h0100_0000));
+      end else begin
+        send(config_packet(0, 3, header));
+        send(config_packet(1, 3, clear));
+      end
+      send(config_packet(3, 0, PLIST_BASE + 40'h700_0000 + 40'h0100_0000 * 40'(part)));
+      send(config_packet(4, 0, 40'd1024));
+      send(config_packet(5, 0, part == 0 ? 40'h10 : 40'h08));
+      wait_commands();
+      reads = line_reads_total;
+      for (int y = 0; y < 4; y++)
+        for (int i = 0; i < 64; i++) send(tile_packet(4 * i, y));
+      wait_done(20);
+      if (line_reads_total - reads != 256)
+        fail($sformatf("line class set-up: %0d lines read for 256 new lines", line_reads_total - reads));
+
+      if (part == 0) send(config_packet(5, 0, 40'h01));
+      else send(config_packet(1, 3, clear + 40'h0100_0000));
+      wait_commands();
+      reads = line_reads_total;
+      foreach (rows[k])
+        for (int i = 0; i < 64; i++) send(tile_packet(4 * i, rows[k]));
+      wait_done(20);
+      if (line_reads_total - reads != 256)
+        fail($sformatf("line class: %0d of 256 header lines read again for %s", line_reads_total - reads,
+                       part == 0 ? "surface 0 on the lines of surface 4" : "surface 3 on its retired lines"));
+    end
+    $display("case line classes (surface 0 on lines of surface 4, surface 3 on retired lines, every way of every set): checked");
   endtask
 
   task automatic run_overwrite();
