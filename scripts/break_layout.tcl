@@ -44,6 +44,12 @@ switch $fault {
     $rect init [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + 8 * [$core dy] / 10}]
     $block setCoreArea $rect
   }
+  large_core {
+    # 10% more core height, so the utilization falls below the final bound
+    set rect [odb::Rect]
+    $rect init [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + 11 * [$core dy] / 10}]
+    $block setCoreArea $rect
+  }
   pin_side {
     lassign [pin_box ld_req_valid] x1 y1 x2 y2 layer
     move_pin ld_req_valid $layer [$die xMin] $y1 [expr {[$die xMin] + $x2 - $x1}] $y2
@@ -126,7 +132,16 @@ switch $fault {
   }
   banned {
     [first_of SDFHx1_ASAP7_75t_L] swapMaster [$db findMaster SDFHx1_ASAP7_75t_SL]
-    [first_of INVx2_ASAP7_75t_L] swapMaster [$db findMaster INVxp33_ASAP7_75t_L]
+    # any inverter of x1 or more to the banned xp33 of its threshold voltage
+    set inverter ""
+    foreach inst [$block getInsts] {
+      if {[regexp {^INVx[0-9]+_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+        set inverter $inst
+        break
+      }
+    }
+    if {$inverter eq ""} { error "break_layout.tcl, no inverter of x1 or more" }
+    $inverter swapMaster [$db findMaster INVxp33_ASAP7_75t_$vt]
   }
   eco_resize {
     # every eighth cell to another threshold voltage, 12.5% of the cells

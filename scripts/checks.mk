@@ -48,10 +48,9 @@ $(LAYOUT_BAD)/unbroken.log: $(LAYOUT_SOURCE) $(CHECK_SCRIPTS)
 	@mkdir -p $(@D)
 	LAYOUT_STAGE=placed LAYOUT_DB=$< $(CHECK_OPENROAD) scripts/check_layout.tcl > $@ 2>&1; echo "exit $$?" >> $@
 
-# The unbroken placed database judged as final: its core is sized for the
-# routed cell area, so it must miss the lower utilization bound.
-$(LAYOUT_BAD)/placed_as_final.log: $(LAYOUT_SOURCE) $(CHECK_SCRIPTS)
-	@mkdir -p $(@D)
+# A copy with a taller core judged as final, which must miss the lower
+# utilization bound that a placed database is not held to.
+$(LAYOUT_BAD)/large_core_final.log: $(LAYOUT_BAD)/large_core.odb $(CHECK_SCRIPTS)
 	LAYOUT_DB=$< $(CHECK_OPENROAD) scripts/check_layout.tcl > $@ 2>&1; echo "exit $$?" >> $@
 
 $(LAYOUT_BAD)/settings.log: $(LAYOUT_SOURCE) $(CHECK_SCRIPTS)
@@ -87,7 +86,7 @@ define expect_error
 endef
 
 LAYOUT_FAULTS := settings small_core pin_side orientation macro_region keep_out pin_layer supply_strap \
-	reserved_track slvt banned no_database no_routing_table placed_as_final
+	reserved_track slvt banned no_database no_routing_table large_core_final
 
 check-layout-bad: $(LAYOUT_BAD)/unbroken.log $(foreach fault,$(LAYOUT_FAULTS),$(LAYOUT_BAD)/$(fault).log)
 	@grep -q '^check_layout: ' $< || { echo "the check did not run to its end on $(LAYOUT_SOURCE)"; exit 1; }
@@ -95,7 +94,7 @@ check-layout-bad: $(LAYOUT_BAD)/unbroken.log $(foreach fault,$(LAYOUT_FAULTS),$(
 	$(call expect_miss,settings,routing-layers)
 	$(call expect_miss,small_core,outline)
 	$(call expect_miss,small_core,utilization)
-	$(call expect_miss,placed_as_final,utilization)
+	$(call expect_miss,large_core_final,utilization)
 	$(call expect_miss,pin_side,pin-sides)
 	$(call expect_miss,orientation,macro-orientation)
 	$(call expect_miss,macro_region,macros)
