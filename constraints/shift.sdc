@@ -59,8 +59,10 @@ set_output_delay {*}$fabric_outside -max 4000 [get_ports {axi_arvalid axi_araddr
 set_output_delay {*}$fabric_outside -min 0 [get_ports {axi_arvalid axi_araddr[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arcache[*] axi_arprot[*] axi_rready}]
 
 # scan ports
-foreach clock {gpu_clk fabric_clk} {
-  set outside [at_mean_arrival $clock]
+# The reference pins found above serve the scan ports too, since each search
+# times the whole design again (about 5 min after the tree) and port delays
+# leave the clock arrivals as they are.
+foreach {clock outside} [list gpu_clk $gpu_outside fabric_clk $fabric_outside] {
   foreach port [scan_ports_on $clock] {
     if {[get_property $port direction] eq "input"} {
       set_input_delay {*}$outside -max 4000 $port
