@@ -349,10 +349,10 @@ foreach inst [$block getInsts] {
 puts "scan_clock_gates_repaired $repaired"
 
 # scan enable tree
-# Both modes hold scan_en by case analysis, so buffer_ports and repair_design
-# in placement leave the port unbuffered with every scan flop and clock gate on
-# it. The case is lifted here so that the port gets its buffer and the net its
-# tree, together with the new scan input wires.
+# The functional constraints hold scan_en by case analysis, so buffer_ports
+# and repair_design in placement leave the port unbuffered with every scan
+# flop and clock gate on it. The case is lifted here so that the port gets its
+# buffer and the net its tree, together with the new scan input wires.
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
