@@ -276,5 +276,14 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - n/a
      - n/a
      - 12,309 um2 cells and taps, 8,696 um2 macros, 47.1%
+   * - ``shift_1`` shift constraints on the scan flip-flops' SE pins, route_11's RTL and tree
+     - shift-mode hold repair
+     - -2.4 ps (worst of both clocks and corners) after the tree's repair, estimates
+     - not reported
+     - not reported
+     - shift mode +13.0 ps (slow), +0.4 ps (fast) after 443 buffers; 0 scan inputs without a hold check, against 10,487 with the port held
+     - not routed
+     - not routed
+     - not measured
 
 ``place_3`` is ``.ci/run`` on a clean checkout of commit c3e2388 (register-driven line-state reset, one-hot loader view), in 52 min 51 s with the bench and mutants: 73,443 placed cells and 7,455 taps, 50.9% utilization, SLVT 12.1%, floorplan check and early sign-off passed. It shared the machine with two other placements, so its stage times are not comparable.

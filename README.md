@@ -43,7 +43,7 @@ Frozen-level figures come from run `route_11` (commit f680553, `make signoff SIG
 | hand-off views accepted | abstract against the final DEF, test top routed across the reserved M7 tracks, Liberty within the port budgets at SS, TT and FF | accepted: 466 of 466 pins, 921 of 921 reserved tracks open, test top 921 nets and 0 router violations, worst budget slack +71.9 ps at SS (gpu_rst_n) | accepted: the same counts, worst budget slack +77.2 ps at SS (gpu_rst_n) |
 
 The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,778 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
-The shift-mode figures above were timed with constraints that held the `scan_en` port at 1. OpenSTA then passes no rising edge through a clock gate, so the flow's shift-mode report and hold repair of those runs left out every register behind a gate. The sign-off tool's documentation states that its own timing includes such registers, which was not checked on these runs. The shift constraints now hold the scan flip-flops' SE pins instead (`constraints/shift.sdc`), and no layout has been built with them yet.
+The shift-mode figures above were timed with constraints that held the `scan_en` port at 1. OpenSTA then passes no rising edge through a clock gate, so the flow's shift-mode report and hold repair of those runs left out every register behind a gate. The sign-off tool's documentation states that its own timing includes such registers, which was not checked on these runs. The shift constraints now hold the scan flip-flops' SE pins instead (`constraints/shift.sdc`), and the current RTL has been taken with them through the shift-mode hold repair only (run `shift_1`, see `runs/shift_1.rst`).
 Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of hold slack at the fast corner at zero skew. After the tree each chain is therefore ordered again so that flops on one clock net follow each other (`flow/scan_restitch.tcl`), which in `route_11` took the links within one net from 3,993 to 7,788 of 16,255 and the tree repair's hold buffers from route_10's 6,893 to 4,721.
 
 ## Layout of the repository
