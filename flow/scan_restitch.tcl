@@ -523,7 +523,7 @@ set after [merge_figures [chain_figures $restitched] [hold_figures $restitched f
 
 # shift mode
 # The shift constraints are read once, on top of the functional ones, since
-# reading either file on this design takes minutes (shift.sdc 7 min, func.sdc
+# reading either file on this design takes minutes (shift.sdc 11 min, func.sdc
 # after it 19 min). What stays from the functional file is its crossing
 # exceptions, and none of them ends on a scan input fed from a flop, because
 # a chain changes clock only through a lockup latch. Its case analysis on the
