@@ -285,5 +285,14 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - not routed
      - not routed
      - not measured
+   * - ``route_12`` frozen level of the repaired RTL (0db907a) and shift constraints (61be240), make to GDS
+     - final database, flow's reports; no sign-off run
+     - -5.3 ps (slow, 1 endpoint), +190.9 ps (fast), flow's extraction
+     - +147.0 ps (slow), +211.9 ps (fast), flow's extraction
+     - -5.3 ps
+     - +13.6 ps (slow), -0.9 ps (fast, 1 endpoint)
+     - 0 on every layer (1,050,260 um)
+     - 0 router violations after the ECO's whole reroute; deck not run
+     - 100,484 cells and 7,841 taps, 54.0% (misses 52% within 2 points)
 
 ``place_3`` is ``.ci/run`` on a clean checkout of commit c3e2388 (register-driven line-state reset, one-hot loader view), in 52 min 51 s with the bench and mutants: 73,443 placed cells and 7,455 taps, 50.9% utilization, SLVT 12.1%, floorplan check and early sign-off passed. It shared the machine with two other placements, so its stage times are not comparable.

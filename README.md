@@ -4,13 +4,35 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status.** Both levels are signed off on their final databases, but release 1.0 is not made yet. The frozen level: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f680553 (run `route_11`, see `runs/route_11.rst`) gave SIGNOFF PASS for `tile_prefetch`, with every project check passing and `signoff/pending` empty; its setup slack at SS is +0.7 ps, so that corner has no margin. The kit-update ECO level: `make kit-eco` at commit 02368ec on route_11's final database (run `kit_eco_3`, see `runs/kit_eco_3.rst`) recovered the update's 37.0 ps of gpu_clk setup at SS with 70 threshold-voltage swaps timed on the extracted wires (0.08% of instances, 0 banned cells, no net routed again), and the sign-off command gave SIGNOFF PASS for `tile_prefetch_eco` (setup +10.7 ps at SS, hold +2.9 ps at FF), with its own checks passing. The hand-off views of both levels are committed under `views/`, accepted by `make views-check` and held to the rebuilt ones by `[[rebuilt]]`. `signoff run --release` passes on both configurations with the committed views and records: SIGNOFF PASS for `tile_prefetch` (30 passed, at commit 22c7935 on route_11's databases) and for `tile_prefetch_eco` (31 passed, at commit 64fce08 on kit_eco_3's), see `runs/kit_eco_3.rst`. Open for release 1.0, so no release commit is named yet: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout that takes both levels through at one commit. The ECO level was run in a clone with route_11's build folder copied in, so the frozen level was not built again at 02368ec; its flow files are unchanged since f680553 apart from the stamp macro of `flow/flow.mk` (64ecaf1), which makes only the GDS step run again.
+**Status.** Not signed off. Four faults of the design that runs `route_11` and `kit_eco_3` signed off are repaired: a cached header line answered with the fast-clear bits of another fast-clear word, a line's reference count wrapped at 128 references, the RTL assertions fired in scan shift, and the shift-mode constraints held the `scan_en` port, which left every register behind a clock gate out of the flow's shift-mode timing. The RTL now identifies a line by its header line and its line class and has 9-bit reference counts (commit 0db907a), and `constraints/shift.sdc` holds the scan flip-flops' SE pins (commits 61be240 and 94524f3). The repaired design passes the bench, coverage and mutants (`make test`). Its first layout, run `route_12` (see `runs/route_12.rst`), is the frozen level only, built in one build folder across two commits; it is not the output of one `make signoff` from a clean checkout. In the flow's own reports it misses gpu_clk setup at SS by 5.3 ps and hold at FF by 0.9 ps (one endpoint each) and the utilization bound (54.0%, from 11,482 hold cells and the repairs' 10,200 cells), so no sign-off run and no kit-update ECO were run on it. The table below gives route_12's figures where they exist, and the figures of route_11 and kit_eco_3, which are of the design before the repairs. The hand-off views in `views/` are still those of route_11 and kit_eco_3, so the sign-off's rebuilt check holds the repaired design to views of another layout. Release 1.0 waits for one `make signoff SIGNOFF_ARGS=--record` from a clean checkout that signs off both levels of the repaired design, with views rebuilt and committed.
 
-![final routed layout, run route_11](runs/route_11_final.png)
+![final routed layout, run route_12](runs/route_12_final.png)
 
 ## Targets and results
 
-Frozen-level figures come from run `route_11` (commit f680553, `make signoff SIGNOFF_ARGS=--record` from a clean checkout), ECO-level figures from run `kit_eco_3` (commit 02368ec, on route_11's final database), unless the table names another run: the sign-off command's report for the final layout, and the flow's own reports for the stages before it. Every SRAM has a typical view only. Global-route figures are at estimated parasitics. The ECO level is timed with the kit update's extraction.
+### Repaired design, run route_12
+
+Frozen level only, from the flow's reports of run `route_12` (see `runs/route_12.rst`); the sign-off command was not run on it, and the RTL figures are from `make test` at commit 94524f3. Setup, hold and utilization miss.
+
+| Target | Limit | Frozen level, `route_12` |
+|---|---|---|
+| gpu_clk setup, WNS | 0 ps at SS with OCV, 35 ps uncertainty | -5.3 ps at SS (1 endpoint, `u_fill_unit.g_hold[0].entry[0]` to `u_return_crossing.queue[118]`), +190.9 ps at FF, flow's extraction |
+| fabric_clk setup, WNS | 0 ps at SS with OCV, 50 ps uncertainty | +147.0 ps at SS, +211.9 ps at FF, flow's extraction |
+| hold, functional mode | 0 ps at SS and FF, 8 ps uncertainty | +13.6 ps at SS, -0.9 ps at FF (1 endpoint, a scan link in `u_tile_sequencer`), flow's extraction |
+| setup and hold, shift mode | 0 ps at 100 MHz | after the shift-mode hold repair, estimates: setup +713.0 ps at SS, hold +10.9 ps at SS and +3.0 ps at FF; 0 of 17,679 scan inputs without a hold check |
+| global route overflow | none before detailed routing | 0 on every layer, 1,050,260 um |
+| detailed route | no router violation | 0; the ECO's whole reroute 0 |
+| utilization | 52% within 2 points | 54.0% (100,484 cells, 7,841 taps, 12 macros), a miss |
+| SLVT share | at most 35% of cells | 10.9% |
+| instances | about 50,000 | 83,974 synthesized; 100,484 standard cells and 7,841 taps on the final database |
+| hold cells | reported | tree repair 5,358 (gpu_clk) and 146 (fabric_clk), shift-mode repair 335, ECO 5,643 |
+| fill bandwidth, hit latency, hit burst rate | 6,800 MB/s, 6 cycles, 100% | 6,818.7 MB/s, 5 cycles, 100% |
+| mutants | 85% overall, 70% in control logic | 28 of 30, 19 of 20 |
+| DRC, LVS, IR drop, power, views | see the table below | not run |
+
+### Design before the repairs, runs route_11 and kit_eco_3
+
+These figures are of the RTL and constraints before the repairs. Frozen-level figures come from run `route_11` (commit f680553, `make signoff SIGNOFF_ARGS=--record` from a clean checkout), ECO-level figures from run `kit_eco_3` (commit 02368ec, on route_11's final database), unless the table names another run: the sign-off command's report for the final layout, and the flow's own reports for the stages before it. Every SRAM has a typical view only. Global-route figures are at estimated parasitics. The ECO level is timed with the kit update's extraction.
 
 | Target | Limit | Frozen level, `route_11` | ECO level, `kit_eco_3` |
 |---|---|---|---|
@@ -42,8 +64,8 @@ Frozen-level figures come from run `route_11` (commit f680553, `make signoff SIG
 | kit-update cost | reported | gpu_clk setup at SS -37.0 ps with the update's extraction on route_11's layout (first timing of `kit_eco_3`: +0.7 to -36.3 ps) | recovered by 70 swaps |
 | hand-off views accepted | abstract against the final DEF, test top routed across the reserved M7 tracks, Liberty within the port budgets at SS, TT and FF | accepted: 466 of 466 pins, 921 of 921 reserved tracks open, test top 921 nets and 0 router violations, worst budget slack +71.9 ps at SS (gpu_rst_n) | accepted: the same counts, worst budget slack +77.2 ps at SS (gpu_rst_n) |
 
-The planned 50,000 instances are out of reach at any tracker size: the synthesized design has 73,778 cells at 36 entries, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
-The shift-mode figures above were timed with constraints that held the `scan_en` port at 1. OpenSTA then passes no rising edge through a clock gate, so the flow's shift-mode report and hold repair of those runs left out every register behind a gate. The sign-off tool's documentation states that its own timing includes such registers, which was not checked on these runs. The shift constraints now hold the scan flip-flops' SE pins instead (`constraints/shift.sdc`), and the current RTL has been taken with them through the shift-mode hold repair only (run `shift_1`, see `runs/shift_1.rst`).
+The planned 50,000 instances are out of reach at any tracker size: the synthesized design had 73,778 cells at 36 entries before the repairs and has 83,974 after them, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
+The shift-mode figures above were timed with constraints that held the `scan_en` port at 1. OpenSTA then passes no rising edge through a clock gate, so the flow's shift-mode report and hold repair of those runs left out every register behind a gate. The sign-off tool's documentation states that its own timing includes such registers, which was not checked on these runs. The shift constraints now hold the scan flip-flops' SE pins instead (`constraints/shift.sdc`), run `shift_1` (see `runs/shift_1.rst`) took route_11's RTL with them through the shift-mode hold repair, and run `route_12` is the first layout built with them.
 Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of hold slack at the fast corner at zero skew. After the tree each chain is therefore ordered again so that flops on one clock net follow each other (`flow/scan_restitch.tcl`), which in `route_11` took the links within one net from 3,993 to 7,788 of 16,255 and the tree repair's hold buffers from route_10's 6,893 to 4,721.
 
 ## Layout of the repository
