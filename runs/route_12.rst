@@ -96,7 +96,19 @@ Utilization rose with the cells: 11,482 hold cells (tree 5,504, shift mode 335, 
 Not run on route_12
 -------------------
 
-The sign-off command, the scan checks, the scan shift simulation and the views were not run on route_12, and the kit-update ECO was not run on it.
+The sign-off command ran only part of its groups on route_12, ``signoff run signoff/tile_prefetch.toml -j 8 --only lock,size,structure,crossings,placement,macros,grid,routing,sdc,constrained,exceptions,antenna --out build/signoff/partial`` under a 30-minute time-out, which ended it before macros, routing, sdc, constrained and exceptions had a verdict:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 47 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  grid         7 of 7 items passed, 195 s
+   PASS  placement    4 of 4 items passed, 785 s
+   PASS  crossings    6 of 6 items passed, 806 s
+
+Every other sign-off group, the scan checks, the scan shift simulation and the views were not run on route_12, and the kit-update ECO was not run on it.
 The frozen level already misses setup, hold and utilization in the flow's own reports, and the time left was too short for a sign-off run; route_11's flow and sign-off figures agreed within 0.1 ps of setup at SS, so sign-off's timing is expected to show the same misses, which was not checked.
 The route_11 and kit_eco_3 sign-off results stand for the design before the repairs only.
 The layout picture is ``runs/route_12_final.png``.

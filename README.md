@@ -4,7 +4,7 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status.** Not signed off. Four faults of the design that runs `route_11` and `kit_eco_3` signed off are repaired: a cached header line answered with the fast-clear bits of another fast-clear word, a line's reference count wrapped at 128 references, the RTL assertions fired in scan shift, and the shift-mode constraints held the `scan_en` port, which left every register behind a clock gate out of the flow's shift-mode timing. The RTL now identifies a line by its header line and its line class and has 9-bit reference counts (commit 0db907a), and `constraints/shift.sdc` holds the scan flip-flops' SE pins (commits 61be240 and 94524f3). The repaired design passes the bench, coverage and mutants (`make test`). Its first layout, run `route_12` (see `runs/route_12.rst`), is the frozen level only, built in one build folder across two commits; it is not the output of one `make signoff` from a clean checkout. In the flow's own reports it misses gpu_clk setup at SS by 5.3 ps and hold at FF by 0.9 ps (one endpoint each) and the utilization bound (54.0%, from 11,482 hold cells and the repairs' 10,200 cells), so no sign-off run and no kit-update ECO were run on it. The table below gives route_12's figures where they exist, and the figures of route_11 and kit_eco_3, which are of the design before the repairs. The hand-off views in `views/` are still those of route_11 and kit_eco_3, so the sign-off's rebuilt check holds the repaired design to views of another layout. Release 1.0 waits for one `make signoff SIGNOFF_ARGS=--record` from a clean checkout that signs off both levels of the repaired design, with views rebuilt and committed.
+**Status.** Not signed off. Four faults of the design that runs `route_11` and `kit_eco_3` signed off are repaired: a cached header line answered with the fast-clear bits of another fast-clear word, a line's reference count wrapped at 128 references, the RTL assertions fired in scan shift, and the shift-mode constraints held the `scan_en` port, which left every register behind a clock gate out of the flow's shift-mode timing. The RTL now identifies a line by its header line and its line class and has 9-bit reference counts (commit 0db907a), and `constraints/shift.sdc` holds the scan flip-flops' SE pins (commits 61be240 and 94524f3). The repaired design passes the bench, coverage and mutants (`make test`). Its first layout, run `route_12` (see `runs/route_12.rst`), is the frozen level only, built in one build folder across two commits; it is not the output of one `make signoff` from a clean checkout. In the flow's own reports it misses gpu_clk setup at SS by 5.3 ps and hold at FF by 0.9 ps (one endpoint each) and the utilization bound (54.0%, from 11,482 hold cells and the repairs' 10,200 cells), so only part of the sign-off groups (all passing) and no kit-update ECO were run on it. The table below gives route_12's figures where they exist, and the figures of route_11 and kit_eco_3, which are of the design before the repairs. The hand-off views in `views/` are still those of route_11 and kit_eco_3, so the sign-off's rebuilt check holds the repaired design to views of another layout. Release 1.0 waits for one `make signoff SIGNOFF_ARGS=--record` from a clean checkout that signs off both levels of the repaired design, with views rebuilt and committed.
 
 ![final routed layout, run route_12](runs/route_12_final.png)
 
@@ -12,7 +12,7 @@ It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz
 
 ### Repaired design, run route_12
 
-Frozen level only, from the flow's reports of run `route_12` (see `runs/route_12.rst`); the sign-off command was not run on it, and the RTL figures are from `make test` at commit 94524f3. Setup, hold and utilization miss.
+Frozen level only, from the flow's reports of run `route_12` (see `runs/route_12.rst`); the sign-off command ran only part of its groups on it, and the RTL figures are from `make test` at commit 94524f3. Setup, hold and utilization miss.
 
 | Target | Limit | Frozen level, `route_12` |
 |---|---|---|
@@ -28,7 +28,7 @@ Frozen level only, from the flow's reports of run `route_12` (see `runs/route_12
 | hold cells | reported | tree repair 5,358 (gpu_clk) and 146 (fabric_clk), shift-mode repair 335, ECO 5,643 |
 | fill bandwidth, hit latency, hit burst rate | 6,800 MB/s, 6 cycles, 100% | 6,818.7 MB/s, 5 cycles, 100% |
 | mutants | 85% overall, 70% in control logic | 28 of 30, 19 of 20 |
-| DRC, LVS, IR drop, power, views | see the table below | not run |
+| sign-off groups | SIGNOFF PASS | lock, size, structure, grid, placement and crossings pass (a partial run stopped by its time-out); the rest, DRC, LVS, IR drop, power and the views not run |
 
 ### Design before the repairs, runs route_11 and kit_eco_3
 
