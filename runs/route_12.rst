@@ -3,7 +3,7 @@ Run route_12: the frozen level of the repaired RTL and shift constraints
 
 The RTL repairs of commit 0db907a (line class, 9-bit reference counts, assertions at rest from scan shift to the next reset) and the shift constraints of commit 61be240 (the scan flip-flops' SE pins held at 1 instead of the ``scan_en`` port) change the netlist and the shift-mode timing, so the frozen level was laid out again.
 ``make build/tile_prefetch/6_final.gds`` ran in a new clone with an empty build folder, 4 flow threads and 11 router threads.
-It started at commit e9339aa, whose RTL is that of 0db907a, with the constraints of route_11, and was stopped in the tree repair; the clone was then moved to commit 61be240, and make went on from the new chain order, the first stage that reads ``constraints/shift.sdc``.
+It started at commit e9339aa of a work branch (not on main), whose RTL is that of 0db907a, with the constraints of route_11, and was stopped in the tree repair; the clone was then moved to commit 61be240, and make went on from the new chain order, the first stage that reads ``constraints/shift.sdc``.
 Every stage before it had inputs equal to those of 61be240, so the database is the one that commit builds, but it is not the output of one ``make signoff`` from a clean checkout.
 Commit 94524f3 later changed ``constraints/shift.sdc`` again (the scan ports reuse the mean-arrival search's reference pins, run ``shift_1``) and two comments in stage scripts; route_12 was not built with those.
 
