@@ -81,7 +81,9 @@ module fill_unit
   assign line_beat = kind == KIND_LINE;
   assign clear_beat = kind == KIND_CLEAR;
   assign plist_beat = kind == KIND_PLIST;
-  assign line_space = !hold_valid[beat_index] || hold_drain[beat_index];
+  // pop_ready is low through a flush, so a line beat's space leaves out the
+  // drop term, which would put the tracker's reissue compare on the pop path
+  assign line_space = !hold_valid[beat_index] || !bank_read[beat_index];
   assign clear_space = !clear_hold_valid || clear_drain;
   assign pop_ready = !gpu_fabric_flush && (line_beat ? line_space : clear_beat ? clear_space : 1'b1);
   assign take = pop_valid && pop_ready;
