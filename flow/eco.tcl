@@ -4,7 +4,12 @@ source flow/timing_summary.tcl
 source flow/port_skew.tcl
 source flow/eco_timing.tcl
 source flow/scan_enable.tcl
-read_db $build/5_route.odb
+# The stage runs in two rounds (flow/flow.mk): round 1 on the routed
+# database, round 2 on round 1's routed result, for what that route gave back.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_input [expr {$eco_round == 1 ? "$build/5_route.odb" : "$build/5_3_eco.odb"}]
+set tag [expr {$eco_round == 1 ? "eco" : "eco_2"}]
+read_db $eco_input
 source flow/padding.tcl
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
@@ -15,28 +20,28 @@ if {[info exists ::env(DRT_THREADS)]} {
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
-set summary [open $reports/eco_timing.txt w]
+set summary [open $reports/${tag}_timing.txt w]
 file delete $build/5_3_eco_unrouted.odb
 
-load_extracted $build/5_route.odb $build/5_3_eco_in.spef
+load_extracted $eco_input $build/5_3_${tag}_in.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_eco_in.spef
+  read_spef -corner $corner $build/5_3_${tag}_in.spef
 }
-summarize_timing eco_in $summary $reports
-set slew_over [summarize_slew eco_in $summary $reports]
-summarize_scan_enable eco_in $summary $reports
+summarize_timing ${tag}_in $summary $reports
+set slew_over [summarize_slew ${tag}_in $summary $reports]
+summarize_scan_enable ${tag}_in $summary $reports
 set port_pins [port_register_pins]
 set port_measured [measure_arrivals $port_pins]
-set port_over [summarize_port_skew eco_in $summary $port_measured]
+set port_over [summarize_port_skew ${tag}_in $summary $port_measured]
 flush $summary
 
 # The repair below runs when any of these misses; its margins are set at the
 # repairs.
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
-puts "eco_in setup_wns [format %.1f $setup_wns] ps hold_wns [format %.1f $hold_wns] ps slew_over $slew_over port_skew_over $port_over"
+puts "${tag}_in setup_wns [format %.1f $setup_wns] ps hold_wns [format %.1f $hold_wns] ps slew_over $slew_over port_skew_over $port_over"
 
 proc cell_state {block} {
   set state {}
@@ -98,7 +103,7 @@ proc count_step {block step start state summary} {
 # without repair, for a layout whose route has not ended (its own detailed
 # route would need a second router's memory beside the first).
 set timing_only [expr {[info exists ::env(ECO_TIMING_ONLY)] && $::env(ECO_TIMING_ONLY)}]
-puts $summary "eco_timing_only $timing_only"
+puts $summary "${tag}_timing_only $timing_only"
 set changed 0
 if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port_over > 0)} {
   set before [cell_state $block]
@@ -176,14 +181,14 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
     if {!$split} break
   }
   set_case_analysis 0 [get_ports scan_en]
-  count_step $block eco_slew $start $state $summary
-  summarize_slew eco_slew $summary $reports
+  count_step $block ${tag}_slew $start $state $summary
+  summarize_slew ${tag}_slew $summary $reports
 
   # port registers near the mean
   set start [clock seconds]
   set state [cell_state $block]
   source flow/port_balance.tcl
-  count_step $block eco_port_clkbuf $start $state $summary
+  count_step $block ${tag}_port_clkbuf $start $state $summary
 
   # setup and hold
   set start [clock seconds]
@@ -198,25 +203,38 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
   # (worst path into a sequencer slot's clock-gate enable). On run route_7
   # the repair with a 20 ps margin, routed again as a whole in a session of
   # its own, read -7.5 ps at SS: a whole reroute gave back up to 27.5 ps, so
-  # the margin is 35 ps.
-  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 35}]
+  # the margin of round 1 is 35 ps. Round 2 mends what the route of round 1
+  # gave back, on few nets, with 10 ps.
+  if {$eco_round == 1} {
+    set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 35}]
+  } else {
+    set setup_margin 10
+  }
   if {[worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
   }
-  count_step $block eco_setup $start $state $summary
+  count_step $block ${tag}_setup $start $state $summary
   set start [clock seconds]
   set state [cell_state $block]
   # Hold margin: on run route_7 the repair with a 5 ps margin, routed again as
   # a whole, read -5.8 ps at the flow's fast corner and -6.7 ps at sign-off's
-  # (the typical corner, which the flow does not time, -2.9 ps): up to 11.7 ps
-  # given back, so the margin is 15 ps. The repair keeps the setup margin of
-  # the setup repair: on run route_8 it had none and put a 37.5 ps buffer on
-  # the worst setup path (-29.4 ps at sign-off).
-  set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
+  # (the typical corner, which the flow does not time, -2.9 ps). On run
+  # route_12 the repair with a 15 ps margin, routed again as a whole, left
+  # every endpoint that it had mended at least 7.9 ps above zero at the fast
+  # corner, while the reroute moved the endpoints that it had not touched by
+  # up to 16.6 ps, mostly through the clock nets of the sequencer's location
+  # gates, and left one at -0.9 ps. No margin of round 1 therefore survives a
+  # whole reroute, and a larger one costs cells (5,643 at 15 ps on route_12,
+  # 2,670 at 10 ps on the same database). Round 1 repairs with 10 ps, and
+  # round 2 mends what its route gave back with 5 ps.
+  # The repair keeps the setup margin of the setup repair: on run route_8 it
+  # had none and put a 37.5 ps buffer on the worst setup path (-29.4 ps at
+  # sign-off).
+  set hold_margin [expr {$eco_round == 1 ? ([info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10) : 5}]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 70
   rename design_is_routed ""
   rename design_is_routed_checked design_is_routed
-  count_step $block eco_hold $start $state $summary
+  count_step $block ${tag}_hold $start $state $summary
 
   # Only new and resized cells move: the rest are locked around legalization
   # and get their status back after it.
@@ -274,12 +292,12 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco changed instances $changed, nets rerouted [dict size $touched]"
-  puts $summary "eco_rerouted_nets [dict size $touched]"
+  puts "$tag changed instances $changed, nets rerouted [dict size $touched]"
+  puts $summary "${tag}_rerouted_nets [dict size $touched]"
 
   # The global router takes only the nets without wires.
   source flow/route_layers.tcl
-  global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $reports/${tag}_congestion.rpt
   global_connect
 
   # A pin whose access is closed by the routed wires around it stops the
@@ -297,11 +315,11 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
   set reopened 0
   set attempt 1
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drt_violations.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $reports/${tag}_drt_violations.rpt -verbose 1} message]
   set route_log [utl::teeStringEnd]
   set violations 0
   if {!$failed} {
-    set file [open $reports/eco_drt_violations.rpt]
+    set file [open $reports/${tag}_drt_violations.rpt]
     set violations [regexp -all -line {^violation type:} [read $file]]
     close $file
   }
@@ -311,9 +329,9 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
       if {![llength $pins]} {
         error "eco detailed_route: $message"
       }
-      puts "eco detailed_route: [expr {[llength $pins] / 2}] pins without access after [expr {[clock seconds] - $start}] s; the design is routed again"
+      puts "$tag detailed_route: [expr {[llength $pins] / 2}] pins without access after [expr {[clock seconds] - $start}] s; the design is routed again"
     } else {
-      puts "eco detailed_route: $violations violations after [expr {[clock seconds] - $start}] s; the design is routed again"
+      puts "$tag detailed_route: $violations violations after [expr {[clock seconds] - $start}] s; the design is routed again"
     }
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND}} continue
@@ -332,15 +350,15 @@ if {!$timing_only && ($setup_wns < 0 || $hold_wns < 0 || $slew_over > 0 || $port
     check_placement -verbose
     write_db $build/5_3_eco.odb
   }
-  puts $summary "eco_route_attempts $attempt"
-  puts $summary "eco_reopened_nets $reopened"
-  puts "eco detailed_route [expr {[clock seconds] - $start}] s"
-} else {
+  puts $summary "${tag}_route_attempts $attempt"
+  puts $summary "${tag}_reopened_nets $reopened"
+  puts "$tag detailed_route [expr {[clock seconds] - $start}] s"
+} elseif {$eco_round == 1} {
   # The final stage always reads 5_3_eco.odb, so it is written in either case.
   file copy -force $build/5_route.odb $build/5_3_eco.odb
   # The copy keeps the routed database's date, older than the stage's stamp,
   # and make would run the stage again.
   file mtime $build/5_3_eco.odb [clock seconds]
 }
-puts $summary "eco_changed_instances $changed"
+puts $summary "${tag}_changed_instances $changed"
 close $summary

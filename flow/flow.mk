@@ -214,15 +214,22 @@ $(FLOW_BUILD)/5_route.png: $(ROUTE_ODB)
 	$(call ROUTE_PICTURE,5_route)
 	test -s $@
 
-# timing ECO on the routed database (a copy when timing is met)
+# timing ECO on the routed database (a copy when timing is met), in two
+# rounds: the second mends what the route of the first gave back
+# A round whose own route stops is routed again as a whole in a session of
+# its own.
 ECO_TIMING_ONLY ?= 0
-$(ECO_ODB): $(FLOW_BUILD)/eco.stamp | $(ROUTE_ODB)
-	$(STAGE_TIME) -o $(FLOW_BUILD)/eco.time $(STAGE_ENV) DRT_THREADS=$(DRT_THREADS) ECO_TIMING_ONLY=$(ECO_TIMING_ONLY) $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1
+define eco_round
+	$(STAGE_TIME) -o $(FLOW_BUILD)/$(1).time $(STAGE_ENV) DRT_THREADS=$(DRT_THREADS) ECO_TIMING_ONLY=$(ECO_TIMING_ONLY) ECO_ROUND=$(2) $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_BUILD)/$(1).log 2>&1
 	if [ -f $(FLOW_BUILD)/5_3_eco_unrouted.odb ]; then \
-	  $(STAGE_TIME) -o $(FLOW_BUILD)/eco_reroute.time $(STAGE_ENV) DRT_THREADS=$(DRT_THREADS) ECO_REROUTE_IN=$(FLOW_BUILD)/5_3_eco_unrouted.odb ECO_REROUTE_OUT=$@ \
-	    $(OPENROAD) -no_init -exit flow/eco_reroute.tcl > $(FLOW_BUILD)/eco_reroute.log 2>&1 && rm $(FLOW_BUILD)/5_3_eco_unrouted.odb; \
+	  $(STAGE_TIME) -o $(FLOW_BUILD)/$(1)_reroute.time $(STAGE_ENV) DRT_THREADS=$(DRT_THREADS) ECO_REROUTE_IN=$(FLOW_BUILD)/5_3_eco_unrouted.odb ECO_REROUTE_OUT=$(ECO_ODB) \
+	    $(OPENROAD) -no_init -exit flow/eco_reroute.tcl > $(FLOW_BUILD)/$(1)_reroute.log 2>&1 && rm $(FLOW_BUILD)/5_3_eco_unrouted.odb; \
 	fi
-	test -s $@
+	test -s $(ECO_ODB)
+endef
+$(ECO_ODB): $(FLOW_BUILD)/eco.stamp | $(ROUTE_ODB)
+	$(call eco_round,eco,1)
+	$(call eco_round,eco_2,2)
 	$(STAGE_OPENROAD) flow/eco_report.tcl > $(FLOW_BUILD)/eco_report.log 2>&1
 	grep -E '^eco_changed_instances|^eco_(gpu|fabric)_clk_(slow|fast)_(setup|hold)_wns' $(FLOW_BUILD)/reports/eco_timing.txt
 
