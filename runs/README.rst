@@ -294,5 +294,14 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - 0 on every layer (1,050,260 um)
      - 0 router violations after the ECO's whole reroute; deck not run
      - 100,484 cells and 7,841 taps, 54.0% (misses 52% within 2 points)
+   * - ``eco_2`` ECO rounds on ``route_12``'s databases, outside make
+     - round 1 at a 10 ps hold margin up to its route (stopped on DRT-1231); round 2 on route_12's final ECO database
+     - -2.7 ps (slow, 2 endpoints, the drop-term path) after round 2, flow's extraction
+     - +147.0 ps (slow), unchanged
+     - -2.7 ps
+     - +13.6 ps (slow), +5.9 ps (fast) after round 2
+     - not run
+     - round 2: 0 router violations on 25 rerouted nets
+     - round 1: 2,670 hold cells at 10 ps (5,643 at 15 ps); round 2: 12 cells added, 1 resized
 
 ``place_3`` is ``.ci/run`` on a clean checkout of commit c3e2388 (register-driven line-state reset, one-hot loader view), in 52 min 51 s with the bench and mutants: 73,443 placed cells and 7,455 taps, 50.9% utilization, SLVT 12.1%, floorplan check and early sign-off passed. It shared the machine with two other placements, so its stage times are not comparable.

@@ -109,7 +109,7 @@ Each sign-off verdict is SIGNOFF PARTIAL, since only these groups run; every mis
     make signoff
 
 This builds both levels from a clean build folder, the frozen design and then the kit update's ECO on its final database, and runs on each the project's checks and every sign-off check. The frozen level (`signoff-frozen`) goes through clock trees, routing, fill and GDS, its checks read the final database and netlist (layout, scan chains, clock edges in both modes, and a scan shift simulation through every chain at 100 MHz), and its sign-off is `signoff run signoff/tile_prefetch.toml`. The ECO level (`signoff-eco`) is `make kit-eco` below, the same checks on its database and netlist, and `signoff run signoff/tile_prefetch_eco.toml`. Once the frozen final database is built, the frozen level's checks and sign-off run beside the ECO level's flow and checks (two make jobs, `eco-checked`), and the ECO level's sign-off run (`signoff-eco-run`) follows, so that the two sign-off runs never write `runs/signoff.csv` at once. The levels run under `make -k`, so a miss of the frozen level does not keep the ECO level from running, and the exit status is that of both (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). `make signoff-eco` makes the ECO level alone.
-The flow's stages after placement are the clock tree, a new order of each scan chain by the clock nets of that tree (`flow/scan_restitch.tcl`), the repair after the tree, the shift-mode hold repair, the scan-enable tree (built again as a whole from the port, see `runs/enable_1.rst`), global route, a setup repair after it, detailed route (a snapshot of the layout after every router pass), a timing ECO on the routed database, then fill, extraction and GDS. `DRT_END_ITER=N` bounds the router's passes and `ECO_TIMING_ONLY=1` makes the ECO time the layout without repair; the first whole run (`route_3`) was `make signoff DRT_END_ITER=1 ECO_TIMING_ONLY=1`, on the layout of the router's first pass; it was stopped in its routing check after 3 hours, with routing, goals, faults, levels and record still without a verdict (see `runs/route_3.rst`). Run `route_4` ran the sign-off groups ir, power, parasitics, slack, clocks, electrical, lvs and drc on the same kind of layout (see `runs/route_4.rst`). Run `route_7` is the first whole run with `--record` on a converged route (see `runs/route_7.rst`), and run `route_8` the first that went from a clean checkout to the sign-off verdict in one invocation (see `runs/route_8.rst`). The ECO stage routes its changes incrementally; if that route stops on DRT-1231 or leaves a violation, it routes the whole design again in an OpenROAD session of its own (`flow/eco_reroute.tcl`); run `route_8` took that path inside a whole `make signoff` (no router violation after the reroute).
+The flow's stages after placement are the clock tree, a new order of each scan chain by the clock nets of that tree (`flow/scan_restitch.tcl`), the repair after the tree, the shift-mode hold repair, the scan-enable tree (built again as a whole from the port, see `runs/enable_1.rst`), global route, a setup repair after it, detailed route (a snapshot of the layout after every router pass), a timing ECO on the routed database, then fill, extraction and GDS. `DRT_END_ITER=N` bounds the router's passes and `ECO_TIMING_ONLY=1` makes the ECO time the layout without repair; the first whole run (`route_3`) was `make signoff DRT_END_ITER=1 ECO_TIMING_ONLY=1`, on the layout of the router's first pass; it was stopped in its routing check after 3 hours, with routing, goals, faults, levels and record still without a verdict (see `runs/route_3.rst`). Run `route_4` ran the sign-off groups ir, power, parasitics, slack, clocks, electrical, lvs and drc on the same kind of layout (see `runs/route_4.rst`). Run `route_7` is the first whole run with `--record` on a converged route (see `runs/route_7.rst`), and run `route_8` the first that went from a clean checkout to the sign-off verdict in one invocation (see `runs/route_8.rst`). The ECO stage routes its changes incrementally; if that route stops on DRT-1231 or leaves a violation, it routes the whole design again in an OpenROAD session of its own (`flow/eco_reroute.tcl`); run `route_8` took that path inside a whole `make signoff` (no router violation after the reroute). The stage runs in two rounds: round 1 repairs the routed database with 35 ps of setup and 10 ps of hold margin, and round 2 mends what the route of round 1 gave back, with 10 and 5 ps, since a whole reroute moves hold slack by up to 16.6 ps (see `runs/eco_2.rst`).
 
     make views
     make views-check
