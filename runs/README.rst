@@ -303,5 +303,14 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - not run
      - round 2: 0 router violations on 25 rerouted nets
      - round 1: 2,670 hold cells at 10 ps (5,643 at 15 ps); round 2: 12 cells added, 1 resized
+   * - ``route_13`` frozen level of a2af509 (fill unit without the drop term in ``pop_ready``), ECO in two rounds (669d13e), ``make signoff`` stopped at the ECO and started again
+     - final database, GDS, views accepted; the project's checks pass; sign-off run not finished
+     - +13.3 ps (slow), +178.4 ps (fast), flow's extraction
+     - +114.1 ps (slow), +194.9 ps (fast), flow's extraction
+     - 0
+     - +10.0 ps (slow), +1.1 ps (fast)
+     - 0 on every layer (1,045,812 um)
+     - 0 router violations after the ECO's whole reroute; sign-off DRC clean
+     - 97,631 cells and 7,841 taps, 53.6%
 
 ``place_3`` is ``.ci/run`` on a clean checkout of commit c3e2388 (register-driven line-state reset, one-hot loader view), in 52 min 51 s with the bench and mutants: 73,443 placed cells and 7,455 taps, 50.9% utilization, SLVT 12.1%, floorplan check and early sign-off passed. It shared the machine with two other placements, so its stage times are not comparable.

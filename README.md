@@ -4,31 +4,34 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status.** Not signed off. Four faults of the design that runs `route_11` and `kit_eco_3` signed off are repaired: a cached header line answered with the fast-clear bits of another fast-clear word, a line's reference count wrapped at 128 references, the RTL assertions fired in scan shift, and the shift-mode constraints held the `scan_en` port, which left every register behind a clock gate out of the flow's shift-mode timing. The RTL now identifies a line by its header line and its line class and has 9-bit reference counts (commit 0db907a), and `constraints/shift.sdc` holds the scan flip-flops' SE pins (commits 61be240 and 94524f3). The repaired design passes the bench, coverage and mutants (`make test`). Its first layout, run `route_12` (see `runs/route_12.rst`), is the frozen level only, built in one build folder across two commits; it is not the output of one `make signoff` from a clean checkout. In the flow's own reports it misses gpu_clk setup at SS by 5.3 ps and hold at FF by 0.9 ps (one endpoint each) and the utilization bound (54.0%, from 11,482 hold cells and the repairs' 10,200 cells), so only part of the sign-off groups (all passing) and no kit-update ECO were run on it. The table below gives route_12's figures where they exist, and the figures of route_11 and kit_eco_3, which are of the design before the repairs. The hand-off views in `views/` are still those of route_11 and kit_eco_3, so the sign-off's rebuilt check holds the repaired design to views of another layout. Release 1.0 waits for one `make signoff SIGNOFF_ARGS=--record` from a clean checkout that signs off both levels of the repaired design, with views rebuilt and committed.
+**Status.** Not signed off. Four faults of the design that runs `route_11` and `kit_eco_3` signed off are repaired: a cached header line answered with the fast-clear bits of another fast-clear word, a line's reference count wrapped at 128 references, the RTL assertions fired in scan shift, and the shift-mode constraints held the `scan_en` port, which left every register behind a clock gate out of the flow's shift-mode timing. The RTL now identifies a line by its header line and its line class and has 9-bit reference counts (commit 0db907a), and `constraints/shift.sdc` holds the scan flip-flops' SE pins (commits 61be240 and 94524f3). The repaired design passes the bench, coverage and mutants (`make test`). Its frozen level is run `route_13` (see `runs/route_13.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build folder at commit a2af509, stopped when it reached the ECO stage and started again at commit 669d13e, which changed only that stage, so the content stamps kept every stage before it. In the flow's reports route_13 meets setup and hold at SS and FF in functional and shift mode, and the project's layout, scan, clock-edge and scan-shift checks pass on its final database (utilization 53.6%). The sign-off command ran on route_13's frozen level without `--record` and had not reached its verdict when the session ended: lock, size, design, structure, placement, equivalence, crossings, bench, LVS, coverage, gate-level simulation, DRC, RTL, mutants, grid and power passed, `rebuilt` failed because the run started while the views were being built, and the timing groups, routing, IR drop, goals and the other level checks were still running. Its own timing reports give gpu_clk setup +13.3 ps at SS, +129.8 ps at TT and +179.0 ps at FF, and hold +10.0, +4.8 and +1.1 ps, the same worst figures in shift mode. The frozen level's views of route_13 are accepted and committed; the kit-update ECO on route_13 had not finished its functional-mode repair, so the ECO level's views are still those of kit_eco_3. The table below gives route_13's figures, and the figures of route_11 and kit_eco_3, which are of the design before the repairs. Release 1.0 waits for one `make signoff SIGNOFF_ARGS=--record` from a clean checkout that signs off both levels of the repaired design, with views rebuilt and committed.
 
-![final routed layout, run route_12](runs/route_12_final.png)
+![final routed layout, run route_13](runs/route_13_final.png)
 
 ## Targets and results
 
-### Repaired design, run route_12
+### Repaired design, run route_13
 
-Frozen level only, from the flow's reports of run `route_12` (see `runs/route_12.rst`); the sign-off command ran only part of its groups on it, and the RTL figures are from `make test` at commit 94524f3. Setup, hold and utilization miss.
+Frozen level only, from the flow's reports and the project's checks of run `route_13` (see `runs/route_13.rst`); the RTL figures are from `make check-rtl` at commit a2af509. Timing is the flow's own extraction, with a typical view of every SRAM.
 
-| Target | Limit | Frozen level, `route_12` |
+| Target | Limit | Frozen level, `route_13` |
 |---|---|---|
-| gpu_clk setup, WNS | 0 ps at SS with OCV, 35 ps uncertainty | -5.3 ps at SS (1 endpoint, `u_fill_unit.g_hold[0].entry[0]` to `u_return_crossing.queue[118]`), +190.9 ps at FF, flow's extraction |
-| fabric_clk setup, WNS | 0 ps at SS with OCV, 50 ps uncertainty | +147.0 ps at SS, +211.9 ps at FF, flow's extraction |
-| hold, functional mode | 0 ps at SS and FF, 8 ps uncertainty | +13.6 ps at SS, -0.9 ps at FF (1 endpoint, a scan link in `u_tile_sequencer`), flow's extraction |
-| setup and hold, shift mode | 0 ps at 100 MHz | after the shift-mode hold repair, estimates: setup +713.0 ps at SS, hold +10.9 ps at SS and +3.0 ps at FF; 0 of 17,679 scan inputs without a hold check |
-| global route overflow | none before detailed routing | 0 on every layer, 1,050,260 um |
-| detailed route | no router violation | 0; the ECO's whole reroute 0 |
-| utilization | 52% within 2 points | 54.0% (100,484 cells, 7,841 taps, 12 macros), a miss |
-| SLVT share | at most 35% of cells | 10.9% |
-| instances | about 50,000 | 83,974 synthesized; 100,484 standard cells and 7,841 taps on the final database |
-| hold cells | reported | tree repair 5,358 (gpu_clk) and 146 (fabric_clk), shift-mode repair 335, ECO 5,643 |
+| gpu_clk setup, WNS | 0 ps at SS with OCV, 35 ps uncertainty | +13.3 ps at SS, +178.4 ps at FF |
+| fabric_clk setup, WNS | 0 ps at SS with OCV, 50 ps uncertainty | +114.1 ps at SS, +194.9 ps at FF |
+| hold, functional mode | 0 ps at SS and FF, 8 ps uncertainty | +10.0 ps at SS, +1.1 ps at FF (a scan link in `u_tile_sequencer`) |
+| setup and hold, shift mode | 0 ps at 100 MHz | after the shift-mode hold repair, estimates: setup +794.2 ps at SS, hold +13.2 ps at SS and +3.3 ps at FF; 0 of 17,679 scan inputs without a hold check |
+| signal slew | 320 ps | no pin over at SS or FF |
+| port-register skew | 5% of the period from the mean | gpu_clk 36.5 ps at SS (limit 58.8 ps), fabric_clk 34.9 ps (limit 83.3 ps) |
+| global route overflow | none before detailed routing | 0 on every layer, 1,045,812 um |
+| detailed route | no router violation | 0 after 8 passes; the ECO's whole reroute 0 |
+| utilization | 52% within 2 points | 53.6% (97,631 cells, 7,841 taps, 12 macros) |
+| SLVT share | at most 35% of cells | 11.0% |
+| instances | about 50,000 | 83,769 synthesized; 97,631 standard cells and 7,841 taps on the final database |
+| hold cells | reported | tree repair 5,221 (gpu_clk) and 205 (fabric_clk), shift-mode repair 409, ECO 2,651 |
 | fill bandwidth, hit latency, hit burst rate | 6,800 MB/s, 6 cycles, 100% | 6,818.7 MB/s, 5 cycles, 100% |
+| coverage | 90% of lines and of branches | passes, with the one exclusion |
 | mutants | 85% overall, 70% in control logic | 28 of 30, 19 of 20 |
-| sign-off groups | SIGNOFF PASS | lock, size, structure, grid, placement and crossings pass (a partial run stopped by its time-out); the rest, DRC, LVS, IR drop, power and the views not run |
+| sign-off groups | SIGNOFF PASS | not reached: 16 groups passed, `rebuilt` failed (run started before the views were built), timing, routing, IR drop and the level checks unfinished; timing reports: setup +13.3 / +129.8 / +179.0 ps and hold +10.0 / +4.8 / +1.1 ps at SS / TT / FF |
 
 ### Design before the repairs, runs route_11 and kit_eco_3
 
