@@ -103,7 +103,7 @@ They are committed under ``views/tile_prefetch/``; the ECO level's views under `
 
 The make's own sign-off run of the frozen level would have started after these checks, about an hour before the end of the session, and was stopped; the sign-off command ran instead as ``signoff run signoff/tile_prefetch.toml -j 6 --out build/signoff/route_13`` from 12:31, beside the views and the kit-update ECO, without ``--record``.
 Its ``rebuilt`` check failed because it started while the views were being built.
-By the end of the session it had passed lock, size, design, structure, placement, equiv, crossings, bench, lvs, coverage, gatesim, drc (3 of 3), rtl, mutants, grid and power; the timing groups, routing, ir, goals and the level checks had no verdict yet.
+By the end of the session it had passed lock, size, design, structure, placement, equiv, crossings, bench, lvs, coverage, gatesim, drc (3 of 3), rtl, mutants, grid, power, macros and ir; the timing groups, routing, goals and the level checks had no verdict yet.
 Its own timing reports (``build/signoff/route_13/timing``), read before their groups were judged:
 
 .. list-table::

@@ -4,7 +4,7 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status.** Not signed off. Four faults of the design that runs `route_11` and `kit_eco_3` signed off are repaired: a cached header line answered with the fast-clear bits of another fast-clear word, a line's reference count wrapped at 128 references, the RTL assertions fired in scan shift, and the shift-mode constraints held the `scan_en` port, which left every register behind a clock gate out of the flow's shift-mode timing. The RTL now identifies a line by its header line and its line class and has 9-bit reference counts (commit 0db907a), and `constraints/shift.sdc` holds the scan flip-flops' SE pins (commits 61be240 and 94524f3). The repaired design passes the bench, coverage and mutants (`make test`). Its frozen level is run `route_13` (see `runs/route_13.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build folder at commit a2af509, stopped when it reached the ECO stage and started again at commit 669d13e, which changed only that stage, so the content stamps kept every stage before it. In the flow's reports route_13 meets setup and hold at SS and FF in functional and shift mode, and the project's layout, scan, clock-edge and scan-shift checks pass on its final database (utilization 53.6%). The sign-off command ran on route_13's frozen level without `--record` and had not reached its verdict when the session ended: lock, size, design, structure, placement, equivalence, crossings, bench, LVS, coverage, gate-level simulation, DRC, RTL, mutants, grid and power passed, `rebuilt` failed because the run started while the views were being built, and the timing groups, routing, IR drop, goals and the other level checks were still running. Its own timing reports give gpu_clk setup +13.3 ps at SS, +129.8 ps at TT and +179.0 ps at FF, and hold +10.0, +4.8 and +1.1 ps, the same worst figures in shift mode. The frozen level's views of route_13 are accepted and committed; the kit-update ECO on route_13 had not finished its functional-mode repair, so the ECO level's views are still those of kit_eco_3. The table below gives route_13's figures, and the figures of route_11 and kit_eco_3, which are of the design before the repairs. Release 1.0 waits for one `make signoff SIGNOFF_ARGS=--record` from a clean checkout that signs off both levels of the repaired design, with views rebuilt and committed.
+**Status.** Not signed off. Four faults of the design that runs `route_11` and `kit_eco_3` signed off are repaired: a cached header line answered with the fast-clear bits of another fast-clear word, a line's reference count wrapped at 128 references, the RTL assertions fired in scan shift, and the shift-mode constraints held the `scan_en` port, which left every register behind a clock gate out of the flow's shift-mode timing. The RTL now identifies a line by its header line and its line class and has 9-bit reference counts (commit 0db907a), and `constraints/shift.sdc` holds the scan flip-flops' SE pins (commits 61be240 and 94524f3). The repaired design passes the bench, coverage and mutants (`make test`). Its frozen level is run `route_13` (see `runs/route_13.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build folder at commit a2af509, stopped when it reached the ECO stage and started again at commit 669d13e, which changed only that stage, so the content stamps kept every stage before it. In the flow's reports route_13 meets setup and hold at SS and FF in functional and shift mode, and the project's layout, scan, clock-edge and scan-shift checks pass on its final database (utilization 53.6%). The sign-off command ran on route_13's frozen level without `--record` and had not reached its verdict when the session ended: lock, size, design, structure, placement, equivalence, crossings, bench, LVS, coverage, gate-level simulation, DRC, RTL, mutants, grid, power, macros and IR drop passed, `rebuilt` failed because the run started while the views were being built, and the timing groups, routing, goals and the other level checks were still running. Its own timing reports give gpu_clk setup +13.3 ps at SS, +129.8 ps at TT and +179.0 ps at FF, and hold +10.0, +4.8 and +1.1 ps, the same worst figures in shift mode. The frozen level's views of route_13 are accepted and committed; the kit-update ECO on route_13 had not finished its functional-mode repair, so the ECO level's views are still those of kit_eco_3. The table below gives route_13's figures, and the figures of route_11 and kit_eco_3, which are of the design before the repairs. Release 1.0 waits for one `make signoff SIGNOFF_ARGS=--record` from a clean checkout that signs off both levels of the repaired design, with views rebuilt and committed.
 
 ![final routed layout, run route_13](runs/route_13_final.png)
 
@@ -31,7 +31,7 @@ Frozen level only, from the flow's reports and the project's checks of run `rout
 | fill bandwidth, hit latency, hit burst rate | 6,800 MB/s, 6 cycles, 100% | 6,818.7 MB/s, 5 cycles, 100% |
 | coverage | 90% of lines and of branches | passes, with the one exclusion |
 | mutants | 85% overall, 70% in control logic | 28 of 30, 19 of 20 |
-| sign-off groups | SIGNOFF PASS | not reached: 16 groups passed, `rebuilt` failed (run started before the views were built), timing, routing, IR drop and the level checks unfinished; timing reports: setup +13.3 / +129.8 / +179.0 ps and hold +10.0 / +4.8 / +1.1 ps at SS / TT / FF |
+| sign-off groups | SIGNOFF PASS | not reached: 18 groups passed (DRC, LVS and IR drop among them), `rebuilt` failed (run started before the views were built), timing, routing and the level checks unfinished; timing reports: setup +13.3 / +129.8 / +179.0 ps and hold +10.0 / +4.8 / +1.1 ps at SS / TT / FF |
 
 ### Design before the repairs, runs route_11 and kit_eco_3
 
