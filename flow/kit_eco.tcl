@@ -423,6 +423,24 @@ set state [cell_state $block]
 set vt_swapped [vt_swap_paths $vt_target $vt_hold_floor 20 $summary kit_${pass}_setup]
 count_step $block kit_${pass}_setup_vt $start $state $summary
 
+# What the swaps leave under the target goes to clock-side swaps in the
+# functional mode (flow/kit_eco_vt.tcl), which keep every wire as well. On
+# route_13's final database with the update's extraction, the data-path
+# swaps stopped at -5.3 ps at SS (192 swaps, 18 rounds): the four endpoints
+# left, in the loader port, had every cell of their paths at SLVT already,
+# and the resizer's repairs then read -15.1 ps by their estimates. Five
+# BUFx12 of the register tree from LVT to RVT, on the capture side, took the
+# worst setup slack to +2.2 ps with hold unchanged at +0.3 ps (trial in
+# session, 25 s). The shift pass leaves the clock alone, since it times
+# only shift mode.
+if {$mode eq "func"} {
+  set start [clock seconds]
+  set state [cell_state $block]
+  set clock_swapped [vt_clock_swaps $vt_target $vt_hold_floor 10 20 $summary kit_${pass}_setup]
+  count_step $block kit_${pass}_setup_clock $start $state $summary
+  set vt_swapped [dict merge $vt_swapped $clock_swapped]
+}
+
 # The swaps leave their nets marked for estimates, a state that the resizer's
 # commands refuse (EST-0104), so the design is estimated and its extraction
 # read again, as at the start of the pass; the swaps kept every wire.
