@@ -249,12 +249,12 @@ The slack of a model is its margin against the budgets above, counted from its c
      - +135.0 / +179.2 / +203.8 ps
      - +184.4 / +213.2 / +229.1 ps
 
-The views committed under ``views/`` are those of the released databases: the frozen level's from run ``route_11``'s final database and the ECO level's from run ``kit_eco_3``'s (see ``runs/kit_eco_3.rst``), each accepted by ``make views-check`` before ``make views-commit`` copied it, and held to the rebuilt views by the sign-off's ``[[rebuilt]]`` entries.
+The views committed under ``views/`` are those of the signed-off databases of the repaired design: the frozen level's from run ``route_13``'s final database (see ``runs/route_13.rst``) and the ECO level's from run ``kit_eco_4``'s (see ``runs/kit_eco_4.rst``), each accepted by the level's own checks before ``make views-commit`` copied it, and held to the rebuilt views by the sign-off's ``[[rebuilt]]`` entries.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (``route_11`` and ``kit_eco_3``)
+   * - Figure (``route_13`` and ``kit_eco_4``)
      - Frozen
      - ECO
    * - signal pins equal to the final DEF
@@ -267,19 +267,20 @@ The views committed under ``views/`` are those of the released databases: the fr
      - 0 violations, 9 nets jogged
      - 0 violations, 9 nets jogged
    * - gpu_clk mean register arrival, slow / typical / fast
-     - 346.6 / 267.1 / 222.2 ps
-     - 356.6 / 274.7 / 228.4 ps
+     - 356.2 / 276.0 / 230.4 ps
+     - 367.4 / 284.5 / 237.3 ps
    * - fabric_clk mean register arrival, slow / typical / fast
-     - 153.4 / 115.5 / 93.9 ps
-     - 155.5 / 117.1 / 95.2 ps
+     - 156.9 / 118.4 / 96.5 ps
+     - 159.3 / 120.3 / 97.9 ps
    * - worst setup slack of an input, slow / typical / fast
-     - +71.9 / +161.0 / +199.3 ps
-     - +77.2 / +154.7 / +193.4 ps
+     - +103.1 / +173.5 / +200.5 ps
+     - +87.5 / +171.0 / +198.7 ps
    * - worst clock-to-output slack, slow / typical / fast
-     - +134.7 / +179.0 / +203.7 ps
-     - +131.8 / +177.1 / +202.4 ps
+     - +126.2 / +173.5 / +200.5 ps
+     - +122.0 / +171.0 / +198.7 ps
 
-The worst input is ``gpu_rst_n`` at every corner in both sets.
+The worst input is ``gpu_rst_n`` at the slow corner and ``fabric_rst_n`` at the typical and fast corners, and the worst output ``axi_arvalid`` at every corner, in both sets.
+The ECO level's mean gpu_clk arrival is 7 to 11 ps later than the frozen level's. The kit update's higher wire capacitance and the ECO's ten clock-buffer swaps both add to it; their shares were not measured.
 
 Hold at the ports is reported by the last check and not judged, because the model has a single clock-to-output table, from the late paths, for both the early and the late analysis.
 Pin access from the top level is not routed in the test top.

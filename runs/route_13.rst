@@ -128,9 +128,31 @@ Its own timing reports (``build/signoff/route_13/timing``), read before their gr
 
 The kit-update ECO on route_13's final database started beside the sign-off run and was still in its functional-mode repair when the session ended, so the ECO level was not built.
 
+Sign-off of the frozen level
+----------------------------
+
+In the next session, with the clone moved to commit c491e64 (which changed only documents, the frozen views and ``signoff/pending`` against 669d13e), ``make -k -j2 signoff-frozen eco-checked SIGNOFF_ARGS=--record``, the first half of ``make signoff``, ran from 14:34 in the same build folder.
+The content stamps kept every stage of the frozen level; its views were built again and accepted, and its own checks passed (``own checks exit 0``: layout, scan, clock edges in both modes, scan shift through all 16 chains, views).
+The sign-off run ``signoff run signoff/tile_prefetch.toml -j 8 --record --out build/signoff/full`` ended with::
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1499 s
+   PASS  lvs          7 of 7 items passed, 522 s
+   PASS  ir           2 of 2 items passed, 2376 s
+   PASS  slack        36 of 36 items passed, 3406 s
+   PASS  clocks       16 of 16 items passed, 3836 s
+   PASS  routing      6 of 6 items passed, 4278 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tile_prefetch: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The make took 101 min, of which the sign-off run 4,278 s to its last group.
+Its figures: setup +13.3 / +129.8 / +179.0 ps and hold +10.0 / +4.8 / +1.1 ps at SS / TT / FF (the same as the run above read), shift-mode setup +799.0 / +917.8 / +982.2 ps, no signal pin over its slew limit (worst 274.2 ps at SS), clock-pin slew 42.4 ps at TT, port-register skew gpu_clk 36.5 ps and fabric_clk 34.9 ps at SS, IR drop VDD 2.37% and VSS 1.96%, power 75.8 mW on the workload at SS, 858,516 um of wire.
+``runs/signoff.csv`` holds the recorded figures.
+The ECO level beside it is run ``kit_eco_4`` (see ``runs/kit_eco_4.rst``).
+
 Open
 ----
 
-- One ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, through both levels, is still to be run; the frozen level alone took about 4 h from synthesis to GDS in this run, and its sign-off run more than an hour beside the kit-update ECO, so the whole run is longer than a working session.
+- No single ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder has taken both levels through: this run's make was stopped and started again at the ECO stage, and its sign-off ran in the next session; the frozen level alone took about 4 h from synthesis to GDS, and its sign-off run 71 min (4,278 s to its last group), so the whole run is longer than a working session.
 - Hold at FF ends at +1.1 ps in the flow's and the sign-off's reports; round 2 mends only misses, not a small margin.
 - The ECO's round-1 route stopped on DRT-1231 again (three pins), so the hold margin of round 1 met a whole reroute, as ``runs/eco_2.rst`` describes; the result met hold only by that margin and round 2's check.
