@@ -304,13 +304,22 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - round 2: 0 router violations on 25 rerouted nets
      - round 1: 2,670 hold cells at 10 ps (5,643 at 15 ps); round 2: 12 cells added, 1 resized
    * - ``route_13`` frozen level of a2af509 (fill unit without the drop term in ``pop_ready``), ECO in two rounds (669d13e), ``make signoff`` stopped at the ECO and started again
-     - final database, GDS, views accepted; the project's checks pass; sign-off run not finished
-     - +13.3 ps (slow), +178.4 ps (fast), flow's extraction
+     - final database, GDS, views accepted; the project's checks pass; SIGNOFF PASS with ``--record`` in the next session (commit c491e64)
+     - +13.3 ps (slow), +129.8 ps (typical), +179.0 ps (fast), sign-off
      - +114.1 ps (slow), +194.9 ps (fast), flow's extraction
      - 0
-     - +10.0 ps (slow), +1.1 ps (fast)
+     - +10.0 ps (slow), +4.8 ps (typical), +1.1 ps (fast), sign-off
      - 0 on every layer (1,045,812 um)
-     - 0 router violations after the ECO's whole reroute; sign-off DRC clean
+     - 0 router violations after the ECO's whole reroute; deck and LVS clean; SIGNOFF PASS
      - 97,631 cells and 7,841 taps, 53.6%
+   * - ``kit_eco_4`` ECO level on route_13's final database (update's extraction), with clock-side swaps (4c5050d)
+     - repair passes (threshold-voltage swaps of data-path cells and clock buffers), no net routed again; SIGNOFF PASS with ``--record`` (394d713)
+     - +10.3 ps (slow), +117.8 ps (typical), +167.7 ps (fast), sign-off; -22.3 ps before the repair
+     - +109.7 ps (slow), +193.0 ps (fast), flow
+     - 0
+     - +8.8 ps (slow), +4.5 ps (typical), +0.3 ps (fast), sign-off
+     - n/a
+     - 0 router violations; deck and LVS clean; SIGNOFF PASS
+     - 202 instances swapped in place (0.21%), 0 banned cells, SLVT 11.2%
 
 ``place_3`` is ``.ci/run`` on a clean checkout of commit c3e2388 (register-driven line-state reset, one-hot loader view), in 52 min 51 s with the bench and mutants: 73,443 placed cells and 7,455 taps, 50.9% utilization, SLVT 12.1%, floorplan check and early sign-off passed. It shared the machine with two other placements, so its stage times are not comparable.

@@ -4,34 +4,43 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
 
-**Status.** Not signed off. Four faults of the design that runs `route_11` and `kit_eco_3` signed off are repaired: a cached header line answered with the fast-clear bits of another fast-clear word, a line's reference count wrapped at 128 references, the RTL assertions fired in scan shift, and the shift-mode constraints held the `scan_en` port, which left every register behind a clock gate out of the flow's shift-mode timing. The RTL now identifies a line by its header line and its line class and has 9-bit reference counts (commit 0db907a), and `constraints/shift.sdc` holds the scan flip-flops' SE pins (commits 61be240 and 94524f3). The repaired design passes the bench, coverage and mutants (`make test`). Its frozen level is run `route_13` (see `runs/route_13.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build folder at commit a2af509, stopped when it reached the ECO stage and started again at commit 669d13e, which changed only that stage, so the content stamps kept every stage before it. In the flow's reports route_13 meets setup and hold at SS and FF in functional and shift mode, and the project's layout, scan, clock-edge and scan-shift checks pass on its final database (utilization 53.6%). The sign-off command ran on route_13's frozen level without `--record` and had not reached its verdict when the session ended: lock, size, design, structure, placement, equivalence, crossings, bench, LVS, coverage, gate-level simulation, DRC, RTL, mutants, grid, power, macros and IR drop passed, `rebuilt` failed because the run started while the views were being built, and the timing groups, routing, goals and the other level checks were still running. Its own timing reports give gpu_clk setup +13.3 ps at SS, +129.8 ps at TT and +179.0 ps at FF, and hold +10.0, +4.8 and +1.1 ps, the same worst figures in shift mode. The frozen level's views of route_13 are accepted and committed; the kit-update ECO on route_13 had not finished its functional-mode repair, so the ECO level's views are still those of kit_eco_3. The table below gives route_13's figures, and the figures of route_11 and kit_eco_3, which are of the design before the repairs. Release 1.0 waits for one `make signoff SIGNOFF_ARGS=--record` from a clean checkout that signs off both levels of the repaired design, with views rebuilt and committed.
+**Status.** Four faults of the design that runs `route_11` and `kit_eco_3` signed off are repaired: a cached header line answered with the fast-clear bits of another fast-clear word, a line's reference count wrapped at 128 references, the RTL assertions fired in scan shift, and the shift-mode constraints held the `scan_en` port, which left every register behind a clock gate out of the flow's shift-mode timing. The RTL now identifies a line by its header line and its line class and has 9-bit reference counts (commit 0db907a), and `constraints/shift.sdc` holds the scan flip-flops' SE pins (commits 61be240 and 94524f3). The repaired design's frozen level is run `route_13` (see `runs/route_13.rst`) and its ECO level is run `kit_eco_4` on route_13's final database (see `runs/kit_eco_4.rst`). The frozen level is signed off: `make -k -j2 signoff-frozen eco-checked SIGNOFF_ARGS=--record`, the first half of `make signoff`, at commit c491e64 in route_13's clone and build folder, ended with SIGNOFF PASS (29 groups passed) and `own checks exit 0`. The ECO level is signed off as well: `make signoff-eco-run SIGNOFF_ARGS=--record`, the second half of `make signoff`, at commit 394d713 in the same clone and build folder, after `make -k eco-checked` at commit 4c5050d and `make views-commit`, ended with SIGNOFF PASS (30 groups passed), and the ECO level's own checks wrote `own checks exit 0`. The two levels were not signed off by one `make signoff` from an empty build folder: route_13's make was stopped and started again at its ECO stage, and the kit ECO stage changed (commit 4c5050d) between the frozen level's sign-off and the ECO level's. The table below gives the figures of route_13 and kit_eco_4, and those of route_11 and kit_eco_3, which are of the design before the repairs.
 
 ![final routed layout, run route_13](runs/route_13_final.png)
 
 ## Targets and results
 
-### Repaired design, run route_13
+### Repaired design, runs route_13 and kit_eco_4
 
-Frozen level only, from the flow's reports and the project's checks of run `route_13` (see `runs/route_13.rst`); the RTL figures are from `make check-rtl` at commit a2af509. Timing is the flow's own extraction, with a typical view of every SRAM.
+Frozen level: run `route_13` (see `runs/route_13.rst`); ECO level: run `kit_eco_4` on route_13's final database (see `runs/kit_eco_4.rst`). Timing, slew, clock, DRC, LVS, IR drop and power figures are the sign-off command's, from the two levels' sign-off runs, both SIGNOFF PASS, with a typical view of every SRAM; the ECO level is timed with the kit update's extraction. Global route, detailed route, hold cells and fabric_clk figures are the flow's own; the RTL figures are from `make check-rtl` at commit a2af509 and from the sign-off runs.
 
-| Target | Limit | Frozen level, `route_13` |
-|---|---|---|
-| gpu_clk setup, WNS | 0 ps at SS with OCV, 35 ps uncertainty | +13.3 ps at SS, +178.4 ps at FF |
-| fabric_clk setup, WNS | 0 ps at SS with OCV, 50 ps uncertainty | +114.1 ps at SS, +194.9 ps at FF |
-| hold, functional mode | 0 ps at SS and FF, 8 ps uncertainty | +10.0 ps at SS, +1.1 ps at FF (a scan link in `u_tile_sequencer`) |
-| setup and hold, shift mode | 0 ps at 100 MHz | after the shift-mode hold repair, estimates: setup +794.2 ps at SS, hold +13.2 ps at SS and +3.3 ps at FF; 0 of 17,679 scan inputs without a hold check |
-| signal slew | 320 ps | no pin over at SS or FF |
-| port-register skew | 5% of the period from the mean | gpu_clk 36.5 ps at SS (limit 58.8 ps), fabric_clk 34.9 ps (limit 83.3 ps) |
-| global route overflow | none before detailed routing | 0 on every layer, 1,045,812 um |
-| detailed route | no router violation | 0 after 8 passes; the ECO's whole reroute 0 |
-| utilization | 52% within 2 points | 53.6% (97,631 cells, 7,841 taps, 12 macros) |
-| SLVT share | at most 35% of cells | 11.0% |
-| instances | about 50,000 | 83,769 synthesized; 97,631 standard cells and 7,841 taps on the final database |
-| hold cells | reported | tree repair 5,221 (gpu_clk) and 205 (fabric_clk), shift-mode repair 409, ECO 2,651 |
-| fill bandwidth, hit latency, hit burst rate | 6,800 MB/s, 6 cycles, 100% | 6,818.7 MB/s, 5 cycles, 100% |
-| coverage | 90% of lines and of branches | passes, with the one exclusion |
-| mutants | 85% overall, 70% in control logic | 28 of 30, 19 of 20 |
-| sign-off groups | SIGNOFF PASS | not reached: 18 groups passed (DRC, LVS and IR drop among them), `rebuilt` failed (run started before the views were built), timing, routing and the level checks unfinished; timing reports: setup +13.3 / +129.8 / +179.0 ps and hold +10.0 / +4.8 / +1.1 ps at SS / TT / FF |
+| Target | Limit | Frozen level, `route_13` | ECO level, `kit_eco_4` |
+|---|---|---|---|
+| gpu_clk setup, WNS | 0 ps at SS with OCV, 35 ps uncertainty (sign-off also times TT and FF) | +13.3 ps at SS, +129.8 ps at TT, +179.0 ps at FF | +10.3 ps at SS, +117.8 ps at TT, +167.7 ps at FF |
+| fabric_clk setup, WNS | 0 ps at SS with OCV, 50 ps uncertainty | +114.1 ps at SS, +194.9 ps at FF (flow's extraction) | +109.7 ps at SS, +193.0 ps at FF (flow, update's extraction) |
+| hold, functional and shift mode | 0 ps at SS and FF, 8 ps uncertainty (sign-off also times TT) | +10.0 ps at SS, +4.8 ps at TT, +1.1 ps at FF (a scan link in `u_tile_sequencer`) | +8.8 ps at SS, +4.5 ps at TT, +0.3 ps at FF (a scan link in `u_tile_sequencer`) |
+| setup, shift mode | 0 ps at 100 MHz | +799.0 ps at SS, +917.8 ps at TT, +982.2 ps at FF; 0 of 17,679 scan inputs without a hold check in the flow | +789.5 ps at SS, +911.7 ps at TT, +977.9 ps at FF |
+| signal slew | 320 ps | no pin over; worst 274.2 ps at SS, 253.4 ps at TT, 255.3 ps at FF | no pin over; worst 294.7 ps at SS, 266.6 ps at TT, 267.9 ps at FF |
+| clock-pin slew | 60 ps at TT | 42.4 ps | 44.9 ps |
+| port-register skew | 5% of the period from the mean | gpu_clk 36.5 ps at SS (limit 58.8 ps), fabric_clk 34.9 ps (limit 83.3 ps) | gpu_clk 38.9 ps at SS, fabric_clk 35.2 ps |
+| global route overflow | none before detailed routing | 0 on every layer, 1,045,812 um | no net routed again |
+| detailed route | no router violation | 0 after 8 passes; the ECO's whole reroute 0; sign-off routing 0 violations, 0 opens | 0 (no net routed again) |
+| DRC (sign-off deck) | none | clean (258 rules) | clean (258 rules) |
+| LVS (sign-off trace) | clean | clean (0 opens of 97,684 nets, 0 shorts) | clean (0 opens of 97,684 nets, 0 shorts) |
+| static IR drop | at most 3% per rail | VDD 2.37%, VSS 1.96% | VDD 2.37%, VSS 1.96% |
+| power | reported | 75.8 mW (workload, SS) | 76.1 mW (workload, SS) |
+| utilization | 52% within 2 points, portrait 3:2 | 53.6% (97,631 cells, 7,841 taps, 12 macros) on the 172.368 x 258.660 um core (height/width 1.501) | 53.6%, outline, macros and pins as frozen |
+| SLVT share | at most 35% of cells | 11.0% | 11.2% |
+| banned cells of the update | none on the ECO database | n/a | 0 |
+| changed instances | at most 10% of the frozen instances | n/a | 0.21%: 202 resized in place (192 data-path and 10 clock-buffer threshold-voltage swaps), 0 added, 0 removed |
+| instances | about 50,000 (ceiling 100,000) | 83,769 synthesized; 97,631 standard cells and 7,841 taps on the final database | as frozen |
+| hold cells | reported | tree repair 5,221 (gpu_clk) and 205 (fabric_clk), shift-mode repair 409, ECO 2,651 | none added |
+| fill bandwidth, hit latency, hit burst rate | 6,800 MB/s, 6 cycles, 100% | 6,818.7 MB/s, 5 cycles, 100% | 6,818.7 MB/s, 5 cycles, 100% |
+| coverage | 90% of lines and of branches | 100% and 100%, with the one exclusion | 100% and 100%, with the one exclusion |
+| mutants | 85% overall, 70% in control logic | 28 of 30, 19 of 20 (survivors 21, 22 and 92) | 28 of 30, 19 of 20 |
+| kit-update cost | reported | gpu_clk setup at SS -22.3 ps with the update's extraction on route_13's layout (first timing of `kit_eco_4`: +13.3 to -22.3 ps) | recovered by 192 data-path and 10 clock-buffer swaps |
+| hand-off views accepted | abstract against the final DEF, test top routed across the reserved M7 tracks, Liberty within the port budgets at SS, TT and FF | accepted: 466 of 466 pins, test top 921 nets with 0 router violations, worst budget slack +103.1 ps at SS (`gpu_rst_n`) | accepted: the same counts, worst budget slack +87.5 ps at SS (`gpu_rst_n`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (`--record`, commit c491e64) | SIGNOFF PASS, 30 groups passed (`--record`, commit 394d713) |
 
 ### Design before the repairs, runs route_11 and kit_eco_3
 
@@ -121,7 +130,7 @@ The flow's stages after placement are the clock tree, a new order of each scan c
 `make views-check` accepts them (see `doc/integration.rst`): the abstract against the final DEF (size, every pin's layer, edge and shape, the supply pins on M8 and M9, obstructions on M1 to M7 that leave every reserved M7 track open), a test top that places the abstract and routes nets across it on the reserved tracks, and each Liberty view in OpenSTA against the port budgets of the locked limits.
 Each level's own checks in `make signoff` build and accept its views before its sign-off run.
 `make views-check-bad` gives the checks an abstract with one pin moved and one with a reserved track obstructed, which they must reject, and `make views-commit` copies the accepted abstracts, Liberty views and clock references to `views/`, where the sign-off's rebuilt check holds them to the built ones.
-No view is committed yet.
+The committed views are those of runs `route_13` (frozen level) and `kit_eco_4` (ECO level).
 
     make kit-update
 
@@ -140,17 +149,17 @@ The start is the final database rather than the ECO stage's `5_3_eco.odb` becaus
 
 | Step | What it does |
 |---|---|
-| functional pass (`flow/kit_eco.tcl`) | swaps every banned cell to an allowed twin (same function and pins by the timer's cell equivalence and the same height, chosen by the same width, then the same threshold voltage, then the smaller width, then use in the design), extracts the frozen wires with the update's rules, then repairs at SS, TT and FF in the functional mode: drivers of nets over the slew or capacitance limit sized up, loads still over it split onto a copy of their buffer, setup by threshold-voltage swaps timed on the extracted wires (`flow/kit_eco_vt.tcl`: every cell with a faster twin of the same layout on the worst path to each endpoint under +10 ps, round by round, a swap undone if it takes a hold slack under 1 ps), then by size and buffers only for what the swaps leave, and hold |
+| functional pass (`flow/kit_eco.tcl`) | swaps every banned cell to an allowed twin (same function and pins by the timer's cell equivalence and the same height, chosen by the same width, then the same threshold voltage, then the smaller width, then use in the design), extracts the frozen wires with the update's rules, then repairs at SS, TT and FF in the functional mode: drivers of nets over the slew or capacitance limit sized up, loads still over it split onto a copy of their buffer, setup by threshold-voltage swaps timed on the extracted wires (`flow/kit_eco_vt.tcl`: every cell with a faster twin of the same layout on the worst path to each endpoint under +10 ps, round by round, a swap undone if it takes a hold slack under 1 ps), then by clock-side swaps of the same kind for endpoints still under +10 ps (buffers of the capture clock's path to a slower twin, of the launch clock's path to a faster one, each kept only if its endpoint gains and neither the worst setup nor the worst hold slack falls, see `runs/kit_eco_4.rst`), then by size and buffers only for what the swaps leave, and hold |
 | shift pass | the same repairs in shift mode, on the functional pass's database |
 | legalization | in each pass, only added cells and cells of another footprint move; the others are locked |
 | route (`flow/kit_eco_route.tcl`) | routes the nets that the passes took the wires off (nets of added, moved or resized cells of another footprint, and pins connected elsewhere); if the route stops on DRT-1231 or leaves a violation, the design is routed whole in a session of its own (`flow/eco_reroute.tcl`) |
-| routed pass | extracts the routed layout again and repairs setup in the functional mode by the same threshold-voltage swaps only, which keep every wire, for what the route gives back |
+| routed pass | extracts the routed layout again and repairs setup in the functional mode by the same threshold-voltage swaps only (data path, then clock), which keep every wire, for what the route gives back |
 | final (`flow/kit_eco_final.tcl`) | fill, database, DEF, netlist, and SPEF with the update's rules |
 | report (`flow/kit_eco_report.tcl`) | timing of the final database in both modes at the three corners; `reports/kit_eco.txt` gathers the counts of every step (cells swapped, sized, added and removed, nets rerouted) |
 | GDS | as the frozen level's |
 | `check-eco` | the share of changed instances (at most 10%), banned cells, and macros, pins and outline against the frozen database |
 
-Run `kit_eco_1` took the ECO level through on route_8's final database. Its incremental route stopped on DRT-1231 and the whole reroute gave back 36.6 ps, and the routed pass then closed gpu_clk setup at +4.5 ps at SS with 56 swaps. At the flow's own timing every corner and mode meets setup, hold and slew, with 0.23% of instances changed and no banned cell. The ECO level has not been through a whole sign-off run (see `runs/kit_eco_1.rst`). Run `kit_eco_2` took it to its GDS on route_11's final database, with a clean incremental route, and ended 25.1 ps short of gpu_clk setup at SS (see `runs/kit_eco_2.rst`).
+Run `kit_eco_1` took the ECO level through on route_8's final database. Its incremental route stopped on DRT-1231 and the whole reroute gave back 36.6 ps, and the routed pass then closed gpu_clk setup at +4.5 ps at SS with 56 swaps. At the flow's own timing every corner and mode meets setup, hold and slew, with 0.23% of instances changed and no banned cell. The ECO level has not been through a whole sign-off run (see `runs/kit_eco_1.rst`). Run `kit_eco_2` took it to its GDS on route_11's final database, with a clean incremental route, and ended 25.1 ps short of gpu_clk setup at SS (see `runs/kit_eco_2.rst`). Run `kit_eco_3` signed it off on route_11's final database with 70 data-path swaps. On route_13's final database the data-path swaps stopped at -5.3 ps, with every cell of the last paths at SLVT, and ten clock-buffer swaps took setup to +10.3 ps with no wire changed (run `kit_eco_4`, see `runs/kit_eco_4.rst`).
 `make kit-eco-repair` stops before the route. The ECO's own sign-off configuration, `signoff/tile_prefetch_eco.toml`, includes the locked limits of the ECO level, has the frozen level's modes, macros and crossings, times SS, TT and FF with the update's extraction rules, and holds logic, ports, pins, pin order and outline to the frozen database (`[frozen]`).
 
 The design is flat, so no timing script across levels is needed.
