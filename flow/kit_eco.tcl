@@ -431,7 +431,8 @@ count_step $block kit_${pass}_setup_vt $start $state $summary
 # and the resizer's repairs then read -15.1 ps by their estimates. Five
 # BUFx12 of the register tree from LVT to RVT, on the capture side, took the
 # worst setup slack to +2.2 ps with hold unchanged at +0.3 ps (trial in
-# session, 25 s). The shift pass leaves the clock alone, since it times
+# session, 25 s), and in run kit_eco_4 ten such swaps in two rounds took it
+# to +10.3 ps. The shift pass leaves the clock alone, since it times
 # only shift mode.
 if {$mode eq "func"} {
   set start [clock seconds]

@@ -117,7 +117,8 @@ proc vt_swap_paths {target hold_floor max_rounds summary prefix} {
 # do, and is timed exactly on the extracted wires, but it moves every
 # register behind the cell. It is kept only if the endpoint's slack rises,
 # the worst setup slack at any corner does not fall, and the worst hold
-# slack at any corner stays at or above both its old value and the floor.
+# slack at any corner stays at or above its old value or the floor,
+# whichever is lower.
 # Cells on both clock paths are left alone, since the timer's clock
 # reconvergence credit takes back what they would give.
 #

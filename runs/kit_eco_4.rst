@@ -8,7 +8,7 @@ How it was run
 
 In the clone of run ``route_13`` (``/var/cache`` folder, not committed) with route_13's build folder, so that the content stamps kept every frozen stage:
 
-1. At commit c491e64, ``make -k -j2 signoff-frozen eco-checked SIGNOFF_ARGS=--record``, the first half of ``make signoff``, from 14:34. Nothing of the frozen level was built again. The frozen level's views were built again and accepted, its own checks passed (``own checks exit 0``), and its sign-off run ended with SIGNOFF PASS (section below), 101 min in all.
+1. At commit c491e64, ``make -k -j2 signoff-frozen eco-checked SIGNOFF_ARGS=--record``, the first half of ``make signoff``, from 14:34. Nothing of the frozen level was built again. The frozen level's views were built again and accepted, its own checks passed (``own checks exit 0``), and its sign-off run ended with SIGNOFF PASS (see ``runs/route_13.rst``), 101 min in all.
 2. Beside it, the ECO's functional pass with the ECO stage of that commit. Its threshold-voltage swaps stopped at -5.3 ps of gpu_clk setup at SS (next section), and the resizer's setup repair that followed had not finished one move sequence after 36 min. The pass was stopped, and the cause was found in trial sessions on a copy of the pass's database (next section).
 3. Commit 4c5050d added the clock-side swaps. ``make -k eco-checked`` at that commit ran the ECO again from the frozen final database, from 16:36 to its report at 17:44.
 4. The ECO level's own checks were then run as ``make -k -j6 own-checks-eco``, the same targets that ``eco-checked`` makes one after the other, with the status written to ``build/own_checks_eco.status`` as ``eco-checked`` writes it.
@@ -22,7 +22,7 @@ Why the swaps stopped
 With the update's extraction, route_13's final database reads gpu_clk setup -22.3 ps at SS and hold +0.3 ps at FF (functional mode).
 The data-path swaps took setup to -5.3 ps in 10 rounds and then made 8 more rounds without a gain: 192 swaps in all.
 A trial session stopped after the swaps and reported the four endpoints that were left, all in ``u_loader_port``: ``clear_read`` (-5.3 ps), ``loader_pointer[6]`` (-4.8 ps), ``loader_pointer[4]`` (-1.2 ps), and one at +8.9 ps.
-Their worst paths run from ``loader_hot[55]`` through about 25 cells, and every one of those cells was SLVT already, so no data-path swap was left.
+The worst paths to ``clear_read`` and ``loader_pointer[6]`` run from ``loader_hot[55]`` through 25 and 30 cells, and every one of those cells was SLVT already, so no data-path swap was left on them.
 The resizer's size-up repair that the stage runs next read -15.1 ps after it (its estimates of the nets that it changes), and its repair with buffers ran for 36 min without finishing.
 
 The capture registers' clocks arrived 39.3 ps before the launch register's (354.6 against 393.9 ps at SS, 32.3 ps of which the reconvergence credit gives back).
@@ -34,7 +34,7 @@ Change, commit 4c5050d
 ----------------------
 
 ``flow/kit_eco_vt.tcl``, ``vt_clock_swaps``: round by round, for each endpoint of a register still under the target (+10 ps), the buffers, inverters and clock gates on the capture clock's path go to a slower twin of the same layout, and those on the launch clock's path to a faster one, leaving out cells on both paths.
-A swap is kept only if the endpoint's slack rises, the worst setup slack at any corner does not fall, and the worst hold slack at any corner stays at or above both its old value and 1 ps.
+A swap is kept only if the endpoint's slack rises, the worst setup slack at any corner does not fall, and the worst hold slack at any corner stays at or above its old value or 1 ps, whichever is lower.
 ``flow/kit_eco.tcl`` runs it in the functional mode after the data-path swaps, in the functional pass and in the routed pass; the shift pass leaves the clock alone.
 
 ECO passes

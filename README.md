@@ -149,7 +149,7 @@ The start is the final database rather than the ECO stage's `5_3_eco.odb` becaus
 
 | Step | What it does |
 |---|---|
-| functional pass (`flow/kit_eco.tcl`) | swaps every banned cell to an allowed twin (same function and pins by the timer's cell equivalence and the same height, chosen by the same width, then the same threshold voltage, then the smaller width, then use in the design), extracts the frozen wires with the update's rules, then repairs at SS, TT and FF in the functional mode: drivers of nets over the slew or capacitance limit sized up, loads still over it split onto a copy of their buffer, setup by threshold-voltage swaps timed on the extracted wires (`flow/kit_eco_vt.tcl`: every cell with a faster twin of the same layout on the worst path to each endpoint under +10 ps, round by round, a swap undone if it takes a hold slack under 1 ps), then by clock-side swaps of the same kind for endpoints still under +10 ps (buffers of the capture clock's path to a slower twin, of the launch clock's path to a faster one, each kept only if its endpoint gains and neither the worst setup nor the worst hold slack falls, see `runs/kit_eco_4.rst`), then by size and buffers only for what the swaps leave, and hold |
+| functional pass (`flow/kit_eco.tcl`) | swaps every banned cell to an allowed twin (same function and pins by the timer's cell equivalence and the same height, chosen by the same width, then the same threshold voltage, then the smaller width, then use in the design), extracts the frozen wires with the update's rules, then repairs at SS, TT and FF in the functional mode: drivers of nets over the slew or capacitance limit sized up, loads still over it split onto a copy of their buffer, setup by threshold-voltage swaps timed on the extracted wires (`flow/kit_eco_vt.tcl`: every cell with a faster twin of the same layout on the worst path to each endpoint under +10 ps, round by round, a swap undone if it takes a hold slack under 1 ps), then by clock-side swaps of the same kind for endpoints still under +10 ps (buffers of the capture clock's path to a slower twin, of the launch clock's path to a faster one, each kept only if its endpoint gains, the worst setup slack does not fall and the worst hold slack stays at or above its old value or 1 ps, whichever is lower, see `runs/kit_eco_4.rst`), then by size and buffers only for what the swaps leave, and hold |
 | shift pass | the same repairs in shift mode, on the functional pass's database |
 | legalization | in each pass, only added cells and cells of another footprint move; the others are locked |
 | route (`flow/kit_eco_route.tcl`) | routes the nets that the passes took the wires off (nets of added, moved or resized cells of another footprint, and pins connected elsewhere); if the route stops on DRT-1231 or leaves a violation, the design is routed whole in a session of its own (`flow/eco_reroute.tcl`) |
