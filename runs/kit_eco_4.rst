@@ -135,3 +135,4 @@ Limits of this run
 - The clock-side swaps are judged in the functional mode only, at all three corners, and by the worst setup and hold slack of the whole design. The shift pass timed shift mode after them and had nothing to repair. Each swapped leaf buffer also delays the other registers on its net, and those are judged only through those worst slacks.
 - Hold at FF is +0.3 ps in the flow's timing with the update's extraction (a scan link in ``u_tile_sequencer``); the swaps did not move it, and nothing in the ECO adds hold margin.
 - The data-path swaps made 8 rounds (rounds 11 to 18) without raising the worst slack, and those swaps were kept. They still use ``find_timing_paths -slack_max``, which returned no path at a +10 ps target on one database whose worst slack was +2.2 ps; the cause was not found.
+- Commit 7b8300a, after the sign-off, changed only comments in ``flow/kit_eco.tcl`` and ``flow/kit_eco_vt.tcl``. The content stamps hash those files, so a later make runs the ECO again; it was not run again at that commit.
