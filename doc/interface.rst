@@ -288,7 +288,7 @@ A fast-clear word is read as one 8-byte beat, and its data is taken from ``rdata
 The fill bandwidth goal assumes a fabric that returns each burst whole, oldest first, with its first beat 260 ns after the AR handshake.
 Interleaving beats of different IDs lowers it: the ``workload`` run at 32 tracker entries gave 6,668 MB/s with whole bursts and 6,539, 6,325 and 5,969 MB/s with 20%, 50% and 100% of beats interleaved.
 
-``axi_rready`` is low only while the block's 64-beat return buffer is full, and during the reset handshake, up to 21 fabric_clk cycles after either reset ends, when no read is outstanding.
+``axi_rready`` is low only while the block's 64-beat return buffer is full, and during the reset handshake, when no read is outstanding, up to 21 fabric_clk cycles after either reset ends or, after a gpu_clk reset, after the last read from before it has ended.
 The block does not reserve buffer space before issuing a read, so a long burst of loader hits, which has priority on the cache memories, can fill the buffer and hold ``axi_rready`` low.
 ``axi_arvalid`` and ``axi_rready`` are low in every cycle in which ``fabric_rst_n`` is low, the first cycle of a reset included.
 
