@@ -155,7 +155,7 @@ Lookup pipeline
 
 The tag memories are single-port, so a tag write in A3 takes the port and holds A0 for one cycle.
 A lookup in A1 can miss the tag of a line that was allocated one or two cycles earlier and not yet written.
-The tracker match in A2, on the line number and the fast-clear word address, covers that window, so back-to-back misses to one line merge.
+The tracker match in A2, on the line number and line class, covers that window, so back-to-back misses to one line merge.
 A lookup can also hit the old tag of a way that the access ahead of it has just chosen as victim, so a hit in A1 whose set and way equal the victim in A2 or the tag write in A3 is taken as a miss.
 A line whose fill returned an error is invalidated once its count reaches zero, but never in a cycle in which an access of its set is in A1 or A2, so a hit found in A1 still finds its line in the cache when its reference is counted.
 
@@ -469,7 +469,7 @@ Shift loads every register with scan data, so the invariants hold again only aft
    * - ``one_way_per_line``
      - at most one present way of a set matches the tag and line class in A1
    * - ``single_entry_per_line``
-     - at most one tracker entry holds a line and fast-clear word
+     - at most one tracker entry matches a lookup's line and line class
    * - ``beat_for_outstanding_read``
      - a returned beat belongs to a read that its entry has outstanding
    * - ``beat_last_agrees``
