@@ -2,7 +2,7 @@
 
 `tile_prefetch` is the tile-metadata prefetcher of a mobile GPU's resolve and load unit, one per GPU core.
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
-It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk`, with about 50,000 instances and 12 SRAM macros.
+It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk` and 12 SRAM macros.
 
 **Status.** Four faults of the design that runs `route_11` and `kit_eco_3` signed off are repaired: a cached header line answered with the fast-clear bits of another fast-clear word, a line's reference count wrapped at 128 references, the RTL assertions fired in scan shift, and the shift-mode constraints held the `scan_en` port, which left every register behind a clock gate out of the flow's shift-mode timing. The RTL now identifies a line by its header line and its line class and has 9-bit reference counts (commit 0db907a), and `constraints/shift.sdc` holds the scan flip-flops' SE pins (commits 61be240 and 94524f3). The repaired design's frozen level is run `route_13` (see `runs/route_13.rst`) and its ECO level is run `kit_eco_4` on route_13's final database (see `runs/kit_eco_4.rst`). The frozen level is signed off: `make -k -j2 signoff-frozen eco-checked SIGNOFF_ARGS=--record`, the first half of `make signoff`, at commit c491e64 in route_13's clone and build folder, ended for the frozen level with SIGNOFF PASS (29 groups passed) and `own checks exit 0`; its ECO part was stopped (see `runs/kit_eco_4.rst`). The ECO level is signed off as well: `make signoff-eco-run SIGNOFF_ARGS=--record`, the second half of `make signoff`, at commit 394d713 in the same clone and build folder, after `make -k eco-checked` at commit 4c5050d (its own checks run as `make -k -j6 own-checks-eco`) and `make views-commit`, ended with SIGNOFF PASS (30 groups passed), and the ECO level's own checks wrote `own checks exit 0`. The two levels were not signed off by one `make signoff` from an empty build folder: route_13's make was stopped and started again at its ECO stage, and the kit ECO stage changed (commit 4c5050d) between the frozen level's sign-off and the ECO level's. The table below gives the figures of route_13 and kit_eco_4, and those of route_11 and kit_eco_3, which are of the design before the repairs.
 
@@ -76,7 +76,7 @@ These figures are of the RTL and constraints before the repairs. Frozen-level fi
 | kit-update cost | reported | gpu_clk setup at SS -37.0 ps with the update's extraction on route_11's layout (first timing of `kit_eco_3`: +0.7 to -36.3 ps) | recovered by 70 swaps |
 | hand-off views accepted | abstract against the final DEF, test top routed across the reserved M7 tracks, Liberty within the port budgets at SS, TT and FF | accepted: 466 of 466 pins, 921 of 921 reserved tracks open, test top 921 nets and 0 router violations, worst budget slack +71.9 ps at SS (gpu_rst_n) | accepted: the same counts, worst budget slack +77.2 ps at SS (gpu_rst_n) |
 
-The planned 50,000 instances are out of reach at any tracker size: the synthesized design had 73,778 cells at 36 entries before the repairs and has 83,974 after them, and each entry adds about 366. `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
+The planned 50,000 instances are out of reach at any tracker size: run `route_13` synthesizes 83,769 cells at 36 entries, and each entry adds about 366 (run `place_1`). `TRACKER_ENTRIES` is 36, the fewest entries that meet the fill goal (6,668 MB/s at 32, 6,821.8 MB/s at 40, where the R channel limits).
 The shift-mode figures above were timed with constraints that held the `scan_en` port at 1. OpenSTA then passes no rising edge through a clock gate, so the flow's shift-mode report and hold repair of those runs left out every register behind a gate. The sign-off tool's documentation states that its own timing includes such registers, which was not checked on these runs. The shift constraints now hold the scan flip-flops' SE pins instead (`constraints/shift.sdc`), run `shift_1` (see `runs/shift_1.rst`) took route_11's RTL with them through the shift-mode hold repair, and run `route_12` is the first layout built with them.
 Most hold buffers sit on scan inputs: a direct QN-to-SI link has about 13 ps of hold slack at the fast corner at zero skew. After the tree each chain is therefore ordered again so that flops on one clock net follow each other (`flow/scan_restitch.tcl`), which in `route_11` took the links within one net from 3,993 to 7,788 of 16,255 and the tree repair's hold buffers from route_10's 6,893 to 4,721.
 
