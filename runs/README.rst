@@ -304,7 +304,7 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - round 2: 0 router violations on 25 rerouted nets
      - round 1: 2,670 hold cells at 10 ps (5,643 at 15 ps); round 2: 12 cells added, 1 resized
    * - ``route_13`` frozen level of a2af509 (fill unit without the drop term in ``pop_ready``), ECO in two rounds (669d13e), ``make signoff`` stopped at the ECO and started again
-     - final database, GDS, views accepted; the project's checks pass; SIGNOFF PASS with ``--record`` in the next session (commit c491e64)
+     - final database, GDS, views accepted; the project's checks pass; SIGNOFF PASS with ``--record`` in the next session (commit c491e64), and with ``--release`` later (8c7a7d5)
      - +13.3 ps (slow), +129.8 ps (typical), +179.0 ps (fast), sign-off
      - +114.1 ps (slow), +194.9 ps (fast), flow's extraction
      - 0
@@ -313,7 +313,7 @@ Timing figures are with estimated parasitics, so they are estimates. The placeme
      - 0 router violations after the ECO's whole reroute; deck and LVS clean; SIGNOFF PASS
      - 97,631 cells and 7,841 taps, 53.6%
    * - ``kit_eco_4`` ECO level on route_13's final database (update's extraction), with clock-side swaps (4c5050d)
-     - repair passes (threshold-voltage swaps of data-path cells and clock buffers), no net routed again; SIGNOFF PASS with ``--record`` (394d713)
+     - repair passes (threshold-voltage swaps of data-path cells and clock buffers), no net routed again; SIGNOFF PASS with ``--record`` (394d713), and with ``--release`` later (8c7a7d5)
      - +10.3 ps (slow), +117.8 ps (typical), +167.7 ps (fast), sign-off; -22.3 ps before the repair
      - +109.7 ps (slow), +193.0 ps (fast), flow
      - 0

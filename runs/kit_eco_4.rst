@@ -131,8 +131,28 @@ Limits of this run
 ------------------
 
 - The two levels were not signed off by one ``make signoff`` from an empty build folder. The frozen level's sign-off ran at c491e64, the ECO level's at 394d713, and the ECO stage changed in between (4c5050d). The frozen level's flow inputs are the same at all three commits.
-- No ``signoff run --release`` was made on either level in this session.
+- No ``signoff run --release`` was made on either level in this session; both were made in a later session (see the next section).
 - The clock-side swaps are judged in the functional mode only, at all three corners, and by the worst setup and hold slack of the whole design. The shift pass timed shift mode after them and had nothing to repair. Each swapped leaf buffer also delays the other registers on its net, and those are judged only through those worst slacks.
 - Hold at FF is +0.3 ps in the flow's timing with the update's extraction (a scan link in ``u_tile_sequencer``); the swaps did not move it, and nothing in the ECO adds hold margin.
 - The data-path swaps made 8 rounds (rounds 11 to 18) without raising the worst slack, and those swaps were kept. They still use ``find_timing_paths -slack_max``, which returned no path at a +10 ps target on one database whose worst slack was +2.2 ps; the cause was not found.
 - Commit 7b8300a, after the sign-off, changed only comments in ``flow/kit_eco.tcl`` and ``flow/kit_eco_vt.tcl``. The content stamps hash those files, so a later make runs the ECO again; it was not run again at that commit.
+
+Release run of the ECO level
+----------------------------
+
+In a later session, with the clone at commit 8c7a7d5 (against 4c5050d, whose ECO stage built these databases, the ECO stage's files differ only in comments), ``signoff run signoff/tile_prefetch_eco.toml -j 8 --release --out build/signoff/release_eco`` ran on the same databases after the frozen level's release run (see ``runs/route_13.rst``), with no other sign-off run beside it, and ended after 3,992 s to its last group; lines of its output::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  frozen       5 of 5 items passed, 332 s
+   PASS  lvs          7 of 7 items passed, 901 s
+   PASS  drc          3 of 3 items passed, 1615 s
+   PASS  slack        36 of 36 items passed, 3137 s
+   PASS  routing      6 of 6 items passed, 3992 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tile_prefetch_eco: 31 passed; not applicable: antenna, levels, faults
+
+``record`` compared the run's figures with ``runs/signoff.csv``: each equals its recorded value (setup +10.3 ps, hold +0.3 ps, power 76.097 mW).
+The ECO stage itself was not run again at 8c7a7d5, so the content stamps of a later make still differ from those of this build folder.

@@ -150,6 +150,26 @@ Its figures: setup +13.3 / +129.8 / +179.0 ps and hold +10.0 / +4.8 / +1.1 ps at
 ``runs/signoff.csv`` holds the recorded figures.
 The ECO level beside it is run ``kit_eco_4`` (see ``runs/kit_eco_4.rst``).
 
+Release run of the frozen level
+-------------------------------
+
+In a later session, with the clone at commit 8c7a7d5 (against c491e64 only documents and comments of the kit ECO stage changed), ``signoff run signoff/tile_prefetch.toml -j 6 --release --out build/signoff/release_frozen`` ran on the same databases, with no other sign-off run beside it, and ended after 3,906 s to its last group; lines of its output::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  lvs          7 of 7 items passed, 1874 s
+   PASS  drc          3 of 3 items passed, 2315 s
+   PASS  slack        36 of 36 items passed, 3476 s
+   PASS  routing      6 of 6 items passed, 3409 s
+   PASS  sdc          23 of 23 items passed, 3906 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tile_prefetch: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``record`` compared the run's figures with ``runs/signoff.csv``: each equals its recorded value (setup +13.3 ps, hold +1.1 ps) except power, 75.789 mW against 75.788 mW recorded, within its tolerance of 1.52 mW.
+
 Open
 ----
 

@@ -4,7 +4,7 @@
 Working ahead of the tile loader, it fetches each tile's primitive-list header over AXI4 and prefetches the compression headers and fast-clear bits of the tile's four color surfaces and one depth surface into a 4-way header cache, which the loader reads one tile-surface per cycle on hits.
 It is built flat on ASAP7 at 850 MHz (`gpu_clk`, SS 0.63 V 100 C) with a 600 MHz `fabric_clk` and 12 SRAM macros.
 
-**Status.** Four faults of the design that runs `route_11` and `kit_eco_3` signed off are repaired: a cached header line answered with the fast-clear bits of another fast-clear word, a line's reference count wrapped at 128 references, the RTL assertions fired in scan shift, and the shift-mode constraints held the `scan_en` port, which left every register behind a clock gate out of the flow's shift-mode timing. The RTL now identifies a line by its header line and its line class and has 9-bit reference counts (commit 0db907a), and `constraints/shift.sdc` holds the scan flip-flops' SE pins (commits 61be240 and 94524f3). The repaired design's frozen level is run `route_13` (see `runs/route_13.rst`) and its ECO level is run `kit_eco_4` on route_13's final database (see `runs/kit_eco_4.rst`). The frozen level is signed off: `make -k -j2 signoff-frozen eco-checked SIGNOFF_ARGS=--record`, the first half of `make signoff`, at commit c491e64 in route_13's clone and build folder, ended for the frozen level with SIGNOFF PASS (29 groups passed) and `own checks exit 0`; its ECO part was stopped (see `runs/kit_eco_4.rst`). The ECO level is signed off as well: `make signoff-eco-run SIGNOFF_ARGS=--record`, the second half of `make signoff`, at commit 394d713 in the same clone and build folder, after `make -k eco-checked` at commit 4c5050d (its own checks run as `make -k -j6 own-checks-eco`) and `make views-commit`, ended with SIGNOFF PASS (30 groups passed), and the ECO level's own checks wrote `own checks exit 0`. The two levels were not signed off by one `make signoff` from an empty build folder: route_13's make was stopped and started again at its ECO stage, and the kit ECO stage changed (commit 4c5050d) between the frozen level's sign-off and the ECO level's. The table below gives the figures of route_13 and kit_eco_4, and those of route_11 and kit_eco_3, which are of the design before the repairs.
+**Status.** Four faults of the design that runs `route_11` and `kit_eco_3` signed off are repaired: a cached header line answered with the fast-clear bits of another fast-clear word, a line's reference count wrapped at 128 references, the RTL assertions fired in scan shift, and the shift-mode constraints held the `scan_en` port, which left every register behind a clock gate out of the flow's shift-mode timing. The RTL now identifies a line by its header line and its line class and has 9-bit reference counts (commit 0db907a), and `constraints/shift.sdc` holds the scan flip-flops' SE pins (commits 61be240 and 94524f3). The repaired design's frozen level is run `route_13` (see `runs/route_13.rst`) and its ECO level is run `kit_eco_4` on route_13's final database (see `runs/kit_eco_4.rst`). The frozen level is signed off: `make -k -j2 signoff-frozen eco-checked SIGNOFF_ARGS=--record`, the first half of `make signoff`, at commit c491e64 in route_13's clone and build folder, ended for the frozen level with SIGNOFF PASS (29 groups passed) and `own checks exit 0`; its ECO part was stopped (see `runs/kit_eco_4.rst`). The ECO level is signed off as well: `make signoff-eco-run SIGNOFF_ARGS=--record`, the second half of `make signoff`, at commit 394d713 in the same clone and build folder, after `make -k eco-checked` at commit 4c5050d (its own checks run as `make -k -j6 own-checks-eco`) and `make views-commit`, ended with SIGNOFF PASS (30 groups passed), and the ECO level's own checks wrote `own checks exit 0`. `signoff run --release` later passed on both levels' databases in the same build folder, at commit 8c7a7d5, which changed only documents and comments since: SIGNOFF PASS with 30 groups passed on the frozen level and 31 on the ECO level, and its record group found every recorded figure within its tolerance. The two levels were not signed off by one `make signoff` from an empty build folder: route_13's make was stopped and started again at its ECO stage, and the kit ECO stage changed (commit 4c5050d) between the frozen level's sign-off and the ECO level's. The table below gives the figures of route_13 and kit_eco_4, and those of route_11 and kit_eco_3, which are of the design before the repairs.
 
 ![final routed layout, run route_13](runs/route_13_final.png)
 
@@ -40,7 +40,7 @@ Frozen level: run `route_13` (see `runs/route_13.rst`); ECO level: run `kit_eco_
 | mutants | 85% overall, 70% in control logic | 28 of 30, 19 of 20 (survivors 21, 22 and 92) | 28 of 30, 19 of 20 |
 | kit-update cost | reported | gpu_clk setup at SS -22.3 ps with the update's extraction on route_13's layout (first timing of `kit_eco_4`: +13.3 to -22.3 ps) | recovered by 192 data-path and 10 clock-buffer swaps |
 | hand-off views accepted | abstract against the final DEF, test top routed across the reserved M7 tracks, Liberty within the port budgets at SS, TT and FF | accepted: 466 of 466 pins, test top 921 nets with 0 router violations, worst budget slack +103.1 ps at SS (`gpu_rst_n`) | accepted: the same counts, worst budget slack +87.5 ps at SS (`gpu_rst_n`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (`--record`, commit c491e64) | SIGNOFF PASS, 30 groups passed (`--record`, commit 394d713) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (`--record`, commit c491e64); `--release` SIGNOFF PASS, 30 groups passed (commit 8c7a7d5) | SIGNOFF PASS, 30 groups passed (`--record`, commit 394d713); `--release` SIGNOFF PASS, 31 groups passed (commit 8c7a7d5) |
 
 ### Design before the repairs, runs route_11 and kit_eco_3
 
